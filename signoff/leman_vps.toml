@@ -1,0 +1,36 @@
+include = "signoff/leman_vps.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/leman_vps/results/asap7/leman_vps/base/1_2_yosys.v"
+odb = "build/leman_vps/results/asap7/leman_vps/base/6_final.odb"
+gds = "build/leman_vps/results/asap7/leman_vps/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/leman_vps.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/leman_vps.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "vps_tile"
+lef = "build/vps_tile/results/asap7/vps_tile/base/vps_tile.lef"
+gds = "build/vps_tile/results/asap7/vps_tile/base/6_final.gds"
+lib = { slow = "build/vps_tile/views/vps_tile_ss.lib", typical = "build/vps_tile/views/vps_tile_tt.lib", fast = "build/vps_tile/views/vps_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the RTL declares the ports with outputs tied low"
