@@ -267,8 +267,10 @@ Access rules
 - Byte lanes with WSTRB low are not written.
 - When a read and a write are both valid in the same cycle and no access is in
   flight, the write is taken first.
-- While ``rst_n`` is asserted, and for at least two cycles after, AWREADY, WREADY and
-  ARREADY are low, and an access already accepted completes with SLVERR.
+- While the core is in reset (from the second edge after ``rst_n`` is
+  sampled low to at least the second edge after it is sampled high) AWREADY,
+  WREADY and ARREADY are low, and an access accepted before and not yet
+  answered completes with SLVERR.
 
 Outcomes where requests meet
 ----------------------------

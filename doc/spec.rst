@@ -328,9 +328,12 @@ the same edge. ``rst_n`` must be held for at least 16 ``clk`` cycles.
    * - ``rst_n`` alone
      - The core resets: run, pending START and swap, bank select, tiles,
        feeders, staging slots and stream ports. The configuration registers
-       return to their reset values. No stream port and no AXI4-Lite channel
-       accepts a transfer while it is asserted and for at least two cycles after. An
-       access that the slave had accepted completes with SLVERR. A packet or
+       return to their reset values. The core is in reset from the second
+       edge after ``rst_n`` is sampled low to the second edge after it is
+       sampled high, and no stream port and no AXI4-Lite channel accepts a
+       transfer in that time. An access accepted before it and not yet
+       answered completes with SLVERR, so a transfer taken in the first
+       cycles of the reset is answered or dropped, never half done. A packet or
        stream cut by the reset is abandoned, and the first beat offered after
        the reset starts a new packet or a new run's data.
    * - ``s_axil_aresetn`` alone

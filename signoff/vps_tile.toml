@@ -16,6 +16,14 @@ name = "shift"
 sdc = ["flow/constraints/vps_tile.sdc"]
 vars = { MODE = "shift" }
 
+# The tile holds no SRAM; these entries give the top-level bench, which tests
+# the tile where it stands, its SRAM models.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
