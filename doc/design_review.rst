@@ -37,13 +37,13 @@ First review
      - high
      - The loader holds its target to ``tlast``; START and its swap wait for
        an open packet; source-list packets wait for the run's end.
-     - bench ``start_mid_packet``
+     - bench ``start_in_packet``
    * - DR-4
      - A following baseline's G scaled the last channels of the one before.
      - high
      - G rides on the last group's words and enters gain apply with that
        group's channel 0 sum.
-     - bench ``ns4_gains`` and ``workload``
+     - bench ``gains`` and ``workload``
    * - DR-5
      - One multiplier for all of the feeder's products cost five cycles a
        word.
@@ -56,24 +56,24 @@ First review
      - high
      - Four-phase level handshake cleared by either reset; SLVERR for an
        accepted access when ``rst_n`` asserts.
-     - bench ``reset_core`` and ``reset_axil``
+     - bench ``core_reset`` and ``axil_reset``
    * - DR-7
      - A one-cycle ``rst_n`` left the feeder one credit ahead of the tile.
      - high
      - Equal reset depth at both ends, 16-cycle minimum, every valid and
        credit bit reset.
-     - bench ``reset_core``
+     - bench ``core_reset``
    * - DR-8
      - NS = 8 took twice the tile bound through the single-port staging
        SRAMs.
      - medium
      - The specification states both bounds and the padded term count.
-     - bench ``ns8_bound``; workload fill figure
+     - bench ``staging``; workload fill figure
    * - DR-9
      - NS = 0 never ended a run, and 256 did not fit 8 bits.
      - medium
      - NB and NS written as count less one.
-     - bench ``ns1`` and ``ns256``
+     - bench ``one_source`` and ``full_flux``
    * - DR-10
      - Point feeds at 50 um bumps read 2.5% at the top.
      - high
@@ -116,7 +116,7 @@ First review
        channel 15.
      - lesser
      - Stated in the specification and reproduced by the model.
-     - bench ``formats``
+     - bench ``extremes``
 
 Second review
 -------------
@@ -136,7 +136,7 @@ Second review
      - high
      - While START is pending the loader takes no new first beat, and a beat
        held in the port register counts as an open packet.
-     - bench ``start_mid_packet``
+     - bench ``start_in_packet``
    * - SR-2
      - The top's IR analysis could run with no current in the tiles.
      - high
@@ -148,12 +148,12 @@ Second review
      - medium
      - ``rst_n`` resets the neighbours' stream logic too, stated in the
        interface and the integration notes.
-     - bench ``reset_mid_packet``
+     - bench ``packet_reset``
    * - SR-4
      - NB, NS or rho rewritten during a run changed that run.
      - medium
      - All three are copied into run registers at the start.
-     - bench ``axil``
+     - bench ``registers``
    * - SR-5
      - Skew between the two clock pins could break hold on the crossing.
      - medium
@@ -165,4 +165,4 @@ Second review
        ``rst_n``.
      - medium
      - AW and W are accepted only together.
-     - bench ``axil`` and ``reset_core``
+     - bench ``registers`` and ``core_reset``

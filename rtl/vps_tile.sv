@@ -96,7 +96,6 @@ module vps_tile
   // SEQUENCER
   logic                  word_valid;
   logic [1:0]            word_slot;
-  logic                  group_start;
   logic                  group_active;
   logic [CYCLE_BITS-1:0] group_cycle;
   logic                  group_first;
@@ -113,7 +112,6 @@ module vps_tile
     .pop              (pop),
     .word_valid       (word_valid),
     .word_slot        (word_slot),
-    .group_start      (group_start),
     .group_active     (group_active),
     .group_cycle      (group_cycle),
     .group_first      (group_first),
@@ -131,7 +129,6 @@ module vps_tile
     .clk            (clk),
     .reset_n        (reset_n),
     .test_enable    (scan_en),
-    .group_start    (group_start),
     .word_valid     (word_valid),
     .word_slot      (word_slot),
     .start_phasor   ({word[OP_P0_IM +: PHASOR_BITS], word[OP_P0_RE +: PHASOR_BITS]}),

@@ -8,7 +8,6 @@ module vps_tile_recursion
   input  logic                     reset_n,
   input  logic                     test_enable,
 
-  input  logic                     group_start,
   input  logic                     word_valid,
   input  logic [1:0]               word_slot,
   input  logic [2*PHASOR_BITS-1:0] start_phasor,
@@ -108,13 +107,15 @@ module vps_tile_recursion
 
   end
 
-  // The loop register holds source k of group cycle 4c + k two cycles
-  // later, so the select points at slot 2 in the first cycle of a group.
+  // Slot 0 is selected together with the start phasor of source 0. The
+  // select is set from word 0 rather than at the group start, because a
+  // group can start one cycle after the last one ended, while the source 3
+  // terms of that group still need slot 3.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loop_slot <= 4'b0001;
-    end else if (group_start) begin
-      loop_slot <= 4'b0100;
+    end else if (word_valid && word_slot == 2'd0) begin
+      loop_slot <= 4'b0001;
     end else begin
       loop_slot <= {loop_slot[2:0], loop_slot[3]};
     end

@@ -18,7 +18,6 @@ module vps_tile_sequencer
   output logic                  word_valid,
   output logic [1:0]            word_slot,
 
-  output logic                  group_start,
   output logic                  group_active,
   output logic [CYCLE_BITS-1:0] group_cycle,
   output logic                  group_first,
@@ -34,6 +33,7 @@ module vps_tile_sequencer
   logic [LEVEL_BITS-1:0] visibility_count;   // written and not yet claimed by a last group
   logic [LEVEL_BITS-1:0] residual_claimed;   // claimed by a last group and not yet sent
   logic                  baseline_ready;
+  logic                  group_start;
   logic                  group_ready;
   logic                  claim;
 
