@@ -1,0 +1,96 @@
+# MODE
+# Sign-off sets MODE to func or shift. The flow leaves it unset and gets the
+# func clocks and budgets with scan_en free, so that shift paths get hold repair.
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "leman_vps.sdc: unknown mode $mode"
+}
+
+# CLOCKS (ps)
+# s_axil_aclk is clk divided by two outside the block, rising edges aligned at
+# the pins, so both clocks start at 0 and the crossing is timed as synchronous.
+if {$mode eq "shift"} {
+  set period 5000
+  set axil_period 5000
+} else {
+  set period 943
+  set axil_period 1886
+}
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name axil_clk -period $axil_period [get_ports s_axil_aclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk axil_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
+
+# The two clock pins may be 20 ps apart, so hold between the clocks carries it
+# on top of the 8 ps, in both directions.
+foreach {launch capture} {clk axil_clk axil_clk clk} {
+  set_clock_uncertainty -setup 28 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold 28 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM models have a typical view only, so their cells carry 10%.
+foreach sram {fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram]
+}
+
+# CASE ANALYSIS
+if {$mode eq "func"} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Every flop shifts, so only the chains and the clock gates' test enables are timed.
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # scan_en is static in functional operation and shifts at 5 ns, so in the
+  # flow its tree to every flop gets five cycles, not what is left of one.
+  set_multicycle_path 5 -setup -from [get_ports scan_en]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_en]
+  # scan_in feeds the first flop of every tile's chains across the die and
+  # carries data only in shift, so in the flow it gets the shift window too.
+  set_multicycle_path 5 -setup -from [get_ports scan_in*]
+  set_multicycle_path 4 -hold -end -from [get_ports scan_in*]
+}
+
+# BOUNDARY (fF)
+# The hand-off views are written with VIEWS set and no driver on the clocks.
+if {[info exists ::env(VIEWS)]} {
+  set driven [all_inputs -no_clocks]
+} else {
+  set driven [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set reference(clk) [at_mean_arrival clk]
+set reference(axil_clk) [at_mean_arrival axil_clk]
+
+# ports, clock, func budget
+set budgets {
+  {s_vis_*}                              clk      377
+  {m_res_*}                              clk      377
+  {s_tab_*}                              clk      424
+  {s_axil_*}                             axil_clk 1040
+  {rst_n irq scan_en scan_in* scan_out*} clk      377
+}
+foreach {patterns clock budget} $budgets {
+  if {$mode eq "shift"} {
+    set budget 2000
+  }
+  set inputs [get_ports -filter "direction == input && full_name != s_axil_aclk" $patterns]
+  set outputs [get_ports -filter "direction == output" $patterns]
+  set_input_delay {*}$reference($clock) -max $budget $inputs
+  set_input_delay {*}$reference($clock) -min 0 $inputs
+  set_output_delay {*}$reference($clock) -max $budget $outputs
+  set_output_delay {*}$reference($clock) -min 0 $outputs
+}

@@ -1,0 +1,92 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export DESIGN_NAME = leman_vps
+export DESIGN_NICKNAME = leman_vps
+export PLATFORM = asap7
+
+# SOURCES
+# The tile is a hardened block, which synthesis takes from its Liberty view
+# as a black box. Its RTL stays out: slang would hand the tile's local
+# parameters to the black box.
+TOP_RTL ?= $(PROJECT_DIR)/rtl/*.sv
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/vps_pkg.sv \
+	$(filter-out %/vps_pkg.sv %/vps_tile.sv %/vps_tile_%.sv,$(wildcard $(TOP_RTL)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/leman_vps.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS
+TILE_VIEWS ?= $(PROJECT_DIR)/build/vps_tile/results/asap7/vps_tile/base
+SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/vps_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_slow.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_fast.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Control strip 8 um, nine channels of 2 um, eight tiles and the centre, inside
+# a core margin of 2.16 um. The core is exactly as tall as a tile. The centre
+# is sized from the first synthesis: 8,479 um2 of the top's own cells, plus 675
+# for scan (9,266 flops), plus 16% for the tree and repair, and 6,880 um2 of
+# SRAM make 17,499 um2, which at 52% needs 33,650 um2 outside the tiles. Less
+# the strip and channels (3,117 um2) that is a centre of 255 um.
+TOP_CENTRE ?= 255
+TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/vps_tile.lef 2>/dev/null)
+ifeq ($(TILE_SIZE),)
+$(error no tile abstract in $(TILE_VIEWS): make tile-abstract first)
+endif
+TILE_WIDTH := $(word 1,$(TILE_SIZE))
+TILE_HEIGHT := $(word 2,$(TILE_SIZE))
+TOP_WIDTH := $(shell python3 -c "import math; print(round(math.ceil((4.32 + 8 + 18 + 8 * ($(TILE_WIDTH) + 0.432) + $(TOP_CENTRE)) / 0.432) * 0.432, 3))")
+TOP_HEIGHT := $(shell python3 -c "print(round($(TILE_HEIGHT) + 4.32, 3))")
+export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := 2.16 2.16 $(shell python3 -c "print(round($(TOP_WIDTH) - 2.16, 3), round($(TOP_HEIGHT) - 2.16, 3))")
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+# The macros are placed by script. The stock macro placer runs after it and,
+# with no halo, leaves them be. Rows run up to the tiles, so that a channel row
+# (2.16 um less two end caps) still takes a BUFx24.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+# Routability-driven placement spread the top's cells out to 27 times the wire
+# length (0.63 to 17 m) and still left a congestion of 1.2, so it is off.
+export GPL_ROUTABILITY_DRIVEN = 0
+# The stock metrics reports take minutes a stage at this size.
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+# Repair puts buffers on the long buses over the tiles. Legalizing moves them to
+# the nearest channel, up to half a tile away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/sram_clock_detach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# REPORTS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

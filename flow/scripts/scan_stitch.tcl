@@ -1,0 +1,112 @@
+# SCAN CHAINS
+# One chain per scan_in bit. Neighbours in a chain share a clock net wherever
+# possible, because the tree builder leaves up to 180 ps between gated and free
+# branches and every shift path across that needs hold buffers. So the flops
+# are grouped by the net on their clock pin, groups are taken west to east by
+# their centre, each group runs a serpentine of stripes, and the whole order
+# is cut into equal chains. Chains invert (SDFH has QN only).
+set block [ord::get_db_block]
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set site [[lindex [$block getRows] 0] getSite]
+set stripe [expr {8 * [$site getHeight]}]
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $y $inst]
+  }
+}
+
+# Order the flops along a serpentine of stripes, north to south.
+proc serpentine {flops stripe} {
+  set ordered {}
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 1] / $stripe}] $flop
+  }
+  set east 0
+  foreach key [lreverse [lsort -integer [dict keys $rows]]] {
+    set row [lsort -integer -index 0 [dict get $rows $key]]
+    if {$east} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}$row
+    set east [expr {!$east}]
+  }
+  return $ordered
+}
+
+set centres {}
+dict for {net flops} $groups {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex $flop 0]
+  }
+  lappend centres [list [expr {$sum / [llength $flops]}] $net]
+}
+set order {}
+foreach centre [lsort -integer -index 0 $centres] {
+  lappend order {*}[serpentine [dict get $groups [lindex $centre 1]] $stripe]
+}
+if {[llength $order] < $chains} {
+  error "scan_stitch: only [llength $order] scan flops for $chains chains"
+}
+
+# The port's own net, or the net behind the buffer that placement put on it.
+proc port_input_net {name} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Moves the scan output from its tie cell to the chain's last flop.
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set target $bterm
+  set old_net [$bterm getNet]
+  foreach iterm [$old_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set target [$inst findITerm A]
+      set old_net [$target getNet]
+    }
+  }
+  $target disconnect
+  $target connect $net
+  foreach iterm [$old_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old_net
+      break
+    }
+  }
+}
+
+set count [llength $order]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $order [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+  set previous [port_input_net scan_in\[$chain\]]
+  foreach flop $members {
+    set inst [lindex $flop 2]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    if {[$qn getNet] eq "NULL"} {
+      $qn connect [odb::dbNet_create $block [$inst getName]_scan]
+    }
+    set previous [$qn getNet]
+  }
+  drive_port scan_out\[$chain\] $previous
+  puts "scan_stitch: chain $chain has [llength $members] flops"
+}

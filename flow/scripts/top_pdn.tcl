@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] top_plan.tcl]
+set plan [top_plan]
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {double([$core xMin]) / $units}]
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M8/M9 mesh covers the die and carries the block's supply pins. M5 and M6
+# straps cover the centre, the control strip and each channel, and never the
+# tiles, whose area M6 and M7 leave to the buses.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 pairs: one in the strip, one in each channel, and a 5.4 um pitch in the centre.
+set pair 0.312
+set strip_middle [expr {($core_west + [dict get $plan strip_east]) / 2}]
+set channels [list [expr {[dict get $plan tile_0] - 1.0}]]
+foreach index {0 1 2 4 5 6} {
+  lappend channels [expr {[dict get $plan tile_$index] + [dict get $plan tile_width] + 1.0}]
+}
+lappend channels [expr {[dict get $plan tile_3] + [dict get $plan tile_width] + 1.0}]
+lappend channels [expr {[dict get $plan tile_4] - 1.0}]
+foreach middle [concat $strip_middle $channels] {
+  set offset [snap [expr {$middle - $pair / 2 - $core_west}] 0.048 down]
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -offset $offset -pitch 5.4 -number_of_straps 1
+}
+set centre_west [dict get $plan centre_west]
+set centre_east [dict get $plan centre_east]
+set centre_count [expr {int(($centre_east - $centre_west - 2.0) / 5.4)}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [snap [expr {$centre_west + 1.0 - $core_west}] 0.048] -number_of_straps $centre_count
+
+# M6 runs the whole core, and the tiles' grid cuts it over each tile.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Mesh: 1.6 um straps, VDD and VSS 10 um apart on a 20 um pitch.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches that keep the stacked vias within the deck's V6 and V8 spacing.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# Each tile's M5 supply pins take narrow via stacks from the mesh. M6 stays
+# clear over the tiles for the buses.
+define_pdn_grid -name tiles -macro -cells vps_tile -voltage_domains CORE -obstructions M6
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+
+# SRAMS
+# M5 straps over each SRAM meet its M4 supply pins and rise to the mesh.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078

@@ -1,0 +1,58 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = vps_tile
+export DESIGN_NICKNAME = vps_tile
+export PLATFORM = asap7
+
+# SOURCES
+TILE_RTL ?= $(PROJECT_DIR)/rtl/vps_tile*.sv $(PROJECT_DIR)/rtl/vps_clock_gate.sv
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/vps_pkg.sv $(wildcard $(TILE_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/vps_tile.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# CORNERS
+# Synthesis maps at SS. Placement, the tree and repair see SS and FF together.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
+
+# SYNTHESIS
+# LVT first, so flops and clock buffers are LVT. SLVT is never loaded.
+export ASAP7_USE_VT = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Sized from the scan netlist: 4,142 um2 at synthesis, plus 441 for the scan
+# flops (6,049 x 0.0729), plus 16% for the tree and repair, is 5,316 um2, which
+# at 58% needs 9,166 um2 of core. At a core height of 117.72 um that is 77.9 um
+# of core width, 80.35 um of die width on the 0.432 um grid.
+export TILE_WIDTH ?= 80.352
+export TILE_HEIGHT ?= 119.88
+export DIE_AREA := 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA := 1.08 1.08 $(shell python3 -c "print(round($(TILE_WIDTH) - 1.08, 3), round($(TILE_HEIGHT) - 1.08, 3))")
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/tile_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+# The recursion, flux-product and accumulator registers are fixed in bit
+# slices before global placement (SLICES=0 leaves them free), and the slice
+# report runs after every repair.
+export PLACE_DENSITY = 0.66
+export SLICES ?= 1
+export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(SLICES)),$(PROJECT_DIR)/flow/scripts/slices.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
