@@ -43,6 +43,45 @@ module leman_vps_tb;
   string test_name = "workload";
   int seed = 1;
 
+  // RANDOM STREAMS
+  // Each driver draws from its own splitmix64 stream, seeded from +seed. The stalls and readies
+  // follow the design's timing, and their own streams keep them from moving the table and
+  // visibility values.
+  localparam int STREAM_STIMULUS = 0;
+  localparam int STREAM_AXIL = 1;
+  localparam int STREAM_TABLE = 2;
+  localparam int STREAM_VIS = 3;
+  localparam int STREAM_RESIDUAL = 4;
+  localparam int STREAMS = 5;
+
+  longint unsigned random_state [STREAMS];
+  bit random_seeded = 1'b0;
+
+  function automatic longint unsigned mix64(longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic void seed_streams();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    for (int stream = 0; stream < STREAMS; stream++)
+      random_state[stream] = mix64({32'(seed), 32'(stream)});
+    random_seeded = 1'b1;
+  endfunction
+
+  function automatic logic [31:0] random_word(int stream = STREAM_STIMULUS);
+    if (!random_seeded)
+      seed_streams();
+    random_state[stream] += 64'h9E37_79B9_7F4A_7C15;
+    return 32'(mix64(random_state[stream]) >> 32);
+  endfunction
+
+  function automatic int random_range(int top, int stream = STREAM_STIMULUS);
+    return int'(longint'(random_word(stream)) % (longint'(top) + 1));
+  endfunction
+
   // DESIGN PORTS
   logic irq;
   logic [63:0] s_vis_tdata = '0;
@@ -377,8 +416,8 @@ module leman_vps_tb;
         master_busy = 1'b1;
       end
 
-      s_axil_bready <= write_pending && ($urandom_range(3) != 0);
-      s_axil_rready <= read_pending && ($urandom_range(3) != 0);
+      s_axil_bready <= write_pending && (random_range(3, STREAM_AXIL) != 0);
+      s_axil_rready <= read_pending && (random_range(3, STREAM_AXIL) != 0);
     end
   end
 
@@ -607,6 +646,14 @@ module leman_vps_tb;
     runs_begun++;
   end
 
+  // STIMULUS DIGEST
+  // Printed at the end, so that two seeds can be shown to drive different stimulus.
+  longint unsigned stimulus_digest = 64'hCBF2_9CE4_8422_2325;
+
+  function automatic void add_to_digest(logic [63:0] data);
+    stimulus_digest = mix64(stimulus_digest ^ data);
+  endfunction
+
   // TABLE STREAM
   typedef struct packed {
     logic [1:0] dest;
@@ -628,6 +675,8 @@ module leman_vps_tb;
       end else begin
         beat = table_queue.pop_front();
         table_taken++;
+        add_to_digest(beat.data[63:0]);
+        add_to_digest(beat.data[127:64]);
         record_table_beat(beat.dest, beat.data, beat.last);
       end
     end
@@ -636,7 +685,8 @@ module leman_vps_tb;
       table_pause_at = -1;
       s_tab_tvalid <= 1'b0;
     end else if (!s_tab_tvalid || s_tab_tready) begin
-      if (table_queue.size() > 0 && table_taken != table_pause_at && $urandom_range(99) >= table_stall) begin
+      if (table_queue.size() > 0 && table_taken != table_pause_at
+          && random_range(99, STREAM_TABLE) >= table_stall) begin
         s_tab_tvalid <= 1'b1;
         s_tab_tdata <= table_queue[0].data;
         s_tab_tdest <= table_queue[0].dest;
@@ -693,11 +743,14 @@ module leman_vps_tb;
   longint vis_pause_at = -1;
 
   always @(posedge clk) begin : vis_driver
+    vis_beat_t beat;
     if (s_vis_tvalid && s_vis_tready) begin
-      if (vis_queue.size() == 0)
+      if (vis_queue.size() == 0) begin
         fail("bench: a visibility was taken with none queued");
-      else
-        void'(vis_queue.pop_front());
+      end else begin
+        beat = vis_queue.pop_front();
+        add_to_digest(beat.data);
+      end
       vis_taken++;
     end
     if (!rst_n) begin
@@ -705,7 +758,7 @@ module leman_vps_tb;
       vis_pause_at = -1;
       s_vis_tvalid <= 1'b0;
     end else if (!s_vis_tvalid || s_vis_tready) begin
-      if (vis_queue.size() > 0 && vis_taken != vis_pause_at && $urandom_range(99) >= vis_stall) begin
+      if (vis_queue.size() > 0 && vis_taken != vis_pause_at && random_range(99, STREAM_VIS) >= vis_stall) begin
         s_vis_tvalid <= 1'b1;
         s_vis_tdata <= vis_queue[0].data;
         s_vis_tlast <= vis_queue[0].last;
@@ -719,7 +772,7 @@ module leman_vps_tb;
     logic [15:0] spare;
     axil_sync();
     for (int c = 0; c < CHANNELS; c++) begin
-      spare = 16'($urandom);
+      spare = 16'(random_word());
       vis_queue.push_back({c == last_channel, spare, words[c]});
       vis_words.push_back(words[c]);
     end
@@ -766,19 +819,19 @@ module leman_vps_tb;
     end else begin
       res_stalled = 1'b0;
     end
-    m_res_tready <= rst_n && !res_blocked && ($urandom_range(99) < res_ready);
+    m_res_tready <= rst_n && !res_blocked && (random_range(99, STREAM_RESIDUAL) < res_ready);
   end
 
   // STIMULUS VALUES
   function automatic longint spread(int bits);
     longint value;
-    value = longint'({$urandom, $urandom});
+    value = longint'({random_word(), random_word()});
     value = (value <<< (64 - bits)) >>> (64 - bits);
-    return value >>> $urandom_range(bits - 1);
+    return value >>> random_range(bits - 1);
   endfunction
 
   function automatic logic [127:0] random_bits();
-    return {$urandom, $urandom, $urandom, $urandom};
+    return {random_word(), random_word(), random_word(), random_word()};
   endfunction
 
   function automatic logic [127:0] baseline_entry(longint u, longint v, longint w, int p, int q);
@@ -817,15 +870,15 @@ module leman_vps_tb;
   // TABLE AND STREAM LOADING
   task automatic load_baselines(input int count, input int antennas, input int pause_after = -1);
     for (int b = 0; b < count; b++)
-      packet.push_back(baseline_entry(spread(32), spread(32), spread(32), $urandom_range(antennas - 1),
-                                      $urandom_range(antennas - 1)));
+      packet.push_back(baseline_entry(spread(32), spread(32), spread(32), random_range(antennas - 1),
+                                      random_range(antennas - 1)));
     send_packet(2'd0, pause_after);
   endtask
 
   function automatic int gain_value();
-    if ($urandom_range(3) == 0)
+    if (random_range(3) == 0)
       return int'(spread(18));
-    return int'($signed(18'($urandom)));
+    return int'($signed(18'(random_word())));
   endfunction
 
   task automatic load_gains(input int antennas, input int pause_after = -1);
@@ -837,15 +890,15 @@ module leman_vps_tb;
   task automatic load_sources(input int count, input int pause_after = -1);
     for (int s = 0; s < count; s++)
       packet.push_back(source_entry(int'(spread(20)), int'(spread(20)), int'(spread(20)),
-                                    $urandom_range(FULL_FLUX)));
+                                    random_range(FULL_FLUX)));
     send_packet(2'd2, pause_after);
   endtask
 
-  task automatic queue_visibilities(input int count);
+  task automatic queue_visibilities(input int count, input int bits = VIS_BITS);
     logic [47:0] words [CHANNELS];
     for (int b = 0; b < count; b++) begin
       for (int c = 0; c < CHANNELS; c++)
-        words[c] = vis_word(int'(spread(24)), int'(spread(24)));
+        words[c] = vis_word(int'(spread(bits)), int'(spread(bits)));
       queue_baseline(words);
     end
   endtask
@@ -955,7 +1008,7 @@ module leman_vps_tb;
     load_baselines(nb, antennas);
     load_sources(ns);
     wait_tables();
-    set_config(nb, ns, 24'($urandom));
+    set_config(nb, ns, 24'(random_word()));
     queue_visibilities(nb);
     start_run(1'b1);
     wait_runs(limit);
@@ -1006,7 +1059,7 @@ module leman_vps_tb;
 
     for (int trial = 0; trial < 2000; trial++) begin
       x = wide_t'(spread(64)) * wide_t'(spread(20));
-      k = 1 + $urandom_range(40);
+      k = 1 + random_range(40);
       folded = (x + (wide_t'(1) <<< (k - 1)) - ((x < 0) ? 1 : 0)) >>> k;
       if (rnd(x, k) != folded)
         fail($sformatf("model: rnd(%0d, %0d) differs from its two's complement form", x, k));
@@ -1033,7 +1086,7 @@ module leman_vps_tb;
     load_baselines(nb, 256);
     load_sources(ns);
     wait_tables();
-    set_config(nb, ns, 24'($urandom));
+    set_config(nb, ns, 24'(random_word()));
     queue_visibilities(nb);
     start_run(1'b1);
     wait_runs(30000);
@@ -1061,7 +1114,7 @@ module leman_vps_tb;
     load_baselines(16, 32);
     load_sources(12);
     wait_tables();
-    set_config(16, 12, 24'($urandom));
+    set_config(16, 12, 24'(random_word()));
     vis_stall = 50;
     queue_visibilities(40);
     start_run(1'b1);
@@ -1141,7 +1194,7 @@ module leman_vps_tb;
     load_baselines(16, 32);
     load_sources(8);
     wait_tables();
-    set_config(16, 8, 24'($urandom));
+    set_config(16, 8, 24'(random_word()));
     queue_visibilities(16);
     start_run(1'b1);
 
@@ -1181,7 +1234,7 @@ module leman_vps_tb;
       fail("the first read after s_axil_aresetn was held off");
 
     // Write cut by s_axil_aresetn
-    rho = 24'($urandom);
+    rho = 24'(random_word());
     access_queue.push_back(kept(write_access(REG_NB, 32'd11)));
     waited = 0;
     do begin
@@ -1252,7 +1305,7 @@ module leman_vps_tb;
     cycle_limit = 15000;
     nb = 8;
     ns = 6;
-    set_config(nb, ns, 24'($urandom));
+    set_config(nb, ns, 24'(random_word()));
     load_gains(16);
     load_sources(ns);
     wait_tables();
@@ -1298,7 +1351,7 @@ module leman_vps_tb;
     load_baselines(24, 32);
     load_sources(8);
     wait_tables();
-    set_config(24, 8, 24'($urandom));
+    set_config(24, 8, 24'(random_word()));
     vis_stall = 30;
     queue_visibilities(24);
     wait_vis_stalled();
@@ -1328,7 +1381,7 @@ module leman_vps_tb;
     res_ready = 50;
     vis_stall = 60;
     queue_visibilities(8);
-    set_config(8, 8, 24'($urandom));
+    set_config(8, 8, 24'(random_word()));
     start_run(1'b1);
     wait_runs(4000);
     close_run();
@@ -1348,12 +1401,12 @@ module leman_vps_tb;
   endtask
 
   task automatic test_gains();
-    cycle_limit = 10000;
+    cycle_limit = 24000;
     load_gains(48);
     load_paired_baselines(24, 0);
     load_sources(4);
     wait_tables();
-    set_config(24, 4, 24'($urandom));
+    set_config(24, 4, 24'(random_word()));
     queue_visibilities(24 + 16);
     start_run(1'b1);
     load_gains(48);
@@ -1362,9 +1415,181 @@ module leman_vps_tb;
     wait_tables();
     close_run();
 
-    set_config(16, 4, 24'($urandom));
+    set_config(16, 4, 24'(random_word()));
     start_run(1'b1);
     wait_runs(4000);
+    close_run();
+
+    rounding_run(248, 6);
+  endtask
+
+  // ROUNDING OF THE GAIN PRODUCT
+  localparam int PRODUCT_DROP = 21;
+  localparam longint PRODUCT_MASK = (64'sd1 <<< PRODUCT_DROP) - 1;
+  localparam longint PRODUCT_HALF = 64'sd1 <<< (PRODUCT_DROP - 1);
+  localparam int OFFSETS = 9;   // offsets -4 .. 4 from an exact half
+
+  function automatic longint inverse_mod(longint value);
+    longint inverse;
+    inverse = value;
+    repeat (5)
+      inverse = (inverse * ((2 - value * inverse) & PRODUCT_MASK)) & PRODUCT_MASK;
+    return inverse;
+  endfunction
+
+  function automatic longint signed_product_bits(longint value);
+    value = value & PRODUCT_MASK;
+    return (value >= PRODUCT_HALF) ? value - (PRODUCT_MASK + 1) : value;
+  endfunction
+
+  // Coefficients of G_re and G_im in one part of A(c) * G, taken modulo 2^21.
+  function automatic void product_row(input longint sum_re, input longint sum_im, input bit imaginary,
+                                      output longint on_re, output longint on_im);
+    on_re = (imaginary ? sum_im : sum_re) & PRODUCT_MASK;
+    on_im = (imaginary ? sum_re : -sum_im) & PRODUCT_MASK;
+  endfunction
+
+  function automatic wide_t product_part(longint sum_re, longint sum_im, complex_t gain, bit imaginary);
+    wide_t product_re;
+    wide_t product_im;
+    gain_products(sum_re, sum_im, gain, product_re, product_im);
+    return imaginary ? product_im : product_re;
+  endfunction
+
+  // Looks for two parts of A(c) * G, at one channel or two, and the G that puts the first at the
+  // offset and sign asked for and the second at a random offset. G is solved modulo 2^21, so only
+  // its range and the sign are left to chance. Returns 0 when no choice gives a G that the gain
+  // product of an antenna with the unit gain can produce.
+  function automatic bit solve_gain(input longint sum_re [CHANNELS], input longint sum_im [CHANNELS],
+                                    input int offset, input bit negative, output complex_t gain);
+    int channel [2];
+    bit imaginary [2];
+    longint row_re [2];
+    longint row_im [2];
+    longint residue [2];
+    longint determinant;
+    longint inverse;
+    longint gain_re;
+    longint gain_im;
+
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      for (int t = 0; t < 2; t++) begin
+        channel[t] = random_range(CHANNELS - 1);
+        imaginary[t] = random_range(1);
+        product_row(sum_re[channel[t]], sum_im[channel[t]], imaginary[t], row_re[t], row_im[t]);
+      end
+      residue[0] = PRODUCT_HALF + offset;
+      residue[1] = PRODUCT_HALF + random_range(OFFSETS - 1) - OFFSETS / 2;
+      determinant = (row_re[0] * row_im[1] - row_im[0] * row_re[1]) & PRODUCT_MASK;
+      if ((determinant & 1) == 0)
+        continue;
+      inverse = inverse_mod(determinant);
+      gain_re = signed_product_bits(inverse * ((row_im[1] * residue[0] - row_im[0] * residue[1]) & PRODUCT_MASK));
+      gain_im = signed_product_bits(inverse * ((row_re[0] * residue[1] - row_re[1] * residue[0]) & PRODUCT_MASK));
+      if (gain_re < -(PLUS_ONE) || gain_re >= PLUS_ONE || gain_im < -(PLUS_ONE) || gain_im >= PLUS_ONE)
+        continue;
+      gain.re = int'(gain_re);
+      gain.im = int'(gain_im);
+      if ((product_part(sum_re[channel[0]], sum_im[channel[0]], gain, imaginary[0]) < 0) == negative)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The product with the unit gain (1 - 2^-17) takes one LSB off a part above 2^16 in magnitude.
+  function automatic int unit_preimage(int part);
+    if (part > (1 << 16))
+      return part + 1;
+    if (part < -(1 << 16))
+      return part - 1;
+    return part;
+  endfunction
+
+  // Every baseline gets its own antenna p, paired with the unit gain of antenna 0, and a gain
+  // product chosen from its channel sums so that two parts of pred fall within four LSBs of an
+  // exact half. Each tile is dealt the offsets -4 to 4 in both signs in turn, and the test fails
+  // unless every tile gets all of them. Random gains come this close to a half about once in 2^18
+  // products.
+  task automatic rounding_run(input int nb, input int ns);
+    logic [127:0] sources [256];
+    logic [127:0] baselines [256];
+    logic [127:0] gains [257];
+    logic [OP_BITS-1:0] words [256];
+    longint sum_re [CHANNELS];
+    longint sum_im [CHANNELS];
+    logic [23:0] rho;
+    int wanted [TILES];
+    int seen [TILES][OFFSETS][2];
+    complex_t unit;
+    complex_t gain;
+    complex_t made;
+    wide_t product;
+    longint offset;
+    int tile;
+    int count;
+    int missing;
+
+    rho = 24'(random_word());
+    for (int s = 0; s < ns; s++) begin
+      if (s % 2 == 0)
+        sources[s] = source_entry(0, 0, 0, random_range(FULL_FLUX));
+      else
+        sources[s] = source_entry(int'(spread(20)), int'(spread(20)), int'(spread(20)), random_range(FULL_FLUX));
+      packet.push_back(sources[s]);
+    end
+    send_packet(2'd2);
+
+    // Plan and check the gains
+    foreach (seen[t, k, sign])
+      seen[t][k][sign] = 0;
+    foreach (wanted[t])
+      wanted[t] = 0;
+    unit = '{re: PLUS_ONE, im: 0};
+    gains[0] = gain_entry_of(PLUS_ONE, 0);
+    for (int b = 0; b < nb; b++) begin
+      baselines[b] = baseline_entry(spread(32), spread(32), spread(32), b + 1, 0);
+      baseline_words(baselines[b], '0, sources, ns, rho, words, count);
+      tile_sums(words, count, sum_re, sum_im);
+      tile = b % TILES;
+      if (solve_gain(sum_re, sum_im, wanted[tile] % OFFSETS - OFFSETS / 2, wanted[tile] >= OFFSETS, gain)) begin
+        wanted[tile] = (wanted[tile] + 1) % (2 * OFFSETS);
+        gains[b + 1] = gain_entry_of(unit_preimage(gain.re), unit_preimage(gain.im));
+        made = gain_product(gain_entry(gains[b + 1]), unit);
+        if (made != gain)
+          fail($sformatf("bench: antenna %0d gives the gain product (%0d, %0d), not (%0d, %0d)", b + 1,
+                         made.re, made.im, gain.re, gain.im));
+      end else begin
+        gains[b + 1] = gain_entry_of(gain_value(), gain_value());
+        gain = gain_product(gain_entry(gains[b + 1]), unit);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int part = 0; part < 2; part++) begin
+          product = product_part(sum_re[c], sum_im[c], gain, part == 1);
+          offset = longint'(product & wide_t'(PRODUCT_MASK)) - PRODUCT_HALF;
+          if (offset >= -(OFFSETS / 2) && offset <= OFFSETS / 2)
+            seen[tile][offset + OFFSETS / 2][product < 0]++;
+        end
+      end
+    end
+    missing = 0;
+    foreach (seen[t, k, sign])
+      if (seen[t][k][sign] == 0)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("bench: %0d pairs of tile, offset and sign have no product in the rounding run", missing));
+
+    for (int a = 0; a <= nb; a++)
+      packet.push_back(gains[a]);
+    send_packet(2'd1);
+    for (int b = 0; b < nb; b++)
+      packet.push_back(baselines[b]);
+    send_packet(2'd0);
+    wait_tables();
+
+    set_config(nb, ns, rho);
+    queue_visibilities(nb, 20);
+    start_run(1'b1);
+    wait_runs(12000);
     close_run();
   endtask
 
@@ -1381,7 +1606,7 @@ module leman_vps_tb;
     load_baselines(nb, 64);
     load_sources(ns);
     wait_tables();
-    set_config(nb, ns, 24'($urandom));
+    set_config(nb, ns, 24'(random_word()));
     queue_visibilities(nb);
     start_run(1'b1);
     wait_runs(6000);
@@ -1412,7 +1637,7 @@ module leman_vps_tb;
     packet.push_back(gain_entry_of(1 << 13, 0));
     packet.push_back(gain_entry_of(0, 1 << 13));
     for (int a = 4; a < 8; a++)
-      packet.push_back(gain_entry_of($urandom_range(1 << 13) - (1 << 12), $urandom_range(1 << 13) - (1 << 12)));
+      packet.push_back(gain_entry_of(random_range(1 << 13) - (1 << 12), random_range(1 << 13) - (1 << 12)));
     send_packet(2'd1);
 
     packet.push_back(baseline_entry(0, 0, 0, 0, 0));
@@ -1432,7 +1657,7 @@ module leman_vps_tb;
     send_packet(2'd2);
     wait_tables();
 
-    set_config(nb, ns, 24'($urandom));
+    set_config(nb, ns, 24'(random_word()));
     queue_visibilities(nb);
     start_run(1'b1);
     expect_both_saturations("the full-flux run");
@@ -1487,7 +1712,7 @@ module leman_vps_tb;
     packet.push_back(baseline_entry(top, bottom, 0, 4, 5));
     packet.push_back(baseline_entry(0, 0, 0, 1, 0));
     for (int b = 8; b < 16; b++)
-      packet.push_back(baseline_entry(spread(32), spread(32), spread(32), $urandom_range(7), $urandom_range(7)));
+      packet.push_back(baseline_entry(spread(32), spread(32), spread(32), random_range(7), random_range(7)));
     send_packet(2'd0);
 
     packet.push_back(source_entry(0, 0, 0, FULL_FLUX));
@@ -1546,6 +1771,8 @@ module leman_vps_tb;
     reg_expect(REG_RHO, 32'h0011_2233, "RHO with no lane written");
     reg_write(REG_NB, 32'h0000_0000, 4'b1110);
     reg_expect(REG_NB, 32'h0000_00A5, "NB with lane 0 masked");
+    reg_write(REG_NS, 32'h0000_0000, 4'b1110);
+    reg_expect(REG_NS, 32'h0000_0078, "NS with lane 0 masked");
     reg_write(REG_CTRL, 32'h0000_0103, 4'b0010);
     reg_expect(REG_CTRL, 32'h0000_0100, "CTRL with lane 0 masked");
     reg_expect(REG_STATUS, 32'h0000_0000, "STATUS after a masked START");
@@ -1614,7 +1841,7 @@ module leman_vps_tb;
     // A run with VIS_ERR, irq, and NB, NS and RHO rewritten under it
     irq_enable = 1'b1;
     reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0));
-    set_config(8, 16, 24'($urandom));
+    set_config(8, 16, 24'(random_word()));
     queue_visibilities(3);
     for (int c = 0; c < CHANNELS; c++)
       words[c] = vis_word(int'(spread(24)), int'(spread(24)));
@@ -1625,7 +1852,7 @@ module leman_vps_tb;
     queue_visibilities(3);
     res_blocked = 1'b1;
     start_run(1'b1);
-    set_config(3, 7, 24'($urandom));
+    set_config(3, 7, 24'(random_word()));
     while (vis_queue.size() > 0)
       @(posedge clk);
     repeat (8) @(posedge clk);
@@ -1810,13 +2037,10 @@ module leman_vps_tb;
   end
 
   initial begin : main
-    process self_process;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    self_process = process::self();
-    self_process.srandom(seed);
+    if (!random_seeded)
+      seed_streams();
 
     check_model();
     if (errors != 0)
@@ -1847,6 +2071,7 @@ module leman_vps_tb;
     if (m_res_tvalid)
       fail("m_res_tvalid is high after the last run");
     $display("test %s: %0d runs, %0d residuals checked", test_name, runs_done, residuals_taken);
+    $display("seed %0d: stimulus digest %016h", seed, stimulus_digest);
     if (errors == 0)
       $display("BENCH PASS");
     else

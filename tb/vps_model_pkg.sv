@@ -208,21 +208,12 @@ package vps_model_pkg;
   endfunction
 
   // TILE
-  function automatic void tile_residuals(input logic [OP_BITS-1:0] words [256], input int count,
-                                         input logic [47:0] vis [CHANNELS],
-                                         output logic [47:0] residual [CHANNELS]);
-    longint sum_re [CHANNELS];
-    longint sum_im [CHANNELS];
+  function automatic void tile_sums(input logic [OP_BITS-1:0] words [256], input int count,
+                                    output longint sum_re [CHANNELS], output longint sum_im [CHANNELS]);
     complex_t phase;
     complex_t step;
-    complex_t gain;
     wide_t flux;
-    wide_t pred_re;
-    wide_t pred_im;
-    wide_t out_re;
-    wide_t out_im;
 
-    gain = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       sum_re[c] = 0;
       sum_im[c] = 0;
@@ -234,41 +225,61 @@ package vps_model_pkg;
       step.re = field(words[k], OP_STEP_RE, PHASOR_BITS);
       step.im = field(words[k], OP_STEP_IM, PHASOR_BITS);
       flux = wide_t'({110'd0, words[k][OP_FLUX +: FLUX_BITS]});
-      if (words[k][OP_LAST]) begin
-        gain.re = field(words[k], OP_GAIN_RE, PHASOR_BITS);
-        gain.im = field(words[k], OP_GAIN_IM, PHASOR_BITS);
-      end
       for (int c = 0; c < CHANNELS; c++) begin
         sum_re[c] = sum_re[c] + longint'(rnd(wide_t'(phase.re) * flux, 13));
         sum_im[c] = sum_im[c] + longint'(rnd(wide_t'(phase.im) * flux, 13));
         phase = cmul(phase, step);
       end
     end
+  endfunction
+
+  // Exact value of pred before the rounding, real part then imaginary part.
+  function automatic void gain_products(input longint sum_re, input longint sum_im, input complex_t gain,
+                                        output wide_t product_re, output wide_t product_im);
+    product_re = wide_t'(sum_re) * wide_t'(gain.re) - wide_t'(sum_im) * wide_t'(gain.im);
+    product_im = wide_t'(sum_re) * wide_t'(gain.im) + wide_t'(sum_im) * wide_t'(gain.re);
+  endfunction
+
+  function automatic void tile_residuals(input logic [OP_BITS-1:0] words [256], input int count,
+                                         input logic [47:0] vis [CHANNELS],
+                                         output logic [47:0] residual [CHANNELS]);
+    longint sum_re [CHANNELS];
+    longint sum_im [CHANNELS];
+    complex_t gain;
+    wide_t product_re;
+    wide_t product_im;
+    wide_t out_re;
+    wide_t out_im;
+
+    gain = '0;
+    for (int k = 0; k < count; k++) begin
+      if (words[k][OP_LAST]) begin
+        gain.re = field(words[k], OP_GAIN_RE, PHASOR_BITS);
+        gain.im = field(words[k], OP_GAIN_IM, PHASOR_BITS);
+      end
+    end
+    tile_sums(words, count, sum_re, sum_im);
 
     for (int c = 0; c < CHANNELS; c++) begin
-      pred_re = rnd(wide_t'(sum_re[c]) * wide_t'(gain.re) - wide_t'(sum_im[c]) * wide_t'(gain.im), 21);
-      pred_im = rnd(wide_t'(sum_re[c]) * wide_t'(gain.im) + wide_t'(sum_im[c]) * wide_t'(gain.re), 21);
-      out_re = sat(wide_t'(field({80'd0, vis[c]}, 0, VIS_BITS)) - pred_re, VIS_BITS);
-      out_im = sat(wide_t'(field({80'd0, vis[c]}, 24, VIS_BITS)) - pred_im, VIS_BITS);
+      gain_products(sum_re[c], sum_im[c], gain, product_re, product_im);
+      out_re = sat(wide_t'(field({80'd0, vis[c]}, 0, VIS_BITS)) - rnd(product_re, 21), VIS_BITS);
+      out_im = sat(wide_t'(field({80'd0, vis[c]}, 24, VIS_BITS)) - rnd(product_im, 21), VIS_BITS);
       residual[c] = {out_im[VIS_BITS-1:0], out_re[VIS_BITS-1:0]};
     end
   endfunction
 
   // ONE BASELINE
-  function automatic void baseline_residuals(input logic [127:0] baseline, input logic [127:0] gain_p,
-                                             input logic [127:0] gain_q, input logic [127:0] sources [256],
-                                             input int source_count, input logic [RHO_BITS-1:0] rho,
-                                             input logic [47:0] vis [CHANNELS],
-                                             output logic [47:0] residual [CHANNELS]);
-    logic [OP_BITS-1:0] words [256];
-    complex_t gain;
+  function automatic void baseline_words(input logic [127:0] baseline, input complex_t gain,
+                                         input logic [127:0] sources [256], input int source_count,
+                                         input logic [RHO_BITS-1:0] rho,
+                                         output logic [OP_BITS-1:0] words [256], output int count);
     int groups;
     bit first;
     bit last;
 
     groups = (source_count + 3) / 4;
-    gain = gain_product(gain_entry(gain_p), gain_entry(gain_q));
-    for (int k = 0; k < groups * 4; k++) begin
+    count = groups * 4;
+    for (int k = 0; k < count; k++) begin
       first = (k / 4 == 0);
       last = (k / 4 == groups - 1);
       if (k < source_count)
@@ -276,7 +287,18 @@ package vps_model_pkg;
       else
         words[k] = padding_word(gain, first, last);
     end
-    tile_residuals(words, groups * 4, vis, residual);
+  endfunction
+
+  function automatic void baseline_residuals(input logic [127:0] baseline, input logic [127:0] gain_p,
+                                             input logic [127:0] gain_q, input logic [127:0] sources [256],
+                                             input int source_count, input logic [RHO_BITS-1:0] rho,
+                                             input logic [47:0] vis [CHANNELS],
+                                             output logic [47:0] residual [CHANNELS]);
+    logic [OP_BITS-1:0] words [256];
+    int count;
+    baseline_words(baseline, gain_product(gain_entry(gain_p), gain_entry(gain_q)), sources, source_count, rho,
+                   words, count);
+    tile_residuals(words, count, vis, residual);
   endfunction
 
 endpackage
