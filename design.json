@@ -6,6 +6,7 @@
     "rtl/vps_sram_256x128.sv",
     "rtl/vps_sram_256x64.sv",
     "rtl/vps_bus_stage.sv",
+    "rtl/vps_delay.sv",
     "rtl/vps_tile_accumulator.sv",
     "rtl/vps_tile_booth_encoder.sv",
     "rtl/vps_tile_booth_rows.sv",

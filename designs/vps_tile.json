@@ -37,6 +37,7 @@
       "rtl/vps_sram_256x128.sv",
       "rtl/vps_sram_256x64.sv",
       "rtl/vps_bus_stage.sv",
+      "rtl/vps_delay.sv",
       "rtl/vps_phasor.sv",
       "rtl/vps_phasor_angle.sv",
       "rtl/vps_phasor_rotate.sv",

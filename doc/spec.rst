@@ -351,8 +351,11 @@ Modes
 ``func`` runs both clocks at their periods. In ``shift``, ``scan_en`` is high
 and both clocks run at 5 ns. Every flop is a scan flop, and every clock gate
 takes ``scan_en`` on its test enable. Scan ports are declared in the RTL at
-both levels (tile: four chains, top: eight), with outputs tied low until the
-chains are stitched in the layout.
+both levels. A tile has four chains, with outputs tied low until they are
+stitched in its layout. The top has twelve. Chains 0 to 3 pass through tiles
+0 to 3 in order and chains 4 to 7 through tiles 4 to 7, linked in the RTL.
+Chains 8 to 11 are the top's own, with outputs tied low until the layout
+stitches the top's flops onto them.
 
 Physical plan
 -------------

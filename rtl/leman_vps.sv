@@ -43,8 +43,8 @@ module leman_vps
   input  logic         s_axil_rready,
 
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   // Register stages between the centre and the tiles, on each bus
@@ -52,11 +52,22 @@ module leman_vps
   localparam int VIS_BUS_STAGES = 1;
   localparam int RES_BUS_STAGES = 0;
 
+  // Register stages between the control strip and the centre, each way
+  localparam int LINK_STAGES = 2;
+
+  // Register stages from the sequencer to each user of the run registers, and
+  // on the record and source responses to each feeder
+  localparam int RUN_STAGES = 1;
+  localparam int RESPONSE_STAGES = 1;
+
   // RESET
   logic tile_rst_n;
   logic core_rst_n;
+  logic strip_stage_rst_n;
+  logic strip_rst_n;
 
   // CONTROL
+  logic        axil_rst_n;
   logic        axil_req;
   logic        axil_req_write;
   logic [9:0]  axil_req_word;
@@ -84,6 +95,35 @@ module leman_vps
   logic [7:0]  run_ns_m1;
   logic [23:0] run_rho;
   logic        run_end;
+
+  // CONTROL STRIP SIDE OF THE LINK
+  logic        strip_start_request;
+  logic        strip_swap_request;
+  logic [7:0]  strip_nb_m1;
+  logic [7:0]  strip_ns_m1;
+  logic [23:0] strip_rho;
+  logic        strip_busy;
+  logic        strip_start_pending;
+  logic        strip_swap_pending;
+  logic        strip_active_bank;
+  logic        strip_tab_open;
+  logic        strip_run_done;
+  logic [31:0] strip_run_cycles;
+  logic        strip_vis_error;
+  logic        strip_tab_error;
+
+  // RUN REGISTER COPIES
+  logic        west_run_start;
+  logic [7:0]  west_run_nb_m1;
+  logic [7:0]  west_run_ns_m1;
+  logic [23:0] west_run_rho;
+  logic        east_run_start;
+  logic [7:0]  east_run_nb_m1;
+  logic [7:0]  east_run_ns_m1;
+  logic [23:0] east_run_rho;
+  logic        stream_run_start;
+  logic        stream_run_active;
+  logic [7:0]  stream_run_nb_m1;
 
   // TABLES
   logic         tab_open;
@@ -128,11 +168,19 @@ module leman_vps
   logic [31:0]            west_bl_rsp_w;
   logic [35:0]            west_bl_rsp_gain_p;
   logic [35:0]            west_bl_rsp_gain_q;
+  logic                   west_record_valid;
+  logic [31:0]            west_record_u;
+  logic [31:0]            west_record_v;
+  logic [31:0]            west_record_w;
+  logic [35:0]            west_record_gain_p;
+  logic [35:0]            west_record_gain_q;
   logic                   west_src_slot;
   logic                   west_src_req_valid;
   logic [7:0]             west_src_req_index;
   logic                   west_src_rsp_valid;
   logic [77:0]            west_src_rsp_data;
+  logic                   west_source_valid;
+  logic [77:0]            west_source_data;
   logic [3:0]             west_feeder_op_valid;
   logic [127:0]           west_feeder_op_data;
   logic [3:0]             west_feeder_op_credit;
@@ -151,11 +199,19 @@ module leman_vps
   logic [31:0]            east_bl_rsp_w;
   logic [35:0]            east_bl_rsp_gain_p;
   logic [35:0]            east_bl_rsp_gain_q;
+  logic                   east_record_valid;
+  logic [31:0]            east_record_u;
+  logic [31:0]            east_record_v;
+  logic [31:0]            east_record_w;
+  logic [35:0]            east_record_gain_p;
+  logic [35:0]            east_record_gain_q;
   logic                   east_src_slot;
   logic                   east_src_req_valid;
   logic [7:0]             east_src_req_index;
   logic                   east_src_rsp_valid;
   logic [77:0]            east_src_rsp_data;
+  logic                   east_source_valid;
+  logic [77:0]            east_source_data;
   logic [3:0]             east_feeder_op_valid;
   logic [127:0]           east_feeder_op_data;
   logic [3:0]             east_feeder_op_credit;
@@ -174,6 +230,7 @@ module leman_vps
   logic [TILES-1:0]       collect_res_valid;
   logic [TILES-1:0][47:0] collect_res_data;
   logic [TILES-1:0]       collect_res_credit;
+  logic [TILES-1:0][3:0]  tile_scan_in;
   logic [TILES-1:0][3:0]  tile_scan_out;
   logic                   unused_scan;
 
@@ -204,17 +261,29 @@ module leman_vps
 
   // RESET STAGES
   // The first stage feeds the tiles, which register it once more, so the top
-  // and the tiles leave reset on the same edge.
+  // and the tiles leave reset on the same edge. Both copies below carry keep,
+  // because synthesis merges equal registers unless every one of them has it.
+  (* keep *)
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_n;
     core_rst_n <= tile_rst_n;
+  end
+
+  // The control strip makes its own copy of the core reset with the same two
+  // stages, so that the slave and the registers see the core enter and leave
+  // reset on the same edges without a wire from the centre.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    strip_stage_rst_n <= rst_n;
+    strip_rst_n <= strip_stage_rst_n;
   end
 
   // AXI4-LITE AND REGISTERS
   vps_axil_slave u_axil_slave (
     .s_axil_aclk    (s_axil_aclk),
     .s_axil_aresetn (s_axil_aresetn),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (strip_rst_n),
+    .axil_rst_n     (axil_rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -242,10 +311,12 @@ module leman_vps
     .ack_error      (regs_ack_error)
   );
 
-  vps_regs u_regs (
+  vps_regs #(
+    .LINK_STAGES (LINK_STAGES)
+  ) u_regs (
     .clk           (clk),
-    .rst_n         (core_rst_n),
-    .axil_rst_n    (s_axil_aresetn),
+    .rst_n         (strip_rst_n),
+    .axil_rst_n    (axil_rst_n),
     .req           (axil_req),
     .req_write     (axil_req_write),
     .req_word      (axil_req_word),
@@ -254,21 +325,49 @@ module leman_vps
     .ack           (regs_ack),
     .ack_rdata     (regs_ack_rdata),
     .ack_error     (regs_ack_error),
-    .start_request (start_request),
-    .swap_request  (swap_request),
-    .nb_m1         (nb_m1),
-    .ns_m1         (ns_m1),
-    .rho           (rho),
-    .busy          (busy),
-    .start_pending (start_pending),
-    .swap_pending  (swap_pending),
-    .active_bank   (active_bank),
-    .tab_open      (tab_open),
-    .run_done      (run_done),
-    .run_cycles    (run_cycles),
-    .vis_error     (vis_error),
-    .tab_error     (tab_error),
+    .start_request (strip_start_request),
+    .swap_request  (strip_swap_request),
+    .nb_m1         (strip_nb_m1),
+    .ns_m1         (strip_ns_m1),
+    .rho           (strip_rho),
+    .busy          (strip_busy),
+    .start_pending (strip_start_pending),
+    .swap_pending  (strip_swap_pending),
+    .active_bank   (strip_active_bank),
+    .tab_open      (strip_tab_open),
+    .run_done      (strip_run_done),
+    .run_cycles    (strip_run_cycles),
+    .vis_error     (strip_vis_error),
+    .tab_error     (strip_tab_error),
     .irq           (irq)
+  );
+
+  // LINK BETWEEN THE STRIP AND THE CENTRE
+  // Both directions have the same depth, so the registers see the centre as a
+  // whole, LINK_STAGES cycles late. vps_regs holds each write's answer until
+  // its effect has come back.
+  vps_delay #(
+    .STAGES     (LINK_STAGES),
+    .BITS       (42),
+    .RESET_BITS (2)
+  ) u_link_out (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({strip_rho, strip_ns_m1, strip_nb_m1, strip_swap_request, strip_start_request}),
+    .sink   ({rho, ns_m1, nb_m1, swap_request, start_request})
+  );
+
+  vps_delay #(
+    .STAGES     (LINK_STAGES),
+    .BITS       (40),
+    .RESET_BITS (8)
+  ) u_link_back (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({run_cycles, tab_error, vis_error, run_done, tab_open, active_bank, swap_pending, start_pending,
+              busy}),
+    .sink   ({strip_run_cycles, strip_tab_error, strip_vis_error, strip_run_done, strip_tab_open,
+              strip_active_bank, strip_swap_pending, strip_start_pending, strip_busy})
   );
 
   // TABLE LOADER AND SEQUENCER
@@ -371,6 +470,96 @@ module leman_vps
     .src_list_read_data    (src_list_read_data)
   );
 
+  // RUN REGISTER COPIES
+  // One copy for each feeder and one for the stream units, all equally late,
+  // so that every unit sees the run's values together with its run_start.
+  vps_delay #(
+    .STAGES     (RUN_STAGES),
+    .BITS       (41),
+    .RESET_BITS (1)
+  ) u_run_west (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({run_rho, run_ns_m1, run_nb_m1, run_start}),
+    .sink   ({west_run_rho, west_run_ns_m1, west_run_nb_m1, west_run_start})
+  );
+
+  vps_delay #(
+    .STAGES     (RUN_STAGES),
+    .BITS       (41),
+    .RESET_BITS (1)
+  ) u_run_east (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({run_rho, run_ns_m1, run_nb_m1, run_start}),
+    .sink   ({east_run_rho, east_run_ns_m1, east_run_nb_m1, east_run_start})
+  );
+
+  vps_delay #(
+    .STAGES     (RUN_STAGES),
+    .BITS       (10),
+    .RESET_BITS (2)
+  ) u_run_stream (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({run_nb_m1, run_active, run_start}),
+    .sink   ({stream_run_nb_m1, stream_run_active, stream_run_start})
+  );
+
+  // FEEDER RESPONSES
+  // The sequencer's response registers serve both feeders, which sit at the
+  // two ends of the centre. Each feeder takes its responses through its own
+  // stage, because the valid enables wide registers inside it. A record holds
+  // for four cycles and a source entry is taken on its valid cycle, so both
+  // stages load every cycle.
+  vps_delay #(
+    .STAGES     (RESPONSE_STAGES),
+    .BITS       (169),
+    .RESET_BITS (1)
+  ) u_record_west (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({west_bl_rsp_gain_q, west_bl_rsp_gain_p, west_bl_rsp_w, west_bl_rsp_v, west_bl_rsp_u,
+              west_bl_rsp_valid}),
+    .sink   ({west_record_gain_q, west_record_gain_p, west_record_w, west_record_v, west_record_u,
+              west_record_valid})
+  );
+
+  vps_delay #(
+    .STAGES     (RESPONSE_STAGES),
+    .BITS       (169),
+    .RESET_BITS (1)
+  ) u_record_east (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({east_bl_rsp_gain_q, east_bl_rsp_gain_p, east_bl_rsp_w, east_bl_rsp_v, east_bl_rsp_u,
+              east_bl_rsp_valid}),
+    .sink   ({east_record_gain_q, east_record_gain_p, east_record_w, east_record_v, east_record_u,
+              east_record_valid})
+  );
+
+  vps_delay #(
+    .STAGES     (RESPONSE_STAGES),
+    .BITS       (79),
+    .RESET_BITS (1)
+  ) u_source_west (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({west_src_rsp_data, west_src_rsp_valid}),
+    .sink   ({west_source_data, west_source_valid})
+  );
+
+  vps_delay #(
+    .STAGES     (RESPONSE_STAGES),
+    .BITS       (79),
+    .RESET_BITS (1)
+  ) u_source_east (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .source ({east_src_rsp_data, east_src_rsp_valid}),
+    .sink   ({east_source_data, east_source_valid})
+  );
+
   // TABLE SRAMS
   vps_sram_256x128 u_bl_tab_0 (
     .clk        (clk),
@@ -423,24 +612,24 @@ module leman_vps
   ) u_feeder_west (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .run_start       (run_start),
-    .run_nb_m1       (run_nb_m1),
-    .run_ns_m1       (run_ns_m1),
-    .run_rho         (run_rho),
+    .run_start       (west_run_start),
+    .run_nb_m1       (west_run_nb_m1),
+    .run_ns_m1       (west_run_ns_m1),
+    .run_rho         (west_run_rho),
     .bl_req_valid    (west_bl_req_valid),
     .bl_req_baseline (west_bl_req_baseline),
     .bl_req_ready    (west_bl_req_ready),
-    .bl_rsp_valid    (west_bl_rsp_valid),
-    .bl_rsp_u        (west_bl_rsp_u),
-    .bl_rsp_v        (west_bl_rsp_v),
-    .bl_rsp_w        (west_bl_rsp_w),
-    .bl_rsp_gain_p   (west_bl_rsp_gain_p),
-    .bl_rsp_gain_q   (west_bl_rsp_gain_q),
+    .bl_rsp_valid    (west_record_valid),
+    .bl_rsp_u        (west_record_u),
+    .bl_rsp_v        (west_record_v),
+    .bl_rsp_w        (west_record_w),
+    .bl_rsp_gain_p   (west_record_gain_p),
+    .bl_rsp_gain_q   (west_record_gain_q),
     .src_slot        (west_src_slot),
     .src_req_valid   (west_src_req_valid),
     .src_req_index   (west_src_req_index),
-    .src_rsp_valid   (west_src_rsp_valid),
-    .src_rsp_data    (west_src_rsp_data),
+    .src_rsp_valid   (west_source_valid),
+    .src_rsp_data    (west_source_data),
     .op_valid        (west_feeder_op_valid),
     .op_data         (west_feeder_op_data),
     .op_credit       (west_feeder_op_credit)
@@ -451,24 +640,24 @@ module leman_vps
   ) u_feeder_east (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .run_start       (run_start),
-    .run_nb_m1       (run_nb_m1),
-    .run_ns_m1       (run_ns_m1),
-    .run_rho         (run_rho),
+    .run_start       (east_run_start),
+    .run_nb_m1       (east_run_nb_m1),
+    .run_ns_m1       (east_run_ns_m1),
+    .run_rho         (east_run_rho),
     .bl_req_valid    (east_bl_req_valid),
     .bl_req_baseline (east_bl_req_baseline),
     .bl_req_ready    (east_bl_req_ready),
-    .bl_rsp_valid    (east_bl_rsp_valid),
-    .bl_rsp_u        (east_bl_rsp_u),
-    .bl_rsp_v        (east_bl_rsp_v),
-    .bl_rsp_w        (east_bl_rsp_w),
-    .bl_rsp_gain_p   (east_bl_rsp_gain_p),
-    .bl_rsp_gain_q   (east_bl_rsp_gain_q),
+    .bl_rsp_valid    (east_record_valid),
+    .bl_rsp_u        (east_record_u),
+    .bl_rsp_v        (east_record_v),
+    .bl_rsp_w        (east_record_w),
+    .bl_rsp_gain_p   (east_record_gain_p),
+    .bl_rsp_gain_q   (east_record_gain_q),
     .src_slot        (east_src_slot),
     .src_req_valid   (east_src_req_valid),
     .src_req_index   (east_src_req_index),
-    .src_rsp_valid   (east_src_rsp_valid),
-    .src_rsp_data    (east_src_rsp_data),
+    .src_rsp_valid   (east_source_valid),
+    .src_rsp_data    (east_source_data),
     .op_valid        (east_feeder_op_valid),
     .op_data         (east_feeder_op_data),
     .op_credit       (east_feeder_op_credit)
@@ -529,9 +718,9 @@ module leman_vps
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .run_start        (run_start),
-    .run_active       (run_active),
-    .run_nb_m1        (run_nb_m1),
+    .run_start        (stream_run_start),
+    .run_active       (stream_run_active),
+    .run_nb_m1        (stream_run_nb_m1),
     .slot_free        (vis_slot_free),
     .write_request    (vis_write_request),
     .write_address    (vis_write_address),
@@ -605,7 +794,7 @@ module leman_vps
     .res_data   (tile_res_data[0]),
     .res_credit (tile_res_credit[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
+    .scan_in    (tile_scan_in[0]),
     .scan_out   (tile_scan_out[0])
   );
 
@@ -622,7 +811,7 @@ module leman_vps
     .res_data   (tile_res_data[1]),
     .res_credit (tile_res_credit[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
+    .scan_in    (tile_scan_in[1]),
     .scan_out   (tile_scan_out[1])
   );
 
@@ -639,7 +828,7 @@ module leman_vps
     .res_data   (tile_res_data[2]),
     .res_credit (tile_res_credit[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
+    .scan_in    (tile_scan_in[2]),
     .scan_out   (tile_scan_out[2])
   );
 
@@ -656,7 +845,7 @@ module leman_vps
     .res_data   (tile_res_data[3]),
     .res_credit (tile_res_credit[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
+    .scan_in    (tile_scan_in[3]),
     .scan_out   (tile_scan_out[3])
   );
 
@@ -673,7 +862,7 @@ module leman_vps
     .res_data   (tile_res_data[4]),
     .res_credit (tile_res_credit[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
+    .scan_in    (tile_scan_in[4]),
     .scan_out   (tile_scan_out[4])
   );
 
@@ -690,7 +879,7 @@ module leman_vps
     .res_data   (tile_res_data[5]),
     .res_credit (tile_res_credit[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
+    .scan_in    (tile_scan_in[5]),
     .scan_out   (tile_scan_out[5])
   );
 
@@ -707,7 +896,7 @@ module leman_vps
     .res_data   (tile_res_data[6]),
     .res_credit (tile_res_credit[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
+    .scan_in    (tile_scan_in[6]),
     .scan_out   (tile_scan_out[6])
   );
 
@@ -724,12 +913,27 @@ module leman_vps
     .res_data   (tile_res_data[7]),
     .res_credit (tile_res_credit[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
+    .scan_in    (tile_scan_in[7]),
     .scan_out   (tile_scan_out[7])
   );
 
-  assign scan_out = '0;
-  assign unused_scan = ^tile_scan_out;
+  // SCAN CHAINS
+  // Chains 0 to 3 run through tiles 0 to 3 and chains 4 to 7 through tiles 4
+  // to 7, each tile's chain i feeding the next tile's. Chains 8 to 11 are left
+  // to the layout, which stitches the top's own flops onto them.
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile % TILES_PER_FEEDER == 0)
+        tile_scan_in[tile] = scan_in[tile +: 4];
+      else
+        tile_scan_in[tile] = tile_scan_out[tile-1];
+    end
+  end
+
+  assign scan_out[3:0] = tile_scan_out[3];
+  assign scan_out[7:4] = tile_scan_out[7];
+  assign scan_out[11:8] = '0;
+  assign unused_scan = ^scan_in[11:8];
 
   // RESIDUAL PATH
   vps_bus_stage #(
@@ -751,7 +955,7 @@ module leman_vps
   vps_res_collect u_res_collect (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .run_start       (run_start),
+    .run_start       (stream_run_start),
     .scan_en         (scan_en),
     .res_valid       (collect_res_valid),
     .res_data        (collect_res_data),
@@ -769,8 +973,8 @@ module leman_vps
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .run_start        (run_start),
-    .run_nb_m1        (run_nb_m1),
+    .run_start        (stream_run_start),
+    .run_nb_m1        (stream_run_nb_m1),
     .run_end          (run_end),
     .m_res_tdata      (m_res_tdata),
     .m_res_tvalid     (m_res_tvalid),

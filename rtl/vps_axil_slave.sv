@@ -2,7 +2,8 @@
 module vps_axil_slave (
   input  logic        s_axil_aclk,
   input  logic        s_axil_aresetn,
-  input  logic        core_rst_n,
+  input  logic        core_rst_n,        // strip copy of the core reset, on clk
+  output logic        axil_rst_n,        // s_axil_aresetn registered, for the clk side
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axil_awaddr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -50,6 +51,15 @@ module vps_axil_slave (
   logic read_done;
   logic [1:0] done_response;
   logic [31:0] done_data;
+
+  // RESET FOR THE REGISTERS
+  // The port is budgeted to arrive after the next clk edge, so the clk side
+  // takes this registered copy. The channel registers below stay on the port
+  // itself, so that an access offered in the first cycle after the reset is
+  // taken at once.
+  always_ff @(posedge s_axil_aclk) begin
+    axil_rst_n <= s_axil_aresetn;
+  end
 
   assign s_axil_awready = write_ready;
   assign s_axil_wready = write_ready;

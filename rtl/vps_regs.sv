@@ -1,10 +1,12 @@
 // Configuration and status registers, answering the AXI4-Lite slave's requests.
 module vps_regs
   import vps_pkg::*;
-(
+#(
+  parameter int LINK_STAGES = 2          // register stages to the centre, each way
+) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        axil_rst_n,
+  input  logic        axil_rst_n,        // registered slave reset
   input  logic        req,
   input  logic        req_write,
   input  logic [9:0]  req_word,
@@ -44,12 +46,18 @@ module vps_regs
   localparam logic [2:0] WORD_RHO = 3'd6;
   localparam logic [2:0] WORD_RUN_CYCLES = 3'd7;
 
+  // A write is answered once its effect is back in the status inputs: the way
+  // out, the sequencer's register and the way back.
+  localparam int SETTLE_CYCLES = 2 * LINK_STAGES + 1;
+  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
+
   logic        irq_enable;
   logic        done;
   logic        vis_error_seen;
   logic        tab_error_seen;
 
   logic        access;
+  logic [SETTLE_BITS-1:0] settle;
   logic        mapped;
   logic [2:0]  word;
   logic        writable;
@@ -65,9 +73,9 @@ module vps_regs
 
   // DECODE
   // An access is performed once, on the first cycle that req is seen without
-  // ack. It is held off during the slave's reset so that a request cleared by
-  // that reset is never performed.
-  assign access = req & ~ack & axil_rst_n;
+  // ack or a settling write. It is held off during the slave's reset so that a
+  // request cleared by that reset is not performed after it.
+  assign access = req & ~ack & (settle == '0) & axil_rst_n;
   assign mapped = (req_word[9:3] == 7'd0);
   assign word = req_word[2:0];
   assign writable = mapped & (word != WORD_ID) & (word != WORD_CONFIG) & (word != WORD_RUN_CYCLES);
@@ -96,13 +104,24 @@ module vps_regs
   end
 
   // HANDSHAKE
+  // The control and status signals cross to the centre over register stages,
+  // so the status inputs show the centre some cycles late. A write is
+  // acknowledged only when its effect there has come back (a START already
+  // reads as pending or busy, or not at all if it was refused), so a read
+  // never sees the state from before a write that was answered.
   always_ff @(posedge clk) begin
     if (!rst_n || !axil_rst_n) begin
       ack <= 1'b0;
       ack_error <= 1'b0;
+      settle <= '0;
     end else if (access) begin
-      ack <= 1'b1;
+      ack <= ~req_write;
       ack_error <= req_write ? ~writable : ~mapped;
+      if (req_write)
+        settle <= SETTLE_BITS'(SETTLE_CYCLES);
+    end else if (settle != '0) begin
+      ack <= settle == SETTLE_BITS'(1);
+      settle <= settle - 1'b1;
     end else if (!req) begin
       ack <= 1'b0;
     end

@@ -117,6 +117,8 @@ module vps_sequencer (
   logic         source_read_west;
   logic         source_read_east;
   logic         source_read;
+  logic [7:0]   source_index_west;
+  logic [7:0]   source_index_east;
   logic [7:0]   source_index;
   logic [2:1]   source_west;
   logic [2:1]   source_east;
@@ -249,6 +251,7 @@ module vps_sequencer (
   assign e_bl_rsp_gain_q = record_gain_q;
 
   // SOURCE SLOTS
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
       slot_phase <= 3'b001;
@@ -256,14 +259,41 @@ module vps_sequencer (
       slot_phase <= {slot_phase[1:0], slot_phase[2]};
   end
 
-  assign w_src_slot = slot_phase[0];
-  assign e_src_slot = slot_phase[1];
+  // Each feeder gets its own copy of its slot bit, loaded a cycle ahead from the
+  // ring, so that its issue logic starts from a register beside it. The ring
+  // and the copies carry keep, which stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_src_slot <= 1'b1;
+      e_src_slot <= 1'b0;
+    end else begin
+      w_src_slot <= slot_phase[2];
+      e_src_slot <= slot_phase[0];
+    end
+  end
 
   // SOURCE READS
-  assign source_read_west = slot_phase[0] & w_src_req_valid;
-  assign source_read_east = slot_phase[1] & e_src_req_valid;
+  // The requests come from logic at the two ends of the centre, so each is
+  // registered here before the two meet. A feeder asks only in its own slot,
+  // which keeps the registered requests apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_read_west <= 1'b0;
+      source_read_east <= 1'b0;
+    end else begin
+      source_read_west <= slot_phase[0] & w_src_req_valid;
+      source_read_east <= slot_phase[1] & e_src_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    source_index_west <= w_src_req_index;
+    source_index_east <= e_src_req_index;
+  end
+
   assign source_read = source_read_west | source_read_east;
-  assign source_index = source_read_west ? w_src_req_index : e_src_req_index;
+  assign source_index = source_read_west ? source_index_west : source_index_east;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,10 +324,10 @@ module vps_sequencer (
   assign write_source = tab_wr_valid & (tab_wr_dest == DEST_SOURCE);
 
   // The loader writes at most one entry a cycle, so one data register serves
-  // every table SRAM.
+  // every table SRAM. It loads every cycle, in step with the port registers,
+  // so that the loader's valid, a long wire away, enables no data bits.
   always_ff @(posedge clk) begin
-    if (tab_wr_valid)
-      table_write_data <= tab_wr_data;
+    table_write_data <= tab_wr_data;
   end
 
   assign bl_tab_0_write_data = table_write_data;

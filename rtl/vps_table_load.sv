@@ -21,6 +21,7 @@ module vps_table_load (
   localparam logic [1:0] DEST_DISCARD = 2'd3;
 
   // input side
+  logic         run_hold;
   logic         accept;
   logic         in_packet;
   logic [1:0]   packet_dest;
@@ -67,11 +68,25 @@ module vps_table_load (
     end
   end
 
+  // RUN COPY
+  // The loader keeps its own copy of run_active, because the port move below
+  // enables every write register. It rises a cycle late, which is safe because
+  // s_tab_tready is held low from the START request until the cycle after the
+  // run has begun, and it falls a cycle late, which only holds a source-list
+  // beat one cycle longer.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_hold <= 1'b0;
+    else
+      run_hold <= run_active;
+  end
+
   // PORT REGISTER
   // A source-list beat stays here while a run is active. The data registers
   // load without regard to tvalid, so that tvalid drives only the few control
   // registers and its fanout stays inside the port budget.
-  assign port_move = port_valid & ~(run_active & (port_dest == DEST_SOURCE));
+  assign port_move = port_valid & ~(run_hold & (port_dest == DEST_SOURCE));
   assign port_free = ~port_valid | port_move;
   assign port_from_skid = port_free & skid_valid;
   assign port_from_input = port_free & ~skid_valid;
@@ -117,7 +132,7 @@ module vps_table_load (
     if (!rst_n)
       s_tab_tready <= 1'b0;
     else
-      s_tab_tready <= ~skid_valid_next & ~(start_hold & ~in_packet_next) & ~(run_active & in_packet_next & (packet_dest_next == DEST_SOURCE));
+      s_tab_tready <= ~skid_valid_next & ~(start_hold & ~in_packet_next) & ~(run_hold & in_packet_next & (packet_dest_next == DEST_SOURCE));
   end
 
   // OPEN PACKET
