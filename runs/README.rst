@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one implementation run at 943 ps. Setup figures are at SS
+(WC libraries, 5% derates, 28 ps uncertainty), hold at FF, read by the flow's
+own reports unless the record says otherwise; they are not sign-off figures.
+Figures that rest on the SRAMs' typical-only model are estimates. Commit is
+the RTL and scripts the run was made from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area / util
+   * - `tile-p1 <tile_p1.rst>`_
+     - vps_tile
+     - 8fd3258 (RTL), scripts as in 89d50fd
+     - CTS
+     - +17.3 at place, +0.3 after CTS
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 80.4 x 119.9 um, 54.8% after CTS
+   * - `tile-r1 <tile_r1.rst>`_
+     - vps_tile
+     - e4ad3c5
+     - detailed route
+     - -9.9 at global route
+     - -32
+     - +10.0 at global route
+     - 0
+     - 0 (router)
+     - 29,392 cells
+   * - `top-p1 <top_p1.rst>`_
+     - leman_vps
+     - 8fd3258
+     - placement
+     - -494.5
+     - -157,700
+     - not run
+     - not run
+     - not run
+     - 931.8 x 124.2 um, 45.0%
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - checks
+     - result
+   * - `bench-m1 <bench_m1.rst>`_
+     - 5e719d5
+     - ``signoff --only lock,design,bench,mutants``
+     - bench 12 of 12; mutants 28 of 30 and 18 of 20 caught
