@@ -28,6 +28,7 @@
     "rtl/vps_feeder_gain.sv",
     "rtl/vps_feeder_multiplier.sv",
     "rtl/vps_feeder_phase.sv",
+    "rtl/vps_feeder_tree.sv",
     "rtl/vps_feeder.sv",
     "rtl/vps_axil_slave.sv",
     "rtl/vps_regs.sv",

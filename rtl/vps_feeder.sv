@@ -34,8 +34,8 @@ module vps_feeder
 );
 
   localparam int QUEUE_DEPTH = 4;         // holds source responses up to 12 cycles late
-  localparam int PHASE_LATENCY = 9;       // start to phi0 out of vps_feeder_phase
-  localparam int PHASOR_LATENCY = 12;     // register stages of vps_phasor
+  localparam int PHASE_LATENCY = 8;       // start to phi0 out of vps_feeder_phase
+  localparam int PHASOR_LATENCY = 10;     // register stages of vps_phasor
   localparam int START_LOAD = PHASE_LATENCY + PHASOR_LATENCY;
   localparam int STEP_LOAD = START_LOAD + 1;
   localparam int START_FIELDS = (START_LOAD - 1) / 3;
@@ -47,7 +47,7 @@ module vps_feeder
     TILE_WAITING,       // wants its next record
     TILE_LOADING,       // record requested, gain product pending
     TILE_READY,
-    TILE_DRAINING       // last word issued, record still read by the datapath
+    TILE_DRAINING       // last word issued, gain product not yet in its word
   } tile_state_t;
 
   typedef enum logic [1:0] {
@@ -176,9 +176,8 @@ module vps_feeder
   logic        field_first [FIELD_STAGES];
   logic        field_last [FIELD_STAGES];
   logic        field_pad [FIELD_STAGES];
+  logic        field_final [FIELD_STAGES];
   logic [17:0] field_flux [FIELD_STAGES];
-  logic [35:0] field_gain [FIELD_STAGES];
-  logic        word_final_held;
   logic [1:0]  record_slot;
 
   always_ff @(posedge clk) begin
@@ -187,9 +186,8 @@ module vps_feeder
       field_first[0] <= queue_first[queue_read];
       field_last[0] <= queue_last[queue_read];
       field_pad[0] <= queue_pad[queue_read];
+      field_final[0] <= queue_final[queue_read];
       field_flux[0] <= queue_pad[queue_read] ? 18'd0 : src_rsp_data[77:60];
-      field_gain[0] <= record_gain[queue_slot[queue_read]];
-      word_final_held <= queue_final[queue_read];
     end
     for (int entry = 1; entry < FIELD_STAGES; entry++) begin
       if (stage[3*entry-1]) begin
@@ -197,8 +195,8 @@ module vps_feeder
         field_first[entry] <= field_first[entry-1];
         field_last[entry] <= field_last[entry-1];
         field_pad[entry] <= field_pad[entry-1];
+        field_final[entry] <= field_final[entry-1];
         field_flux[entry] <= field_flux[entry-1];
-        field_gain[entry] <= field_gain[entry-1];
       end
     end
   end
@@ -233,6 +231,13 @@ module vps_feeder
   );
 
   // OPERAND WORD
+  logic [35:0] word_gain;
+
+  assign word_gain = record_gain[field_slot[STEP_FIELDS]];
+
+  // The last field entry and the tile's gain product stay put from before a
+  // word is sent until the next word reaches that entry, so those fields
+  // load every cycle and still change only once a word.
   always_ff @(posedge clk) begin
     if (stage[START_LOAD-1]) begin
       op_data[OP_P0_RE +: PHASOR_BITS] <= field_pad[START_FIELDS] ? '0 : cosine;
@@ -241,12 +246,12 @@ module vps_feeder
     if (stage[STEP_LOAD-1]) begin
       op_data[OP_STEP_RE +: PHASOR_BITS] <= field_pad[STEP_FIELDS] ? '0 : cosine;
       op_data[OP_STEP_IM +: PHASOR_BITS] <= field_pad[STEP_FIELDS] ? '0 : sine;
-      op_data[OP_FLUX +: FLUX_BITS] <= field_flux[STEP_FIELDS];
-      op_data[OP_GAIN_RE +: PHASOR_BITS] <= field_gain[STEP_FIELDS][17:0];
-      op_data[OP_GAIN_IM +: PHASOR_BITS] <= field_gain[STEP_FIELDS][35:18];
-      op_data[OP_FIRST] <= field_first[STEP_FIELDS];
-      op_data[OP_LAST] <= field_last[STEP_FIELDS];
     end
+    op_data[OP_FLUX +: FLUX_BITS] <= field_flux[STEP_FIELDS];
+    op_data[OP_GAIN_RE +: PHASOR_BITS] <= word_gain[17:0];
+    op_data[OP_GAIN_IM +: PHASOR_BITS] <= word_gain[35:18];
+    op_data[OP_FIRST] <= field_first[STEP_FIELDS];
+    op_data[OP_LAST] <= field_last[STEP_FIELDS];
   end
 
   always_ff @(posedge clk) begin
@@ -260,7 +265,8 @@ module vps_feeder
   // RECORD REQUESTS
   // One request is outstanding at a time. The record is written into the
   // tile's registers when it arrives, and the tile becomes eligible once its
-  // gain product is ready.
+  // gain product is ready. A tile asks for its next record only when the
+  // last word of the current one has taken the gain product.
   request_state_t request_state;
   logic [1:0]     request_slot;
   logic [1:0]     waiting_slot;
@@ -341,7 +347,7 @@ module vps_feeder
   logic             release_record;
   logic [TILES_PER_FEEDER-1:0] issued;
 
-  assign release_record = stage[1] && word_final_held;
+  assign release_record = stage[STEP_LOAD-1] && field_final[STEP_FIELDS];
 
   always_comb begin
     for (int slot = 0; slot < TILES_PER_FEEDER; slot++) begin
@@ -390,7 +396,7 @@ module vps_feeder
               end
             end
             TILE_DRAINING: begin
-              if (release_record && (field_slot[0] == 2'(slot))) begin
+              if (release_record && (field_slot[STEP_FIELDS] == 2'(slot))) begin
                 if (baseline[slot] <= {1'b0, run_nb_m1}) begin
                   tile_state[slot] <= TILE_WAITING;
                 end else begin

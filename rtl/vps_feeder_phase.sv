@@ -1,16 +1,18 @@
 // Start phase and channel step of one source-baseline pair.
-module vps_feeder_phase (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        start,              // source valid, baseline u read now
-  input  logic [31:0] baseline_u,
-  input  logic [31:0] baseline_v,         // read the cycle after start
-  input  logic [31:0] baseline_w,         // read two cycles after start
-  input  logic [19:0] source_l,
-  input  logic [19:0] source_m,
-  input  logic [19:0] source_n1,
-  input  logic [23:0] rho,
-  output logic [19:0] phase               // phi0 9 cycles after start, dphi one cycle later
+module vps_feeder_phase
+  import vps_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  start,        // source valid, baseline u read now
+  input  logic [UVW_BITS-1:0]   baseline_u,
+  input  logic [UVW_BITS-1:0]   baseline_v,   // read the cycle after start
+  input  logic [UVW_BITS-1:0]   baseline_w,   // read two cycles after start
+  input  logic [LMN_BITS-1:0]   source_l,
+  input  logic [LMN_BITS-1:0]   source_m,
+  input  logic [LMN_BITS-1:0]   source_n1,
+  input  logic [RHO_BITS-1:0]   rho,
+  output logic [PHASE_BITS-1:0] phase         // phi0 8 cycles after start, dphi one cycle later
 );
 
   // SEQUENCE
@@ -56,7 +58,6 @@ module vps_feeder_phase (
   logic [52:0] partial_sum;
   logic [52:0] partial_carry;
   logic [52:0] distance_next;
-  logic [50:0] distance;
   logic        distance_negative;
 
   vps_feeder_multiplier #(
@@ -79,10 +80,29 @@ module vps_feeder_phase (
   always_ff @(posedge clk) begin
     running <= distance_next;
     if (step[3]) begin
-      distance <= distance_next[50:0];
       distance_negative <= distance_next[52];
     end
   end
+
+  // D SHIFT REGISTER
+  // D leaves 18 bits a cycle from the low end, with the bit below each window
+  // kept apart. Bit 50 is shifted in as a sign, which moves D*rho by a
+  // multiple of 2^51 only.
+  logic [50:0] multiplier;
+  logic        multiplier_below;
+  logic [18:0] window;
+
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      multiplier <= distance_next[50:0];
+      multiplier_below <= 1'b0;
+    end else begin
+      multiplier <= {{18{multiplier[50]}}, multiplier[50:18]};
+      multiplier_below <= multiplier[17];
+    end
+  end
+
+  assign window = {multiplier[17:0], multiplier_below};
 
   // START PHASE
   // wrap20(rnd(D, 7)) needs only D[26:0] and the sign of D.
@@ -90,52 +110,98 @@ module vps_feeder_phase (
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
-      start_phase <= distance[26:7] + {19'd0, distance[6] & (~distance_negative | (|distance[5:0]))};
+      start_phase <= multiplier[26:7] + {19'd0, multiplier[6] & (~distance_negative | (|multiplier[5:0]))};
     end
   end
 
   // D * rho
-  // rho is taken a byte at a time, high byte first, on a 51 x 8 multiplier.
-  // Only D*rho modulo 2^51 and its sign reach wrap20(rnd(D*rho, 31)), and the
-  // sign is that of D (a zero product rounds to zero either way).
-  logic [7:0]  rho_byte;
-  logic [50:0] scaled_sum;
-  logic [50:0] scaled_carry;
-  logic [50:0] scaled;
-  logic [50:0] scaled_addend;
-  logic [50:0] scaled_partial_sum;
-  logic [50:0] scaled_partial_carry;
-  logic        scaled_negative;
+  // rho is the multiplicand, so its multiples up to 4 rho need one adder, and
+  // D gives six radix-8 digits a cycle. Only D*rho modulo 2^51 and its sign
+  // reach wrap20(rnd(D*rho, 31)), and the sign is that of D (a zero product
+  // rounds to zero either way).
+  localparam int TREE_BITS = 43;
+  localparam int HIGH_BITS = TREE_BITS - 18;
 
+  // Each row is written with its sign bit inverted, which adds 2^26 at the
+  // weight of its digit. Below 2^51 those are the digits 0 to 8, and the
+  // retiring adder takes their sum back above bit 17.
+  localparam logic [50:0] ROW_OFFSETS = row_offsets();
+  localparam logic [17:0] CORRECTION_MIDDLE = ROW_OFFSETS[35:18];
+  localparam logic [17:0] CORRECTION_HIGH = {3'b000, ROW_OFFSETS[50:36]};
+
+  logic [RHO_BITS-1:0]       rho_held;
+  logic [25:0]               rho_triple;
+  logic [8:0][TREE_BITS-1:0] rows;
+  logic [TREE_BITS-1:0]      tree_sum;
+  logic [TREE_BITS-1:0]      tree_carry;
+  logic [HIGH_BITS-1:0]      high_sum;
+  logic [HIGH_BITS-1:0]      high_carry;
+  logic [17:0]               low_sum;
+  logic [17:0]               low_carry;
+
+  // rho comes from the run registers and stays for the run, so it is
+  // registered on entry.
   always_ff @(posedge clk) begin
-    if (step[3]) begin
-      rho_byte <= rho[23:16];
-    end else if (step[4]) begin
-      rho_byte <= rho[15:8];
-    end else begin
-      rho_byte <= rho[7:0];
-    end
+    rho_held <= rho;
+    rho_triple <= {2'b00, rho_held} + {1'b0, rho_held, 1'b0};
   end
 
-  vps_feeder_multiplier #(
-    .A_BITS       (51),
-    .B_BITS       (10),
-    .PRODUCT_BITS (51)
-  ) u_step_multiplier (
-    .clk           (clk),
-    .multiplicand  (distance),
-    .multiplier    ({2'b00, rho_byte}),
-    .product_sum   (scaled_sum),
-    .product_carry (scaled_carry)
+  for (genvar digit = 0; digit < 6; digit++) begin : g_digit
+    logic [2:0]  magnitude;
+    logic        negate;
+    logic [25:0] multiple;
+    assign {negate, magnitude} = booth8(window[3*digit+3:3*digit]);
+    assign multiple = (magnitude == 3'd1) ? {2'b00, rho_held}
+                    : (magnitude == 3'd2) ? {1'b0, rho_held, 1'b0}
+                    : (magnitude == 3'd3) ? rho_triple
+                    : (magnitude == 3'd4) ? {rho_held, 2'b00} : '0;
+    assign rows[digit] = TREE_BITS'({~negate, multiple ^ {26{negate}}}) << (3 * digit);
+  end
+
+  // negation ones, then the running sum in carry-save form
+  assign rows[6] = TREE_BITS'({g_digit[5].negate, 2'b00, g_digit[4].negate, 2'b00, g_digit[3].negate, 2'b00,
+                               g_digit[2].negate, 2'b00, g_digit[1].negate, 2'b00, g_digit[0].negate});
+  assign rows[7] = step[4] ? '0 : TREE_BITS'(high_sum);
+  assign rows[8] = step[4] ? '0 : TREE_BITS'(high_carry);
+
+  vps_feeder_tree #(
+    .ROWS (9),
+    .BITS (TREE_BITS)
+  ) u_step_tree (
+    .rows  (rows),
+    .sum   (tree_sum),
+    .carry (tree_carry)
   );
 
-  assign scaled_addend = step[5] ? '0 : {scaled[42:0], 8'd0};
-  assign scaled_partial_sum = scaled_addend ^ scaled_sum ^ scaled_carry;
-  assign scaled_partial_carry = {(scaled_addend[49:0] & scaled_sum[49:0]) | (scaled_addend[49:0] & scaled_carry[49:0]) | (scaled_sum[49:0] & scaled_carry[49:0]), 1'b0};
+  // The 18 low bits leave the tree every cycle, the rest stay in it.
+  always_ff @(posedge clk) begin
+    high_sum <= tree_sum[TREE_BITS-1:18];
+    high_carry <= tree_carry[TREE_BITS-1:18];
+    low_sum <= tree_sum[17:0];
+    low_carry <= tree_carry[17:0];
+  end
+
+  // RETIRED BITS
+  // Bits 0 to 17 of D*rho leave in step 5, bits 18 to 35 in step 6 and bits
+  // 36 to 50 in step 7, each with the carry of the ones before.
+  logic [17:0] correction;
+  logic [1:0]  retired_carry;
+  logic [19:0] retired;
+  logic        sticky;
+  logic [5:0]  middle;
+  logic        scaled_negative;
+
+  assign correction = step[6] ? CORRECTION_MIDDLE : step[7] ? CORRECTION_HIGH : '0;
+  assign retired = {2'b00, low_sum} + {2'b00, low_carry} + {2'b00, correction} + {18'd0, step[5] ? 2'b00 : retired_carry};
 
   always_ff @(posedge clk) begin
-    scaled <= scaled_partial_sum + scaled_partial_carry;
+    retired_carry <= retired[19:18];
+    if (step[5]) begin
+      sticky <= |retired[17:0];
+    end
     if (step[6]) begin
+      sticky <= sticky | (|retired[11:0]);
+      middle <= retired[17:12];
       scaled_negative <= distance_negative;
     end
   end
@@ -143,10 +209,27 @@ module vps_feeder_phase (
   // PHASE OUT
   logic [19:0] step_phase;
 
-  assign step_phase = scaled[50:31] + {19'd0, scaled[30] & (~scaled_negative | (|scaled[29:0]))};
+  assign step_phase = {retired[14:0], middle[5:1]} + {19'd0, middle[0] & (~scaled_negative | sticky)};
 
   always_ff @(posedge clk) begin
-    phase <= step[7] ? start_phase : step_phase;
+    phase <= step[7] ? step_phase : start_phase;
   end
+
+  // radix-8 digit of a window as {negate, magnitude}
+  function automatic logic [3:0] booth8(input logic [3:0] bits);
+    int value;
+    value = -4 * int'(bits[3]) + 2 * int'(bits[2]) + int'(bits[1]) + int'(bits[0]);
+    return (value < 0) ? {1'b1, 3'(-value)} : {1'b0, 3'(value)};
+  endfunction
+
+  // 2^51 less the offsets of the rows of digits 0 to 8
+  function automatic logic [50:0] row_offsets();
+    logic [50:0] total;
+    total = '0;
+    for (int digit = 0; digit < 9; digit++) begin
+      total = total + (51'(1) << (26 + 3 * digit));
+    end
+    return -total;
+  endfunction
 
 endmodule
