@@ -5,8 +5,38 @@
 # are grouped by the net on their clock pin, groups are taken west to east by
 # their centre, each group runs a serpentine of stripes, and the whole order
 # is cut into equal chains. Chains invert (SDFH has QN only).
+# Chains that the RTL already runs through hardened blocks keep their ports:
+# only scan_in bits that drive nothing yet get a chain of this level's flops.
 set block [ord::get_db_block]
-set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+
+proc drives_nothing {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    return 1
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    return [expr {$output eq "NULL" || [llength [$output getITerms]] == 1}]
+  }
+  return 0
+}
+
+set free_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && [drives_nothing $bterm]} {
+    lappend free_inputs $index
+  }
+}
+set free_inputs [lsort -integer $free_inputs]
+set chains [llength $free_inputs]
+if {$chains == 0} {
+  error "scan_stitch: no free scan_in port"
+}
 set site [[lindex [$block getRows] 0] getSite]
 set stripe [expr {8 * [$site getHeight]}]
 
@@ -95,7 +125,8 @@ proc drive_port {name net} {
 set count [llength $order]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $order [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set previous [port_input_net scan_in\[$chain\]]
+  set port [lindex $free_inputs $chain]
+  set previous [port_input_net scan_in\[$port\]]
   foreach flop $members {
     set inst [lindex $flop 2]
     set si [$inst findITerm SI]
@@ -107,6 +138,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set previous [$qn getNet]
   }
-  drive_port scan_out\[$chain\] $previous
-  puts "scan_stitch: chain $chain has [llength $members] flops"
+  drive_port scan_out\[$port\] $previous
+  puts "scan_stitch: chain $port has [llength $members] flops"
 }
