@@ -3,7 +3,8 @@ bench-m1: testbench and mutants
 
 ``signoff run signoff/leman_vps.toml --only mutants`` on 5e719d5 caught 28
 of 30 mutants over all modules (bar 26) and 18 of 20 in control logic (bar
-14). An earlier draw on e4ad3c5 left six survivors; two got new tests
+14). On e7c688e (the smaller feeder) the draw moved and again caught 28 of
+30 and 18 of 20. An earlier draw on e4ad3c5 left six survivors; two got new tests
 (rounding carries of gain apply on every tile, and NS written with byte lane
 0 masked). Four survive, and no output shows them:
 
@@ -23,6 +24,19 @@ of 30 mutants over all modules (bar 26) and 18 of 20 in control logic (bar
    * - reset value of the east feeder's round-robin pointer
      - only which east tile gets the first word changes; data and order at
        the ports stay the same, and the specification fixes no start tile
+
+The draw on e7c688e adds one survivor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test fails
+   * - group-cycle counter of tile 2 not cleared at a group's start
+     - the 6-bit counter counts only inside a group, whose 64 cycles wrap it
+       to zero, so the clear writes the value already there; an induction
+       proof of the sequencer alone shows the two equal at 16 channels and
+       finds a difference at 12
 
 A bench copy that hashed every output pin on every cycle saw no difference
 for the first three in all twelve runs. The bench's twelve runs take 3.6 s of
