@@ -144,13 +144,13 @@ Ports of ``leman_vps``
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 8
      -
      - west
-     - scan chains 0 to 11. Chain ``i`` (0 to 3) runs through tiles 0 to 3 and
+     - scan chains 0 to 7. Chain ``i`` (0 to 3) runs through tiles 0 to 3 and
        chain ``4+i`` through tiles 4 to 7, as chain ``i`` of each tile in
-       order. Chains 8 to 11 hold the top's own flops, and ``scan_out[11:8]``
-       is low until they are stitched
+       order, then over a share of the top's own flops to ``scan_out``, which
+       is low until the chains are stitched
 
 Table entries
 -------------

@@ -352,10 +352,11 @@ Modes
 and both clocks run at 5 ns. Every flop is a scan flop, and every clock gate
 takes ``scan_en`` on its test enable. Scan ports are declared in the RTL at
 both levels. A tile has four chains, with outputs tied low until they are
-stitched in its layout. The top has twelve. Chains 0 to 3 pass through tiles
+stitched in its layout. The top has eight. Chains 0 to 3 pass through tiles
 0 to 3 in order and chains 4 to 7 through tiles 4 to 7, linked in the RTL.
-Chains 8 to 11 are the top's own, with outputs tied low until the layout
-stitches the top's flops onto them.
+The layout continues each chain from its last tile over an eighth of the
+top's own flops, ending near the west pins, so no chain runs from the east
+tiles to a pin in one cycle. Outputs are tied low until then.
 
 Physical plan
 -------------

@@ -43,8 +43,8 @@ module leman_vps
   input  logic         s_axil_rready,
 
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
 );
 
   // Register stages between the centre and the tiles, on each bus
@@ -232,7 +232,7 @@ module leman_vps
   logic [TILES-1:0]       collect_res_credit;
   logic [TILES-1:0][3:0]  tile_scan_in;
   logic [TILES-1:0][3:0]  tile_scan_out;
-  logic                   unused_scan;
+  (* keep *) logic [7:0]  scan_tail;
 
   // STAGING
   logic                     vis_slot_free;
@@ -919,8 +919,9 @@ module leman_vps
 
   // SCAN CHAINS
   // Chains 0 to 3 run through tiles 0 to 3 and chains 4 to 7 through tiles 4
-  // to 7, each tile's chain i feeding the next tile's. Chains 8 to 11 are left
-  // to the layout, which stitches the top's own flops onto them.
+  // to 7, each tile's chain i feeding the next tile's. The layout continues
+  // each chain from its tail over the top's own flops to scan_out, so that
+  // the last flop of every chain sits near the west pins.
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
       if (tile % TILES_PER_FEEDER == 0)
@@ -930,10 +931,9 @@ module leman_vps
     end
   end
 
-  assign scan_out[3:0] = tile_scan_out[3];
-  assign scan_out[7:4] = tile_scan_out[7];
-  assign scan_out[11:8] = '0;
-  assign unused_scan = ^scan_in[11:8];
+  assign scan_tail[3:0] = tile_scan_out[3];
+  assign scan_tail[7:4] = tile_scan_out[7];
+  assign scan_out = '0;
 
   // RESIDUAL PATH
   vps_bus_stage #(

@@ -33,4 +33,4 @@ lib = { slow = "build/vps_tile/views/vps_tile_ss.lib", typical = "build/vps_tile
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and the top's own chains (8 to 11) are added in the layout; chains 0 to 7 run through the tiles"
+reason = "scan flops are added in the layout, which continues each chain from its last tile over the top's own flops to scan_out"

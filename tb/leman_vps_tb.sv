@@ -115,8 +115,8 @@ module leman_vps_tb;
   logic s_axil_rvalid;
   logic s_axil_rready = 1'b0;
   logic scan_en = 1'b0;
-  logic [11:0] scan_in = '0;
-  logic [11:0] scan_out;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
 
   leman_vps dut (
     .clk            (clk),

@@ -33,9 +33,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 set free_inputs [lsort -integer $free_inputs]
-set chains [llength $free_inputs]
+
+# A level whose chains already run through hardened blocks names the pins
+# where they leave the last block (SCAN_CHAIN_TAILS, in scan_out order). Its
+# own flops then continue those chains instead of starting new ones.
+set tails {}
+if {[info exists ::env(SCAN_CHAIN_TAILS)] && [string trim $::env(SCAN_CHAIN_TAILS)] ne ""} {
+  set tails $::env(SCAN_CHAIN_TAILS)
+}
+set chains [expr {[llength $tails] ? [llength $tails] : [llength $free_inputs]}]
 if {$chains == 0} {
-  error "scan_stitch: no free scan_in port"
+  error "scan_stitch: no free scan_in port and no chain tail"
 }
 set site [[lindex [$block getRows] 0] getSite]
 set stripe [expr {8 * [$site getHeight]}]
@@ -122,11 +130,42 @@ proc drive_port {name net} {
   }
 }
 
+# The net on a block's scan output pin, made if the netlist left it open.
+proc tail_net {name} {
+  set block [ord::get_db_block]
+  lassign [split $name /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "scan_stitch: no instance $inst_name for chain tail $name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "scan_stitch: no pin $name"
+  }
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block scan_tail_[string map {/ _ [ _ ] {}} $name]]
+  }
+  return [$iterm getNet]
+}
+
+# Chains that continue from blocks take every chains-th flop of the order
+# run from east to west, so that all of them end in the west strip beside
+# the scan_out pins.
 set count [llength $order]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $order [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set port [lindex $free_inputs $chain]
-  set previous [port_input_net scan_in\[$port\]]
+  if {[llength $tails]} {
+    set members {}
+    set reversed [lreverse $order]
+    for {set index $chain} {$index < $count} {incr index $chains} {
+      lappend members [lindex $reversed $index]
+    }
+    set port $chain
+    set previous [tail_net [lindex $tails $chain]]
+  } else {
+    set members [lrange $order [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set port [lindex $free_inputs $chain]
+    set previous [port_input_net scan_in\[$port\]]
+  }
   foreach flop $members {
     set inst [lindex $flop 2]
     set si [$inst findITerm SI]

@@ -24,7 +24,7 @@ set axil_write [concat [bits s_axil_awaddr 12] {s_axil_awvalid s_axil_awready} \
   [bits s_axil_bresp 2] {s_axil_bvalid s_axil_bready}]
 set axil_read [concat [bits s_axil_araddr 12] {s_axil_arvalid s_axil_arready} \
   [bits s_axil_rdata 32] [bits s_axil_rresp 2] {s_axil_rvalid s_axil_rready}]
-set scan [concat scan_en [bits scan_in 12] [bits scan_out 12]]
+set scan [concat scan_en [bits scan_in 8] [bits scan_out 8]]
 set west [concat $scan {irq rst_n s_axil_aresetn} $axil_read {clk s_axil_aclk} $axil_write]
 set south_edge [expr {double([$die yMin]) / $units + 2.16}]
 set north_edge [expr {double([$die yMax]) / $units - 2.16}]
