@@ -1,20 +1,24 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+comma = ,
 
 # FLOW
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) can only
 # be barred from make's command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+# ORFS runs its steps one at a time, whatever -j the caller gave.
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(CURDIR)/build/vps_tile \
+TILE_WORK ?= $(CURDIR)/build/vps_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/vps_tile/base
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(TILE_WORK) \
 	$(if $(TILE_RTL),TILE_RTL='$(abspath $(TILE_RTL))')
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/leman_vps/config.mk WORK_HOME=$(CURDIR)/build/leman_vps \
-	$(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS))) \
+	$(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS))) $(if $(TILE_LEF),TILE_LEF=$(abspath $(TILE_LEF))) \
 	$(if $(TOP_RTL),TOP_RTL='$(abspath $(TOP_RTL))')
 
-STAGES = synth floorplan place cts route final
+STAGES = synth floorplan place cts grt route final
 
 # ORFS does not see changes to hook scripts. FROM=STAGE removes that stage's
 # results and all later ones before the target runs, e.g. make tile-cts FROM=place.
@@ -22,8 +26,7 @@ ORFS_STAGES = synth floorplan place cts route finish
 later = $(if $(filter $(firstword $(2)),$(1)),$(2),$(if $(2),$(call later,$(1),$(wordlist 2,9,$(2)))))
 CLEAN = $(if $(FROM),$(addprefix clean_,$(call later,$(FROM),$(ORFS_STAGES))))
 
-.PHONY: $(addprefix tile-,$(STAGES) abstract clean) $(addprefix top-,$(STAGES) clean)
-.PHONY: ci-flow
+.PHONY: $(addprefix tile-,$(STAGES) views clean) $(addprefix top-,$(STAGES) clean)
 
 tile-synth:
 	$(TILE_FLOW) $(CLEAN) synth
@@ -33,17 +36,33 @@ tile-place:
 	$(TILE_FLOW) $(CLEAN) place
 tile-cts:
 	$(TILE_FLOW) $(CLEAN) cts
+tile-grt:
+	$(TILE_FLOW) $(CLEAN) grt
 tile-route:
 	$(TILE_FLOW) $(CLEAN) route
 tile-final:
 	$(TILE_FLOW) $(CLEAN) finish
-# Until the tile is routed the top starts from its abstract after the tree: a
-# placed tile's abstract has no tree and puts 880 ps of clock net in its view.
-TILE_ABSTRACT_SOURCE ?= 4_cts
-tile-abstract:
-	$(TILE_FLOW) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) do-generate_abstract
+
+# VIEWS
+# The tile's LEF and one Liberty view a corner, each corner in a session of
+# its own. VIEW_STAGE=4_cts gives the top early views, whose clock latency
+# lies below the routed tile's.
+VIEW_STAGE ?= 6_final
+TILE_VIEWS_DIR ?= $(TILE_WORK)/views
+corner_libs = $$($(TILE_FLOW) -s --no-print-directory print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
+VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(TILE_RESULTS)/$(VIEW_STAGE).odb \
+	VIEW_SPEF=$(if $(filter 6_final,$(VIEW_STAGE)),$(TILE_RESULTS)/6_final.spef) \
+	VIEW_SDC=flow/constraints/vps_tile.sdc openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/tile_views.tcl
+tile-views:
+	mkdir -p $(TILE_VIEWS_DIR)
+	VIEW_LIB_FILES="$(call corner_libs,WC)" VIEW_NAME=vps_tile_ss VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ss.lib \
+		VIEW_LEF=$(TILE_RESULTS)/vps_tile.lef $(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_ss.log
+	VIEW_LIB_FILES="$(call corner_libs,TC)" VIEW_NAME=vps_tile_tt VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_tt.lib \
+		$(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_tt.log
+	VIEW_LIB_FILES="$(call corner_libs,BC)" VIEW_NAME=vps_tile_ff VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ff.lib \
+		$(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_ff.log
 tile-clean:
-	rm -rf build/vps_tile
+	rm -rf $(TILE_WORK)
 
 top-synth:
 	$(TOP_FLOW) $(CLEAN) synth
@@ -53,6 +72,8 @@ top-place:
 	$(TOP_FLOW) $(CLEAN) place
 top-cts:
 	$(TOP_FLOW) $(CLEAN) cts
+top-grt:
+	$(TOP_FLOW) $(CLEAN) grt
 top-route:
 	$(TOP_FLOW) $(CLEAN) route
 top-final:
@@ -68,23 +89,70 @@ IMAGE = QT_QPA_PLATFORM=offscreen GRID=0 openroad -no_init -exit flow/scripts/la
 
 .PHONY: tile-check top-check tile-image top-image
 tile-check:
-	LEVEL=vps_tile STAGE=$(STAGE) $(FLOORPLAN_CHECK)
+	LEVEL=vps_tile RESULTS=$(TILE_RESULTS) STAGE=$(STAGE) $(FLOORPLAN_CHECK)
 top-check:
 	LEVEL=leman_vps STAGE=$(STAGE) $(FLOORPLAN_CHECK)
 tile-image:
 	mkdir -p build/images
-	ODB=$(CURDIR)/build/vps_tile/results/asap7/vps_tile/base/$(STAGE).odb \
+	ODB=$(TILE_RESULTS)/$(STAGE).odb \
 		IMAGE=$(CURDIR)/build/images/vps_tile_$(STAGE).png RESOLUTION=0.2 $(IMAGE)
 top-image:
 	mkdir -p build/images
 	ODB=$(CURDIR)/build/leman_vps/results/asap7/leman_vps/base/$(STAGE).odb \
 		IMAGE=$(CURDIR)/build/images/leman_vps_$(STAGE).png RESOLUTION=0.6 $(IMAGE)
 
-# The tile from synthesis through global placement, in a folder of its own,
-# then the floorplan and scan check and sign-off's early checks on it.
-CI_RESULTS = build/ci/vps_tile/results/asap7/vps_tile/base
-ci-flow:
-	rm -rf build/ci/vps_tile
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(CURDIR)/build/ci/vps_tile place
-	LEVEL=vps_tile RESULTS=$(CI_RESULTS) $(FLOORPLAN_CHECK)
-	signoff run signoff/vps_tile.toml --early $(CI_RESULTS)/3_place.odb
+# CONTINUOUS INTEGRATION
+# Every step keeps its log and status in build/ci/steps. The independent parts
+# run side by side: sign-off's RTL checks of both levels beside the flow. The
+# flow takes the tile through global placement in a folder of its own, checks
+# its floorplan and scan and runs sign-off's early checks on it, then writes
+# views of the placed tile, against which the top is synthesized and checked
+# early. A step whose input failed counts as failed. The last line gives the
+# count, and make fails if any step did.
+CI_STEPS = signoff_top signoff_tile tile_place tile_check tile_early tile_views top_synth top_early
+CI_LOG = build/ci/steps
+CI_TILE = $(CURDIR)/build/ci/vps_tile
+CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
+CI_TOP = $(CURDIR)/build/ci/leman_vps
+CI_TOP_RESULTS = $(CI_TOP)/results/asap7/leman_vps/base
+
+ci_step = @mkdir -p $(CI_LOG); \
+	if { $(2) ; } > $(CI_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
+ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
+
+.PHONY: ci ci-flow ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+ci:
+	rm -rf build/ci
+	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-top-early ci-flow
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+		if grep -qsx passed $(CI_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-signoff-top:
+	$(call ci_step,signoff_top,signoff run signoff/leman_vps.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out build/ci/signoff_top -j 8)
+ci-signoff-tile:
+	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench --out build/ci/signoff_tile -j 8)
+
+ci-flow: ci-tile-check ci-tile-early
+ci-tile-place:
+	$(call ci_step,tile_place,rm -rf $(CI_TILE) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(CI_TILE) place)
+ci-tile-check: ci-tile-place
+	$(call ci_step,tile_check,$(call ci_after,tile_place) && LEVEL=vps_tile RESULTS=$(CI_RESULTS) $(FLOORPLAN_CHECK))
+ci-tile-early: ci-tile-place
+	$(call ci_step,tile_early,$(call ci_after,tile_place) && signoff run signoff/vps_tile.toml --early $(CI_RESULTS)/3_place.odb --out build/ci/early_tile)
+
+# The top needs only the tile's pins and arcs here, so views of the placed
+# tile serve.
+ci-tile-views: ci-tile-place
+	$(call ci_step,tile_views,$(call ci_after,tile_place) && $(MAKE) --no-print-directory tile-views TILE_WORK=$(CI_TILE) VIEW_STAGE=3_place)
+ci-top-synth: ci-tile-views
+	$(call ci_step,top_synth,$(call ci_after,tile_views) && rm -rf $(CI_TOP) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/leman_vps/config.mk \
+		WORK_HOME=$(CI_TOP) TILE_LEF=$(CI_RESULTS)/vps_tile.lef TILE_VIEWS=$(CI_TILE)/views synth)
+# Sign-off reads the tile's views from where its configuration names them. If
+# that names the tile's folder as tile_work under [vars], the check reads the
+# views of this run.
+CI_TOP_VARS = $(if $(shell grep -s '^tile_work *=' signoff/leman_vps.toml),-D tile_work=build/ci/vps_tile)
+ci-top-early: ci-top-synth
+	$(call ci_step,top_early,$(call ci_after,top_synth) && signoff run signoff/leman_vps.toml $(CI_TOP_VARS) \
+		--early $(CI_TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top)

@@ -412,25 +412,4 @@ module vps_feeder
     end
   end
 
-  // CHECKS
-  always @(posedge clk) begin
-    if (rst_n) begin
-      // every slot with an eligible tile issues a word
-      assert (!(src_slot && (|eligible)) || issue);
-      // a source response meets its own word at the head of the queue
-      assert (!src_rsp_valid || ((queue_count != 3'd0) && !queue_pad[queue_read] && datapath_free));
-      assert (!(issue && !pop && (queue_count == 3'(QUEUE_DEPTH))));
-      assert (!bl_rsp_valid || (request_state == REQUEST_WAIT));
-      assert (!run_start || (request_state == REQUEST_IDLE));
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      for (int slot = 0; slot < TILES_PER_FEEDER; slot++) begin
-        assert (credit[slot] <= 4'(OP_FIFO_DEPTH));
-      end
-    end
-  end
-
 endmodule

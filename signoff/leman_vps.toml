@@ -2,6 +2,10 @@ include = "signoff/leman_vps.limits.toml"
 design = "design.json"
 patience = 4
 
+# The tile's results folder; CI points it at its own tile run.
+[vars]
+tile_work = "build/vps_tile"
+
 [files]
 synth = "build/leman_vps/results/asap7/leman_vps/base/1_2_yosys.v"
 odb = "build/leman_vps/results/asap7/leman_vps/base/6_final.odb"
@@ -25,9 +29,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "vps_tile"
-lef = "build/vps_tile/results/asap7/vps_tile/base/vps_tile.lef"
-gds = "build/vps_tile/results/asap7/vps_tile/base/6_final.gds"
-lib = { slow = "build/vps_tile/views/vps_tile_ss.lib", typical = "build/vps_tile/views/vps_tile_tt.lib", fast = "build/vps_tile/views/vps_tile_ff.lib" }
+lef = "$tile_work/results/asap7/vps_tile/base/vps_tile.lef"
+gds = "$tile_work/results/asap7/vps_tile/base/6_final.gds"
+lib = { slow = "$tile_work/views/vps_tile_ss.lib", typical = "$tile_work/views/vps_tile_tt.lib", fast = "$tile_work/views/vps_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -17,17 +17,20 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/leman_vps.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # MACROS
-TILE_VIEWS ?= $(PROJECT_DIR)/build/vps_tile/results/asap7/vps_tile/base
+# The tile's LEF and its timing views, one a corner, written from the routed
+# tile (make tile-views).
+TILE_LEF ?= $(PROJECT_DIR)/build/vps_tile/results/asap7/vps_tile/base/vps_tile.lef
+TILE_VIEWS ?= $(PROJECT_DIR)/build/vps_tile/views
 SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/vps_tile.lef
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_slow.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_ss.lib
 
 # CORNERS
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_ff.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 
 # SYNTHESIS
@@ -41,15 +44,16 @@ export SYNTH_ARGS = -noabc
 # a core margin of 2.16 um. The core is exactly as tall as a tile. The centre
 # is sized from the first synthesis: 8,479 um2 of the top's own cells, plus 675
 # for scan (9,266 flops), plus 16% for the tree and repair, and 6,880 um2 of
-# SRAM make 17,499 um2, which at 52% needs 33,650 um2 outside the tiles. Less
-# the strip and channels (3,117 um2) that is a centre of 255 um.
-TOP_CENTRE ?= 255
-TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_VIEWS)/vps_tile.lef 2>/dev/null)
+# SRAM make 17,499 um2, which at 52% needs 33,650 um2 outside the tiles. Over
+# the tile's height, less the strip and channels (26 um), that gives the
+# centre's width: 202 um for a tile 147.42 um tall, and a die of about 5:1.
+TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
 ifeq ($(TILE_SIZE),)
-$(error no tile abstract in $(TILE_VIEWS): make tile-abstract first)
+$(error no tile LEF at $(TILE_LEF): make tile-views first)
 endif
 TILE_WIDTH := $(word 1,$(TILE_SIZE))
 TILE_HEIGHT := $(word 2,$(TILE_SIZE))
+TOP_CENTRE ?= $(shell python3 -c "print(round(33650 / $(TILE_HEIGHT) - 26, 1))")
 TOP_WIDTH := $(shell python3 -c "import math; print(round(math.ceil((4.32 + 8 + 18 + 8 * ($(TILE_WIDTH) + 0.432) + $(TOP_CENTRE)) / 0.432) * 0.432, 3))")
 TOP_HEIGHT := $(shell python3 -c "print(round($(TILE_HEIGHT) + 4.32, 3))")
 export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -75,6 +79,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # The stock metrics reports take minutes a stage at this size.
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+# Chains 0 to 7 leave the RTL at the last tile of each half; the top's own
+# flops continue them to scan_out.
+export SCAN_CHAIN_TAILS = $(foreach tile,3 7,$(foreach bit,0 1 2 3,u_tile_$(tile)/scan_out[$(bit)]))
 # Repair puts buffers on the long buses over the tiles. Legalizing moves them to
 # the nearest channel, up to half a tile away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}

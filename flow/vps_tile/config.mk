@@ -29,10 +29,13 @@ export SYNTH_ARGS = -noabc
 # FLOORPLAN
 # Sized from the scan netlist: 4,142 um2 at synthesis, plus 441 for the scan
 # flops (6,049 x 0.0729), plus 16% for the tree and repair, is 5,316 um2, which
-# at 58% needs 9,166 um2 of core. At a core height of 117.72 um that is 77.9 um
-# of core width, 80.35 um of die width on the 0.432 um grid.
-export TILE_WIDTH ?= 80.352
-export TILE_HEIGHT ?= 119.88
+# at 58% needs 9,166 um2 of core. The tile is tall and narrow, so that eight of
+# them, the centre and the control strip make a die of about 5:1. A width of
+# 152 pitches of 0.432 um (65.664 um) leaves 63.504 um of core, which needs
+# 144.3 um of core height. Rounded up to whole row pairs that is 145.26 um of
+# core (57.6%) and 147.42 um of die.
+export TILE_WIDTH ?= 65.664
+export TILE_HEIGHT ?= 147.42
 export DIE_AREA := 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA := 1.08 1.08 $(shell python3 -c "print(round($(TILE_WIDTH) - 1.08, 3), round($(TILE_HEIGHT) - 1.08, 3))")
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/tile_pins.tcl
@@ -52,6 +55,16 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
+# The 70 clock gates get a tree of their own, and the register tree waits for
+# them behind delay buffers. Buffers every 60 um, where the default cuts the
+# short gated trees into many segments, and leaf clusters of 20 sinks within
+# 30 um took a third of the buffers out of the gated trees and four delay
+# buffers out of the register tree. After the tree the registers' arrivals
+# spread 28 ps at SS, not 40, and the port registers sit within 11 ps of the
+# mean, not 20.
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
