@@ -361,11 +361,12 @@ tiles to a pin in one cycle. Outputs are tied low until then.
 Physical plan
 -------------
 
-The die is about 620 x 124 um, between the corner-turn buffer to the north and
-the gain solver to the south. The eight tiles sit in one row, all R0, with
-2 um channels, tiles 0 to 3 west of a centre about 130 um wide and tiles 4 to
-7 east of it. A control strip of about 8 um at the west end holds the clock
-entry, the AXI4-Lite slave and the configuration registers::
+The die is 761.6 x 151.7 um (5.0:1), between the corner-turn buffer to the
+north and the gain solver to the south. The eight tiles sit in one row, all
+R0, with 2.16 um channels, tiles 0 to 3 west of a centre about 209 um wide
+and tiles 4 to 7 east of it. A control strip of about 8 um at the west end
+holds the clock entry, the AXI4-Lite slave and the configuration
+registers::
 
                                north: s_vis pins
    +----+----+-+----+-+----+-+----+-+-------------------+-+----+-+----+-+----+-+----+
@@ -382,22 +383,29 @@ them. The SRAM pins face west into channels of about 3 um.
 Sizes
 ~~~~~
 
+The plan's first estimates were a tile of 3,500 um2 of cells with scan
+(6,800 um2 at 58%, 57 x 120 um) and a top of 18,000 cells of its own. The
+first syntheses replaced them:
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - estimate
+     - synthesis
      - footprint
    * - tile
-     - 3,500 um2 of cells with scan, 3,900 after tree and repair
-     - 6,800 um2 at 58%, about 57 x 120 um
+     - 27,945 cells, 4,131 um2; 441 um2 more as scan flops; 16% growth
+     - core 9,225 um2 (57.6%), tile 65.7 x 147.4 um
    * - top
-     - 18,000 cells, 3,500 hold buffers, 7,022 um2 of SRAM
-     - about 18,700 um2 at 52%
+     - 53,763 cells of its own (two feeders of about 19,300 each), 7,022
+       um2 of SRAM
+     - centre about 209 um wide over the tile height
 
-The tile's area comes from its scan netlist plus the 8 to 24% that the clock
-tree and repair add on this kit. These are first estimates, replaced by the
-figures of the first placed runs in ``runs/``.
+The tile's area comes from its scan netlist plus the growth that the clock
+tree and repair add on this kit (8 to 24%). The tile is taller and narrower
+than planned so that eight of them with the centre keep the outline at 5:1.
+The feeders are the largest departure from the plan: the 20-step phasor and
+the two multipliers of each feeder need about 13,500 cells between them.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -90,6 +90,7 @@ module vps_sequencer (
   // run control
   logic         run_begin;
   logic [31:0]  cycle_count;
+  logic         count_low_full;
 
   // record requests
   logic         record_free;
@@ -170,17 +171,26 @@ module vps_sequencer (
   end
 
   // RUN LENGTH
+  // The count runs in two halves with a registered carry, because one 32-bit
+  // increment missed the cycle after placement. It starts at one, so it holds
+  // the run's length in the cycle of run_end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle_count <= 32'd0;
+      count_low_full <= 1'b0;
       run_cycles <= 32'd0;
     end else begin
-      if (run_begin)
-        cycle_count <= 32'd0;
-      else if (run_active)
-        cycle_count <= cycle_count + 32'd1;
+      if (run_begin) begin
+        cycle_count <= 32'd1;
+        count_low_full <= 1'b0;
+      end else if (run_active) begin
+        cycle_count[15:0] <= cycle_count[15:0] + 16'd1;
+        count_low_full <= (cycle_count[15:0] == 16'hFFFE);
+        if (count_low_full)
+          cycle_count[31:16] <= cycle_count[31:16] + 16'd1;
+      end
       if (run_active && run_end)
-        run_cycles <= cycle_count + 32'd1;
+        run_cycles <= cycle_count;
     end
   end
 
