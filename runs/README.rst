@@ -40,6 +40,16 @@ the RTL and scripts the run was made from.
      - 0
      - 0 (router)
      - 29,392 cells
+   * - `tile-r2 <tile_r2.rst>`_
+     - vps_tile
+     - 8befe36
+     - final, sign-off
+     - +19.8 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 0
+     - 65.7 x 147.4 um, 54.3%
    * - `top-p1 <top_p1.rst>`_
      - leman_vps
      - 8fd3258
