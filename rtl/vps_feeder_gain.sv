@@ -10,9 +10,9 @@ module vps_feeder_gain (
 );
 
   // SEQUENCE
-  // Bits 0 to 17 of g_q are taken in counts 1 to 18, the real part is
-  // rounded in count 19 and the imaginary part in count 20, and the product
-  // is out in count 21.
+  // Bits 0 to 17 of g_q are taken in counts 1 to 18. The real part's high
+  // sum is formed in count 19 and rounded in count 20, the imaginary part's
+  // in counts 20 and 21, and the product is out in count 22.
   logic [4:0] count;
   logic       bit_step;
   logic       sign_bit;
@@ -28,10 +28,10 @@ module vps_feeder_gain (
       if (start) begin
         count <= 5'd1;
       end else if (count != 5'd0) begin
-        count <= (count == 5'd20) ? 5'd0 : count + 5'd1;
+        count <= (count == 5'd21) ? 5'd0 : count + 5'd1;
       end
       select_imag <= count == 5'd19;
-      product_ready <= select_imag;
+      product_ready <= count == 5'd21;
     end
   end
 
@@ -139,6 +139,9 @@ module vps_feeder_gain (
   logic [18:0] offset_sum;
   logic [18:0] offset_carry;
   logic [18:0] high;
+  logic [18:0] high_reg;
+  logic [1:0]  round_bits_reg;
+  logic        sticky_reg;
   logic [17:0] rounded;
 
   assign high_sum = select_imag ? imag_sum : real_sum;
@@ -150,13 +153,22 @@ module vps_feeder_gain (
                                        (high_sum[17:0] & high_carry[17:0]) | (high_sum[17:0] & HIGH_OFFSET[17:0])
                                        | (high_carry[17:0] & HIGH_OFFSET[17:0]), high_low_carry};
   assign high = offset_sum + offset_carry;
-  assign rounded = round_saturate({high, round_bits}, sticky);
+
+  // The add and the rounding together missed the cycle at the top, so the
+  // high sum is registered between them.
+  always_ff @(posedge clk) begin
+    high_reg <= high;
+    round_bits_reg <= round_bits;
+    sticky_reg <= sticky;
+  end
+
+  assign rounded = round_saturate({high_reg, round_bits_reg}, sticky_reg);
 
   always_ff @(posedge clk) begin
-    if (count == 5'd19) begin
+    if (count == 5'd20) begin
       product[17:0] <= rounded;
     end
-    if (select_imag) begin
+    if (count == 5'd21) begin
       product[35:18] <= rounded;
     end
   end
