@@ -31,7 +31,7 @@ First review
      - The tile's area left out scan and the growth from tree and repair.
      - high
      - Both levels sized from the scan netlist plus 8 to 24% growth.
-     - utilization script on the placed tile (routed tile: not run yet)
+     - routed tile: 54.3% after routing (sign-off, run tile-r2)
    * - DR-3
      - START in mid-packet made a bank active with half-old contents.
      - high
@@ -49,7 +49,10 @@ First review
        word.
      - high
      - A second pipelined multiplier for ``D * rho``, G off the word path.
-     - workload fill figure; issue assertion in ``vps_feeder``
+     - workload fill figure (297 cycles); the rate itself is seen only in the
+       feeder's unit test, since the bench cannot reach inside the design and
+       the RTL's issue assertion fired from the random starts of gate-level
+       simulation and was removed
    * - DR-6
      - Accesses lost or replayed across one-sided resets; pulses lost across
        the clock crossing.
@@ -78,13 +81,15 @@ First review
      - Point feeds at 50 um bumps read 2.5% at the top.
      - high
      - Feeds over 16 um pad footprints; 0.5% tile and 2.5% top.
-     - sign-off ``ir`` at both levels (not run yet)
+     - sign-off ``ir``: tile 0.32% (run tile-r2); top not run yet
    * - DR-11
      - A tile view with a driving cell on ``clk`` hid a 12 ps hold miss.
      - high
      - Views from the routed tile, one corner a session, no driving cell on
        ``clk``; 6 ps hold margin in the tile.
-     - flat-timing script at FF (not run yet)
+     - views written one corner a session without a driving cell (run
+       tile-r2); the flat-timing script is not written yet, and hold at FF
+       inside the tile is 4.2 ps, under the 6 ps margin
    * - DR-12
      - 710 SRAM inputs need about 3,500 hold buffers.
      - lesser
@@ -94,12 +99,14 @@ First review
      - The slice report skipped the repair at global route.
      - lesser
      - A report after every repair step.
-     - slice report at each stage
+     - slice report after placement and the post-CTS repair (run tile-p1);
+       after global route and routing not reported yet
    * - DR-14
      - Stage budgets read at the platform's fast default corner.
      - lesser
      - Budgets read at SS with LVT.
-     - synthesis timing report at SS
+     - synthesis maps at SS (CORNER = WC) with LVT and RVT, runs tile-p1
+       and tile-r2
    * - DR-15
      - Channel and strip rows had rails but no straps.
      - lesser

@@ -397,7 +397,7 @@ first syntheses replaced them:
      - 27,945 cells, 4,131 um2; 441 um2 more as scan flops; 16% growth
      - core 9,225 um2 (57.6%), tile 65.7 x 147.4 um
    * - top
-     - 53,763 cells of its own (two feeders of about 19,300 each), 7,022
+     - 53,724 cells of its own (two feeders of about 19,300 each), 7,022
        um2 of SRAM
      - centre about 209 um wide over the tile height
 

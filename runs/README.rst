@@ -50,6 +50,26 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 147.4 um, 54.3%
+   * - `top-p5 <top_p3.rst>`_
+     - leman_vps
+     - 6d14ad5
+     - placement
+     - -116.8 placed, -0.15 after a setup repair
+     - -12,619 placed, -0.15 after repair
+     - not run
+     - not run
+     - not run
+     - 761.6 x 151.7 um, 53,739 cells at synthesis
+   * - `top-p3, top-p4 <top_p3.rst>`_
+     - leman_vps
+     - 582bb3f, 54fc558
+     - placement; p4 stopped in CTS (DPL-0036)
+     - -168.6, -151.1 placed; -59.1, -66.0 after repair
+     -
+     -
+     -
+     -
+     - 761.6 x 151.7 um
    * - `top-p1 <top_p1.rst>`_
      - leman_vps
      - 8fd3258
