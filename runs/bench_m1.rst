@@ -38,6 +38,12 @@ The draw on e7c688e adds one survivor:
        proof of the sequencer alone shows the two equal at 16 channels and
        finds a difference at 12
 
+The draw on af76c23 (the run-length counter in halves) added survivor
+``count_low_full`` stuck at 0, which only a run longer than 65,536 cycles
+shows. The ``full_flux`` run now has 136 baselines of 256 sources (69,632
+cycles) and checks RUN_CYCLES, which catches it; the twelve runs then take
+9.4 s of simulation.
+
 A bench copy that hashed every output pin on every cycle saw no difference
 for the first three in all twelve runs. The bench's twelve runs take 3.6 s of
 simulation.

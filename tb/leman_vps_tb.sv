@@ -1626,8 +1626,10 @@ module leman_vps_tb;
     int l;
     int m;
     int n1;
-    cycle_limit = 12000;
-    nb = 8;
+    // 136 baselines of 256 sources take 17 * 4096 cycles, so RUN_CYCLES
+    // must carry past 16 bits.
+    cycle_limit = 90000;
+    nb = 136;
     ns = 256;
 
     // Unit gains saturate the residual both ways. Gains near 2^-4 keep the prediction in range,
@@ -1645,7 +1647,7 @@ module leman_vps_tb;
     packet.push_back(baseline_entry(0, 0, 0, 2, 0));
     packet.push_back(baseline_entry(0, 0, 0, 3, 0));
     for (int b = 4; b < nb; b++)
-      packet.push_back(baseline_entry(spread(32), spread(32), spread(32), b, 0));
+      packet.push_back(baseline_entry(spread(32), spread(32), spread(32), b % 8, 0));
     send_packet(2'd0);
 
     // Every source at one position adds up coherently on every baseline
@@ -1661,7 +1663,7 @@ module leman_vps_tb;
     queue_visibilities(nb);
     start_run(1'b1);
     expect_both_saturations("the full-flux run");
-    wait_runs(8000);
+    wait_runs(80000);
     close_run();
   endtask
 
