@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+.DEFAULT_GOAL := all
 comma = ,
 
 # FLOW
@@ -52,7 +53,7 @@ TILE_VIEWS_DIR ?= $(TILE_WORK)/views
 corner_libs = $$($(TILE_FLOW) -s --no-print-directory print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(TILE_RESULTS)/$(VIEW_STAGE).odb \
 	VIEW_SPEF=$(if $(filter 6_final,$(VIEW_STAGE)),$(TILE_RESULTS)/6_final.spef) \
-	VIEW_SDC=flow/constraints/vps_tile.sdc openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/tile_views.tcl
+	VIEW_SDC=flow/constraints/vps_tile.sdc VIEW_CELL=vps_tile openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/views.tcl
 tile-views:
 	mkdir -p $(TILE_VIEWS_DIR)
 	VIEW_LIB_FILES="$(call corner_libs,WC)" VIEW_NAME=vps_tile_ss VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ss.lib \
@@ -63,6 +64,36 @@ tile-views:
 		$(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_ff.log
 tile-clean:
 	rm -rf $(TILE_WORK)
+
+# HAND-OFF VIEWS
+# The top's own views, written like the tile's, from the routed top.
+TOP_WORK = $(CURDIR)/build/leman_vps
+TOP_RESULTS = $(TOP_WORK)/results/asap7/leman_vps/base
+HANDOFF = build/handoff
+SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+top_corner_libs = $$($(TOP_FLOW) -s --no-print-directory print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
+TOP_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEW_SDC=flow/constraints/leman_vps.sdc VIEW_CELL=leman_vps openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/views.tcl
+# BUILD
+# Both levels to GDS in order: the tile, its views once its layout is newer,
+# then the top on them.
+.PHONY: all tile top handoff
+all: handoff
+tile:
+	$(MAKE) --no-print-directory tile-final
+	test $(TILE_VIEWS_DIR)/vps_tile_ff.lib -nt $(TILE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory tile-views
+top: tile
+	$(MAKE) --no-print-directory top-final
+handoff: top
+	mkdir -p $(HANDOFF)
+	VIEW_LIB_FILES="$(call top_corner_libs,WC) $(SRAM_LIBS) $(TILE_VIEWS_DIR)/vps_tile_ss.lib" VIEW_NAME=leman_vps_ss \
+		VIEW_LIB=$(HANDOFF)/leman_vps_ss.lib VIEW_LEF=$(HANDOFF)/leman_vps.lef VIEW_SDC_OUT=$(HANDOFF)/leman_vps.sdc \
+		$(TOP_VIEW) > $(HANDOFF)/leman_vps_ss.log
+	VIEW_LIB_FILES="$(call top_corner_libs,BC) $(SRAM_LIBS) $(TILE_VIEWS_DIR)/vps_tile_ff.lib" VIEW_NAME=leman_vps_ff \
+		VIEW_LIB=$(HANDOFF)/leman_vps_ff.lib $(TOP_VIEW) > $(HANDOFF)/leman_vps_ff.log
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/leman_vps.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/leman_vps.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/leman_vps.spef
 
 top-synth:
 	$(TOP_FLOW) $(CLEAN) synth
@@ -130,9 +161,9 @@ ci:
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff-top:
-	$(call ci_step,signoff_top,signoff run signoff/leman_vps.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out build/ci/signoff_top -j 8)
+	$(call ci_step,signoff_top,signoff run signoff/leman_vps.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci/signoff_top -j 8)
 ci-signoff-tile:
-	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench --out build/ci/signoff_tile -j 8)
+	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage --out build/ci/signoff_tile -j 8)
 
 ci-flow: ci-tile-check ci-tile-early
 ci-tile-place:
@@ -156,3 +187,95 @@ CI_TOP_VARS = $(if $(shell grep -s '^tile_work *=' signoff/leman_vps.toml),-D ti
 ci-top-early: ci-top-synth
 	$(call ci_step,top_early,$(call ci_after,top_synth) && signoff run signoff/leman_vps.toml $(CI_TOP_VARS) \
 		--early $(CI_TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top)
+
+# FLAT TIMING
+# Both levels' final netlists read flat in OpenSTA, with the tile's SPEF on
+# every copy: one session for each mode and corner, in that mode's folder
+# under FLAT_DIR. A session that fails or can't run fails the target, after
+# all four have run. FLAT_DEVELOPMENT=1 accepts an estimated top SPEF and
+# never passes.
+FLAT_DIR ?= build/flat_sta
+FLAT_TOP_NETLIST ?= build/leman_vps/results/asap7/leman_vps/base/6_final.v
+FLAT_TOP_SPEF ?= build/leman_vps/results/asap7/leman_vps/base/6_final.spef
+FLAT_TILE_NETLIST ?= build/vps_tile/results/asap7/vps_tile/base/6_final.v
+FLAT_TILE_SPEF ?= build/vps_tile/results/asap7/vps_tile/base/6_final.spef
+FLAT_SDC_EXTRA ?=
+FLAT_DEVELOPMENT ?=
+FLAT_SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+# SLVT is loaded too, for the cells that a Vt step may add.
+flat_libs = $$($(TILE_FLOW) ASAP7_USE_VT='LVT RVT SLVT' -s --no-print-directory print-$(1)_NLDM_LIB_FILES \
+	| sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
+FLAT_SESSION = FLAT_OUT=$$run LIB_FILES="$$libs $(FLAT_SRAM_LIBS)" \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	TILE_SPEF=$(FLAT_TILE_SPEF) SDC=flow/constraints/leman_vps.sdc SDC_EXTRA=$(FLAT_SDC_EXTRA) \
+	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/summary.txt; \
+	ss_libs="$(call flat_libs,WC)"; ff_libs="$(call flat_libs,BC)"; \
+	if [ -z "$$ss_libs" ] || [ -z "$$ff_libs" ]; then echo "flat-timing: no Liberty list from the platform"; exit 1; fi; \
+	failed=0; \
+	for mode in func shift; do for corner in ss ff; do \
+		run=$(FLAT_DIR)/$${mode}_$$corner; rm -rf $$run; mkdir -p $$run; \
+		if [ $$corner = ss ]; then libs=$$ss_libs; else libs=$$ff_libs; fi; \
+		echo "flat-timing: $$mode $$corner"; \
+		MODE=$$mode CORNER=$$corner $(FLAT_SESSION) > $$run/flat_timing.log 2>&1; status=$$?; \
+		if [ -s $$run/summary.txt ]; then cat $$run/summary.txt >> $(FLAT_DIR)/summary.txt; \
+		else echo "$$mode $$corner ERROR exit $$status, see $$run/flat_timing.log" >> $(FLAT_DIR)/summary.txt; fi; \
+		grep -q "^$$mode $$corner PASS " $$run/summary.txt 2>/dev/null && [ $$status -eq 0 ] || failed=1; \
+	done; done; \
+	cat $(FLAT_DIR)/summary.txt; exit $$failed
+
+# SCAN SHIFT AND FOUR-STATE CHECKS
+# scan-check shifts patterns through every chain of the tile and of the top
+# (with the tile's netlist inside) and compares the lengths and inversions
+# that it sees with those traced in the netlists. SCAN_TILE_NETLIST and
+# SCAN_TOP_NETLIST name other netlists. scan-netlist writes one from any
+# database of the top, e.g. make scan-netlist ODB=PATH/3_place.odb.
+# xcheck runs the RTL in Icarus and fails on any unknown control output after
+# reset. The *-cases targets pass when
+# the check fails on each bad input in tests/cases.
+SCAN_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(CURDIR)/build/leman_vps/results/asap7/leman_vps/base/6_final.v
+SCAN_CHECK = build/scan_check
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) \
+	$(ASAP7_NLDM)/fakeram_256x128.lib $(ASAP7_NLDM)/fakeram_256x64.lib
+SCAN_FLUSH = python3 scripts/scan_flush.py --liberty $(SCAN_LIBERTY) --threads 4
+XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK = python3 scripts/xcheck.py --cell-models $(XCHECK_CELLS)
+
+.PHONY: scan-check scan-check-cases scan-netlist xcheck xcheck-cases
+scan-check:
+	$(SCAN_FLUSH) --tile $(SCAN_TILE_NETLIST) --top $(SCAN_TOP_NETLIST) --out $(SCAN_CHECK)/flush
+
+scan-netlist:
+	mkdir -p $(SCAN_CHECK)
+	echo "read_db $(abspath $(ODB)); write_verilog $(CURDIR)/$(SCAN_CHECK)/leman_vps_$(basename $(notdir $(ODB))).v" | \
+		openroad -no_init -exit -threads 4
+
+# Each case is a sed script on the tile's netlist.
+scan-check-cases:
+	@mkdir -p $(SCAN_CHECK)/cases
+	@for recipe in tests/cases/scan_*.sed; do \
+		name=$$(basename $$recipe .sed); \
+		sed -f $$recipe $(SCAN_TILE_NETLIST) > $(SCAN_CHECK)/cases/$$name.v; \
+		if cmp -s $(SCAN_TILE_NETLIST) $(SCAN_CHECK)/cases/$$name.v; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+		$(SCAN_FLUSH) --tile $(SCAN_CHECK)/cases/$$name.v --out $(SCAN_CHECK)/cases/$$name > $(SCAN_CHECK)/cases/$$name.log 2>&1; \
+		cat $(SCAN_CHECK)/cases/$$name.log; \
+		if grep -q '^FAIL vps_tile: chain' $(SCAN_CHECK)/cases/$$name.log; then echo "$$name: failed as it should"; \
+		else echo "$$name: the check did not fail on a chain"; exit 1; fi; \
+	done
+
+xcheck:
+	$(XCHECK) --out $(SCAN_CHECK)/xcheck
+
+xcheck-cases:
+	@mkdir -p $(SCAN_CHECK)/cases
+	@for case in tests/cases/xcheck_*.sv; do \
+		name=$$(basename $$case .sv); \
+		$(XCHECK) --out $(SCAN_CHECK)/cases/$$name --extra $$case | tee $(SCAN_CHECK)/cases/$$name.log; \
+		if grep -q ' unknown in ' $(SCAN_CHECK)/cases/$$name.log; then echo "$$name: failed as it should"; \
+		else echo "$$name: the check found no unknown output"; exit 1; fi; \
+	done

@@ -61,7 +61,8 @@ module leman_vps
   localparam int RESPONSE_STAGES = 1;
 
   // RESET
-  logic tile_rst_n;
+  logic [TILES-1:0] tile_rst_n;                // one first stage a tile
+  logic core_stage_rst_n;
   logic core_rst_n;
   logic strip_stage_rst_n;
   logic strip_rst_n;
@@ -260,13 +261,22 @@ module leman_vps
   logic [63:0]              res_stage_read_data;
 
   // RESET STAGES
-  // The first stage feeds the tiles, which register it once more, so the top
-  // and the tiles leave reset on the same edge. Both copies below carry keep,
-  // because synthesis merges equal registers unless every one of them has it.
+  // Each tile gets a first stage of its own, which it registers once more, so
+  // the top and the tiles leave reset on the same edge. One shared stage left
+  // a single wire across the row with less than a cycle, since the tile's clock
+  // pin is early by the tile's own insertion delay. Every copy below carries
+  // keep, because synthesis merges equal registers unless each one has it.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_rst_n[tile] <= rst_n;
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
-    tile_rst_n <= rst_n;
-    core_rst_n <= tile_rst_n;
+    core_stage_rst_n <= rst_n;
+    core_rst_n <= core_stage_rst_n;
   end
 
   // The control strip makes its own copy of the core reset with the same two
@@ -700,7 +710,7 @@ module leman_vps
   vps_vis_ingest u_vis_ingest (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .early_rst_n     (tile_rst_n),
+    .early_rst_n     (core_stage_rst_n),
     .s_vis_tdata     (s_vis_tdata),
     .s_vis_tvalid    (s_vis_tvalid),
     .s_vis_tready    (s_vis_tready),
@@ -783,7 +793,7 @@ module leman_vps
   // TILES
   vps_tile u_tile_0 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[0]),
     .op_valid   (west_tile_op_valid[0]),
     .op_data    (west_tile_op_data),
     .op_credit  (tile_op_credit[0]),
@@ -800,7 +810,7 @@ module leman_vps
 
   vps_tile u_tile_1 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[1]),
     .op_valid   (west_tile_op_valid[1]),
     .op_data    (west_tile_op_data),
     .op_credit  (tile_op_credit[1]),
@@ -817,7 +827,7 @@ module leman_vps
 
   vps_tile u_tile_2 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[2]),
     .op_valid   (west_tile_op_valid[2]),
     .op_data    (west_tile_op_data),
     .op_credit  (tile_op_credit[2]),
@@ -834,7 +844,7 @@ module leman_vps
 
   vps_tile u_tile_3 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[3]),
     .op_valid   (west_tile_op_valid[3]),
     .op_data    (west_tile_op_data),
     .op_credit  (tile_op_credit[3]),
@@ -851,7 +861,7 @@ module leman_vps
 
   vps_tile u_tile_4 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[4]),
     .op_valid   (east_tile_op_valid[0]),
     .op_data    (east_tile_op_data),
     .op_credit  (tile_op_credit[4]),
@@ -868,7 +878,7 @@ module leman_vps
 
   vps_tile u_tile_5 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[5]),
     .op_valid   (east_tile_op_valid[1]),
     .op_data    (east_tile_op_data),
     .op_credit  (tile_op_credit[5]),
@@ -885,7 +895,7 @@ module leman_vps
 
   vps_tile u_tile_6 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[6]),
     .op_valid   (east_tile_op_valid[2]),
     .op_data    (east_tile_op_data),
     .op_credit  (tile_op_credit[6]),
@@ -902,7 +912,7 @@ module leman_vps
 
   vps_tile u_tile_7 (
     .clk        (clk),
-    .rst_n      (tile_rst_n),
+    .rst_n      (tile_rst_n[7]),
     .op_valid   (east_tile_op_valid[3]),
     .op_data    (east_tile_op_data),
     .op_credit  (tile_op_credit[7]),

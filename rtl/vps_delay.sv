@@ -21,35 +21,53 @@ module vps_delay #(
 
     // Every stage carries keep. The same signal is delayed for several places
     // on the die, and synthesis would otherwise merge the equal copies into one
-    // register and bring the long wire back.
-    logic [STAGES-1:0][BITS-1:0] stage;
+    // register and bring the long wire back. Each stage is a process of its
+    // own with a constant index, which Icarus needs for the four-state check.
+    logic [BITS-1:0] stage [STAGES];
 
-    // CONTROL BITS
-    if (RESET_BITS > 0) begin : g_control
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          for (int i = 0; i < STAGES; i++)
-            stage[i][RESET_BITS-1:0] <= '0;
-        end else begin
-          stage[0][RESET_BITS-1:0] <= source[RESET_BITS-1:0];
-          for (int i = 1; i < STAGES; i++)
-            stage[i][RESET_BITS-1:0] <= stage[i-1][RESET_BITS-1:0];
-        end
+    for (genvar index = 0; index < STAGES; index++) begin : g_stage
+
+      logic [BITS-1:0] previous;
+
+      if (index == 0) begin : g_first
+        assign previous = source;
+      end else begin : g_next
+        assign previous = stage[index-1];
       end
-    end else begin : g_no_control
-      logic unused_reset;
-      assign unused_reset = rst_n;
+
+      // CONTROL BITS
+      if (RESET_BITS > 0) begin : g_control
+        logic [RESET_BITS-1:0] control;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n)
+            control <= '0;
+          else
+            control <= previous[RESET_BITS-1:0];
+        end
+
+        assign stage[index][RESET_BITS-1:0] = control;
+      end
+
+      // DATA BITS
+      if (RESET_BITS < BITS) begin : g_data
+        logic [BITS-1:RESET_BITS] data;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          data <= previous[BITS-1:RESET_BITS];
+        end
+
+        assign stage[index][BITS-1:RESET_BITS] = data;
+      end
+
     end
 
-    // DATA BITS
-    if (RESET_BITS < BITS) begin : g_data
-      (* keep *)
-      always_ff @(posedge clk) begin
-        stage[0][BITS-1:RESET_BITS] <= source[BITS-1:RESET_BITS];
-        for (int i = 1; i < STAGES; i++)
-          stage[i][BITS-1:RESET_BITS] <= stage[i-1][BITS-1:RESET_BITS];
-      end
+    if (RESET_BITS == 0) begin : g_no_control
+      logic unused_reset;
+
+      assign unused_reset = rst_n;
     end
 
     assign sink = stage[STAGES-1];

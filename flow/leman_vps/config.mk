@@ -88,9 +88,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 30}
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/sram_clock_detach.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/scripts/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

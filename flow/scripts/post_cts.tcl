@@ -36,9 +36,15 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
   puts "post_cts: [llength $::detached_clock_pins] SRAM clock pins joined the register tree"
 }
 
+# CLOCK BALANCE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC counts port delays from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

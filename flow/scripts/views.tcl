@@ -24,7 +24,10 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name $::env(VIEW_NAME) -cell_name vps_tile $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(VIEW_CELL) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+if {[info exists ::env(VIEW_SDC_OUT)] && $::env(VIEW_SDC_OUT) ne ""} {
+  write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
 }

@@ -1,0 +1,368 @@
+# CLOCK BRANCHES AFTER THE TREE
+# The tree builder gives the tiles no clock (pre_cts.tcl took their pins off),
+# hangs the control strip's leaves, which sit beside the clk pin, at the far
+# end of the centre's tree, and builds the axil_clk tree with two levels only.
+# Each of these is fed from its pin by a chain of buffers instead, laid along
+# the line from the pin and grown until it arrives on time: a tile's clock pin
+# ahead of the registers' mean arrival by the tile's own insertion delay, so
+# that its registers see the same arrival, and the strip and the axil_clk
+# registers at the mean.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::chain_wire_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::chain_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::chain_step [expr {120 * $units}]
+set strip_reach [expr {60 * $units}]
+
+proc ::clock_balance_flops {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc ::clock_balance_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      return -1e9
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+proc ::clock_balance_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# A buffer at the pin drives every branch, the tree builder's root included,
+# since the tree builder's first buffer may stand 150 um away.
+proc ::clock_balance_root {name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$port getNet]
+  set root [odb::dbNet_create $block ${name}_root]
+  $root setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  set inst [odb::dbInst_create $block $::chain_root_master ${name}_root_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $root
+  return [list $root $x $y]
+}
+
+# Buffers left without loads go, with their input nets.
+proc ::clock_balance_prune {nets} {
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    puts "clock_balance: removed [$inst getName], left without loads"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend nets $input
+    }
+  }
+}
+
+# Every chain is a dict: name, source (dbNet), source_xy, loads (dbITerms),
+# groups (one list of STA pins a load, whose mean arrival is measured) and
+# target (ps). All chains grow together, so that each round needs one
+# parasitics estimate. A stage is placed a step further from the loads than
+# the one before it, up to the source, and the first round adds as many as it
+# takes to span the distance. A chain stops within half a stage of
+# its target, and each load then moves back along the chain to the stage
+# nearest its own target.
+proc ::clock_balance_chains {chains} {
+  set block [ord::get_db_block]
+  set built {}
+  foreach chain $chains {
+    set name [dict get $chain name]
+    set net [odb::dbNet_create $block ${name}_net_0]
+    $net setSigType CLOCK
+    set old_nets {}
+    foreach load [dict get $chain loads] {
+      set old [$load getNet]
+      if {$old ne "NULL" && [lsearch -exact $old_nets $old] < 0} {
+        lappend old_nets $old
+      }
+      $load disconnect
+      $load connect $net
+    }
+    ::clock_balance_prune $old_nets
+    dict set chain taps [list $net]
+    dict set chain load_xy [::clock_balance_centre [dict get $chain loads]]
+    lassign [dict get $chain load_xy] load_x load_y
+    lassign [dict get $chain source_xy] source_x source_y
+    set distance [expr {hypot($source_x - $load_x, $source_y - $load_y)}]
+    dict set chain previous ""
+    dict set chain stage_delay 0
+    dict set chain add [expr {1 + int(ceil($distance / $::chain_step))}]
+    dict set chain active 1
+    lappend built $chain
+  }
+  set chains $built
+
+  while {1} {
+    set active 0
+    set grown {}
+    foreach chain $chains {
+      if {[dict get $chain active]} {
+        incr active
+        for {set count 0} {$count < [dict get $chain add]} {incr count} {
+          set chain [::clock_balance_stage $chain]
+        }
+      }
+      lappend grown $chain
+    }
+    set chains $grown
+    if {!$active} {
+      break
+    }
+    estimate_parasitics -placement
+    set measured {}
+    foreach chain $chains {
+      if {[dict get $chain active]} {
+        set chain [::clock_balance_measure $chain]
+      }
+      lappend measured $chain
+    }
+    set chains $measured
+  }
+
+  # TAPS
+  estimate_parasitics -placement
+  foreach chain $chains {
+    set taps [dict get $chain taps]
+    set stage_delay [dict get $chain stage_delay]
+    if {$stage_delay > 0} {
+      foreach load [dict get $chain loads] group [dict get $chain groups] {
+        set back [expr {int(round(([::clock_balance_mean $group] - [dict get $chain target]) / $stage_delay))}]
+        set back [expr {min([llength $taps] - 1, max(0, $back))}]
+        if {$back} {
+          $load disconnect
+          $load connect [lindex $taps $back]
+        }
+      }
+      ::clock_balance_prune [list [lindex $taps 0]]
+    }
+  }
+  estimate_parasitics -placement
+  foreach chain $chains {
+    foreach load [dict get $chain loads] group [dict get $chain groups] {
+      puts [format "clock_balance: %s %s/%s at %.1f ps against %.1f" [dict get $chain name] \
+        [[$load getInst] getName] [[$load getMTerm] getName] [::clock_balance_mean $group] [dict get $chain target]]
+    }
+    puts [format "clock_balance: %s %d stages of %.1f ps" [dict get $chain name] \
+      [llength [dict get $chain taps]] [dict get $chain stage_delay]]
+  }
+}
+
+proc ::clock_balance_stages {name} {
+  set count 0
+  while {[[ord::get_db_block] findInst ${name}_$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# One more stage at the source end of CHAIN.
+proc ::clock_balance_stage {chain} {
+  set block [ord::get_db_block]
+  set name [dict get $chain name]
+  set taps [dict get $chain taps]
+  set stages [llength $taps]
+  if {[dict exists $chain first]} {
+    # The chain's input moves one stage back.
+    set tap [odb::dbNet_create $block ${name}_net_$stages]
+    $tap setSigType CLOCK
+    set first [dict get $chain first]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $tap
+    lappend taps $tap
+    dict set chain taps $taps
+  }
+  lassign [dict get $chain load_xy] load_x load_y
+  lassign [dict get $chain source_xy] source_x source_y
+  set distance [expr {hypot($source_x - $load_x, $source_y - $load_y)}]
+  set reach [expr {([llength $taps] - 1) * $::chain_step}]
+  set fraction [expr {$distance > 0 ? min(1.0, $reach / $distance) : 1.0}]
+  # Stages that span the distance drive a wire. The rest stand at the source.
+  set master [expr {$reach < $distance ? $::chain_wire_master : $::chain_master}]
+  set inst [odb::dbInst_create $block $master ${name}_[expr {[llength $taps] - 1}]]
+  $inst setLocation [expr {int($load_x + ($source_x - $load_x) * $fraction)}] \
+    [expr {int($load_y + ($source_y - $load_y) * $fraction)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [dict get $chain source]
+  [$inst findITerm Y] connect [lindex $taps end]
+  dict set chain first $inst
+  return $chain
+}
+
+# The earliest group's mean sets whether CHAIN needs more stages, and how many
+# the next round adds.
+proc ::clock_balance_measure {chain} {
+  set earliest ""
+  foreach group [dict get $chain groups] {
+    set mean [::clock_balance_mean $group]
+    if {$earliest eq "" || $mean < $earliest} {
+      set earliest $mean
+    }
+  }
+  set previous [dict get $chain previous]
+  set added [dict get $chain add]
+  if {$previous ne "" && $previous > 0} {
+    dict set chain stage_delay [expr {($earliest - $previous) / $added}]
+  }
+  set stage_delay [dict get $chain stage_delay]
+  set target [dict get $chain target]
+  set stages [llength [dict get $chain taps]]
+  if {$earliest >= $target || $stages >= 80 || ($stage_delay > 0 && $target - $earliest < $stage_delay / 2)} {
+    dict set chain active 0
+  } elseif {$stage_delay > 0} {
+    dict set chain add [expr {max(1, int(($target - $earliest) / $stage_delay - 0.5))}]
+  }
+  dict set chain previous $earliest
+  return $chain
+}
+
+# TILE INSERTION DELAY
+# The slow view's max_clock_tree_path on the tile's clk pin.
+set tile_insertion ""
+foreach library [concat $::env(ADDITIONAL_LIBS)] {
+  if {[string match *vps_tile_ss* [file tail $library]]} {
+    set file [open $library]
+    set text [read $file]
+    close $file
+    regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tile_insertion
+  }
+}
+if {$tile_insertion eq "" && [llength $::detached_tile_pins]} {
+  error "clock_balance: no max_clock_tree_path in the tile's slow view"
+}
+
+# TARGETS
+estimate_parasitics -placement
+set strip_groups [dict create]
+set other_pins {}
+set clk_port [$block findBTerm clk]
+set pin_x [[[lindex [$clk_port getBPins] 0] getBBox] xMin]
+foreach pin [::clock_balance_flops clk] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set leaf [expr {[llength $driver] ? [$block findInst [get_full_name [get_cells -of_objects $driver]]] : "NULL"}]
+  if {$leaf ne "NULL" && [string match clkbuf* [$leaf getName]] && abs([lindex [$leaf getLocation] 0] - $pin_x) < $strip_reach} {
+    dict lappend strip_groups $leaf $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+lassign [::clock_balance_root clk] clk_net clk_x clk_y
+set tree_loads {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+estimate_parasitics -placement
+set target [::clock_balance_mean $other_pins]
+puts [format "clock_balance: registers at %.1f ps, tile insertion %s ps" $target $tile_insertion]
+
+# TILES
+# The shortest branch to each tile first. The farthest tile sets how late the
+# registers must be.
+set chains {}
+foreach detached $::detached_tile_pins {
+  set pin [lindex $detached 0]
+  set tile [[$pin getInst] getName]
+  lappend chains [dict create name ${tile}_clock source $clk_net source_xy [list $clk_x $clk_y] \
+    loads [list $pin] groups [list [get_pins $tile/clk]] target 0]
+}
+::clock_balance_chains $chains
+set latest $target
+foreach detached $::detached_tile_pins {
+  set tile [[[lindex $detached 0] getInst] getName]
+  set latest [expr {max($latest, [get_property [get_pins $tile/clk] arrival_max_rise] + $tile_insertion)}]
+}
+
+# REGISTER TREE
+set chains {}
+if {$latest > $target + 10} {
+  puts [format "clock_balance: the register tree is delayed to %.1f ps" $latest]
+  set target $latest
+  lappend chains [dict create name tree_clock source $clk_net source_xy [list $clk_x $clk_y] \
+    loads $tree_loads groups [lrepeat [llength $tree_loads] $other_pins] target $target]
+}
+
+# CONTROL STRIP
+set strip_pins [concat {*}[dict values $strip_groups]]
+set strip_mean [::clock_balance_mean $strip_pins]
+puts [format "clock_balance: %d strip leaves, %d registers at %.1f ps" [dict size $strip_groups] [llength $strip_pins] $strip_mean]
+if {[dict size $strip_groups] && abs($strip_mean - $target) > 15} {
+  set loads {}
+  foreach leaf [dict keys $strip_groups] {
+    lappend loads [$leaf findITerm A]
+  }
+  lappend chains [dict create name strip_clock source $clk_net source_xy [list $clk_x $clk_y] \
+    loads $loads groups [dict values $strip_groups] target $target]
+}
+
+# AXI4-LITE CLOCK
+set axil_port [$block findBTerm s_axil_aclk]
+set axil_net [$axil_port getNet]
+set axil_box [[lindex [$axil_port getBPins] 0] getBBox]
+set axil_x [expr {([$axil_box xMin] + [$axil_box xMax]) / 2}]
+set axil_y [expr {([$axil_box yMin] + [$axil_box yMax]) / 2}]
+set axil_pins [::clock_balance_flops axil_clk]
+set axil_mean [::clock_balance_mean $axil_pins]
+puts [format "clock_balance: axil_clk registers at %.1f ps" $axil_mean]
+if {$axil_mean < $target - 15} {
+  set roots {}
+  foreach iterm [$axil_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots $iterm
+    }
+  }
+  lappend chains [dict create name axil_clock source $axil_net source_xy [list $axil_x $axil_y] \
+    loads $roots groups [lrepeat [llength $roots] $axil_pins] target $target]
+}
+::clock_balance_chains $chains
+
+# TILES AGAIN
+# Each tile's branch is delayed at its root to its own target.
+set chains {}
+foreach detached $::detached_tile_pins {
+  set tile [[[lindex $detached 0] getInst] getName]
+  set arrival [get_property [get_pins $tile/clk] arrival_max_rise]
+  if {$arrival < $target - $tile_insertion - 15} {
+    set first [$block findInst ${tile}_clock_[expr {[::clock_balance_stages ${tile}_clock] - 1}]]
+    lappend chains [dict create name ${tile}_delay source $clk_net source_xy [list $clk_x $clk_y] \
+      loads [list [$first findITerm A]] groups [list [get_pins $tile/clk]] target [expr {$target - $tile_insertion}]]
+  }
+}
+::clock_balance_chains $chains
