@@ -5,8 +5,9 @@ comma = ,
 
 # FLOW
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) can only
-# be barred from make's command line.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# be barred from make's command line. SLVT cells are left to the Vt step
+# (vt_assign.tcl), which swaps them in after repair.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 # ORFS runs its steps one at a time, whatever -j the caller gave.
 ORFS = $(MAKE) -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
@@ -189,11 +190,11 @@ ci-top-early: ci-top-synth
 		--early $(CI_TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top)
 
 # FLAT TIMING
-# Both levels' final netlists read flat in OpenSTA, with the tile's SPEF on
-# every copy: one session for each mode and corner, in that mode's folder
-# under FLAT_DIR. A session that fails or can't run fails the target, after
-# all four have run. FLAT_DEVELOPMENT=1 accepts an estimated top SPEF and
-# never passes.
+# Both levels' final netlists are read flat in OpenSTA, with the tile's SPEF
+# on every copy. Each mode and corner runs in a session of its own and writes
+# to its own folder under FLAT_DIR. A session that fails or can't run fails
+# the target once all four have run. FLAT_DEVELOPMENT=1 accepts an estimated
+# top SPEF and never passes.
 FLAT_DIR ?= build/flat_sta
 FLAT_TOP_NETLIST ?= build/leman_vps/results/asap7/leman_vps/base/6_final.v
 FLAT_TOP_SPEF ?= build/leman_vps/results/asap7/leman_vps/base/6_final.spef
@@ -279,3 +280,26 @@ xcheck-cases:
 		if grep -q ' unknown in ' $(SCAN_CHECK)/cases/$$name.log; then echo "$$name: failed as it should"; \
 		else echo "$$name: the check found no unknown output"; exit 1; fi; \
 	done
+
+# SIGN-OFF
+# Both levels as make builds them, each a whole sign-off run, then the
+# project's own checks on the same layout. Every step runs, and make fails at
+# the end if any did.
+SIGNOFF_STEPS = signoff_tile signoff_top scan_check xcheck flat_timing tile_floorplan top_floorplan
+SIGNOFF_LOG = build/signoff/steps
+signoff_step = @mkdir -p $(SIGNOFF_LOG); \
+	if { $(2) ; } > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	echo $$result > $(SIGNOFF_LOG)/$(1).status; echo "signoff: $(1) $$result"
+.PHONY: signoff
+signoff: handoff
+	rm -rf $(SIGNOFF_LOG)
+	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(NUM_CORES))
+	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(NUM_CORES))
+	$(call signoff_step,scan_check,$(MAKE) --no-print-directory scan-check)
+	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory tile-check STAGE=6_final)
+	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top-check STAGE=6_final)
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+		if grep -qsx passed $(SIGNOFF_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -54,10 +54,6 @@ if {$mode eq "func"} {
   # flow its tree to every flop gets five cycles, not what is left of one.
   set_multicycle_path 5 -setup -from [get_ports scan_en]
   set_multicycle_path 4 -hold -end -from [get_ports scan_en]
-  # scan_in feeds the first flop of every tile's chains across the die and
-  # carries data only in shift, so in the flow it gets the shift window too.
-  set_multicycle_path 5 -setup -from [get_ports scan_in*]
-  set_multicycle_path 4 -hold -end -from [get_ports scan_in*]
 }
 
 # BOUNDARY (fF)

@@ -34,7 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 
 # SYNTHESIS
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded for the Vt step only, and dont_use everywhere else.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -91,9 +92,17 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+# The Vt step after repair: SLVT by weight on the worst paths until they have
+# VT_TARGET_SLACK ps, under a cap of 20% of the logic cells.
+export VT_ASSIGN_TCL = $(PROJECT_DIR)/flow/scripts/vt_assign.tcl
+export VT_TARGET_SLACK = 20
+export VT_CAP = 0.20
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/scripts/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -54,6 +54,11 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# VT ASSIGNMENT
+if {[info exists ::env(VT_ASSIGN_TCL)]} {
+  source $::env(VT_ASSIGN_TCL)
+}
 if {[info exists ::env(SLICES)] && $::env(SLICES)} {
   source [file join [file dirname [info script]] slice_report.tcl]
 }

@@ -21,7 +21,8 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/scripts/set_rc.tcl
 
 # SYNTHESIS
 # LVT first, so flops and clock buffers are LVT. SLVT is never loaded.
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded for the Vt step only, and dont_use everywhere else.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -67,5 +68,13 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# The Vt step after repair: SLVT by weight on the worst paths until they have
+# VT_TARGET_SLACK ps, under a cap of 20% of the logic cells.
+export VT_ASSIGN_TCL = $(PROJECT_DIR)/flow/scripts/vt_assign.tcl
+export VT_TARGET_SLACK = 30
+export VT_CAP = 0.20
+# Flat timing at the top reads hold inside a tile 4 to 6 ps worse than the
+# tile's own run, and the plan keeps 6 ps. A margin of 10 ps left 4.2 ps at
+# FF after routing (tile-r2), so the repair aims 6 ps higher.
+export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
