@@ -354,12 +354,12 @@ inputs go into registers.
    * - ``vis_valid``, ``vis_data``
      - in
      - 1, 48
-     - north
+     - south
      - visibility; the distributor starts with ``CHANNELS`` credits
    * - ``vis_credit``
      - out
      - 1
-     - north
+     - south
      - one pulse for each visibility read by gain apply
    * - ``res_valid``, ``res_data``
      - out

@@ -178,8 +178,8 @@ set top_number [string range $top_layer 1 end]
 set supply_layers {vps_tile M5 leman_vps M9}
 if {$level eq "vps_tile"} {
   set sides {
-    {op_* vis_* clk rst_n scan_*} north
-    {res_*} south
+    {op_* clk rst_n scan_*} north
+    {res_* vis_*} south
   }
   set signal_layer M5
   if {$top_layer ne "M5"} {

@@ -101,8 +101,13 @@ export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/scripts/clock_balance.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# GLOBAL ROUTE
+# GLOBAL AND DETAILED ROUTE
+# Each round of the global router takes over a minute here, and in top-g7 the
+# overflow over the tiles still swung between rounds 15 and 20. It stops after
+# 15 and leaves what is left to the detailed router, whose rounds are bounded.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
