@@ -281,11 +281,21 @@ xcheck-cases:
 		else echo "$$name: the check found no unknown output"; exit 1; fi; \
 	done
 
+# SLVT SHARE
+# Logic cells by Vt flavour in a database (STAGE, default 3_place); fails at
+# or above VT_CAP (default 0.25).
+VT_SHARE = openroad -no_init -exit scripts/vt_share.tcl
+.PHONY: tile-vt-share top-vt-share
+tile-vt-share:
+	VT_ODB=$(TILE_RESULTS)/$(STAGE).odb $(VT_SHARE)
+top-vt-share:
+	VT_ODB=$(TOP_RESULTS)/$(STAGE).odb $(VT_SHARE)
+
 # SIGN-OFF
 # Both levels as make builds them, each a whole sign-off run, then the
 # project's own checks on the same layout. Every step runs, and make fails at
 # the end if any did.
-SIGNOFF_STEPS = signoff_tile signoff_top scan_check xcheck flat_timing tile_floorplan top_floorplan
+SIGNOFF_STEPS = signoff_tile signoff_top scan_check xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
 SIGNOFF_LOG = build/signoff/steps
 signoff_step = @mkdir -p $(SIGNOFF_LOG); \
 	if { $(2) ; } > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
@@ -300,6 +310,8 @@ signoff: handoff
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory tile-check STAGE=6_final)
 	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top-check STAGE=6_final)
+	$(call signoff_step,tile_vt,$(MAKE) --no-print-directory tile-vt-share STAGE=6_final)
+	$(call signoff_step,top_vt,$(MAKE) --no-print-directory top-vt-share STAGE=6_final)
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 		if grep -qsx passed $(SIGNOFF_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -3,7 +3,15 @@
 # below the specification's limit of 25%.
 set target_slack [expr {[info exists ::env(VT_TARGET_SLACK)] ? $::env(VT_TARGET_SLACK) : 10.0}]
 set cap_share [expr {[info exists ::env(VT_CAP)] ? $::env(VT_CAP) : 0.20}]
-set hold_margin [expr {[info exists ::env(VT_HOLD_MARGIN)] ? $::env(VT_HOLD_MARGIN) : 0.0}]
+# A swap may not take a cell's hold slack below the margin that the flow's
+# hold repair has just met, unless it was below it already.
+if {[info exists ::env(VT_HOLD_MARGIN)]} {
+  set hold_margin $::env(VT_HOLD_MARGIN)
+} elseif {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  set hold_margin 0.0
+}
 set batch [expr {[info exists ::env(VT_BATCH)] ? $::env(VT_BATCH) : 20}]
 foreach {name value} [list VT_TARGET_SLACK $target_slack VT_CAP $cap_share VT_HOLD_MARGIN $hold_margin] {
   if {![string is double -strict $value]} {
@@ -130,6 +138,7 @@ proc vt_arc_delay {pins transitions k} {
 set twins [dict create]
 set stuck [dict create]
 set swaps 0
+set hold_refusals 0
 set round 0
 set stop ""
 while {$stop eq ""} {
@@ -239,6 +248,7 @@ while {$stop eq ""} {
       set hold_after [get_property $output slack_min]
       if {$hold_after < $hold_margin && $hold_after < $hold_before} {
         vt_swap $cell $master
+        incr hold_refusals
         continue
       }
       incr swaps
@@ -280,7 +290,8 @@ puts [format "vt_assign: %d swaps, SLVT %d -> %d of %d logic cells (%.2f%%, cap 
   $cap [expr {100.0 * $cap_share}]]
 puts [format "vt_assign: setup WNS at slow %.2f -> %.2f ps, TNS %.2f -> %.2f ps, target %.1f ps" \
   [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] $target_slack]
-puts [format "vt_assign: hold WNS at fast %.2f -> %.2f ps" [lindex $before 2] [lindex $after 2]]
+puts [format "vt_assign: hold WNS at fast %.2f -> %.2f ps, %d swaps refused for hold below %.1f ps" \
+  [lindex $before 2] [lindex $after 2] $hold_refusals $hold_margin]
 if {$slvt_after > $cap || $slvt_after != $slvt_before + $swaps} {
   error "vt_assign: $slvt_after SLVT cells after $swaps swaps from $slvt_before, cap $cap"
 }
