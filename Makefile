@@ -141,7 +141,7 @@ top-image:
 # views of the placed tile, against which the top is synthesized and checked
 # early. A step whose input failed counts as failed. The last line gives the
 # count, and make fails if any step did.
-CI_STEPS = signoff_top signoff_tile tile_place tile_check tile_early tile_views top_synth top_early
+CI_STEPS = signoff_top signoff_tile xcheck tile_place tile_check tile_early tile_views top_synth top_early
 CI_LOG = build/ci/steps
 CI_TILE = $(CURDIR)/build/ci/vps_tile
 CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
@@ -153,16 +153,18 @@ ci_step = @mkdir -p $(CI_LOG); \
 	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
 ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
 
-.PHONY: ci ci-flow ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+.PHONY: ci ci-flow ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
 ci:
 	rm -rf build/ci
-	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-top-early ci-flow
+	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-top-early ci-flow
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if grep -qsx passed $(CI_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff-top:
 	$(call ci_step,signoff_top,signoff run signoff/leman_vps.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci/signoff_top -j 8)
+ci-xcheck:
+	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck xcheck-cases SCAN_CHECK=build/ci/scan_check)
 ci-signoff-tile:
 	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage --out build/ci/signoff_tile -j 8)
 
@@ -295,14 +297,15 @@ top-vt-share:
 # Both levels as make builds them, each a whole sign-off run, then the
 # project's own checks on the same layout. Every step runs, and make fails at
 # the end if any did.
-SIGNOFF_STEPS = signoff_tile signoff_top scan_check xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
+SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
 SIGNOFF_LOG = build/signoff/steps
 signoff_step = @mkdir -p $(SIGNOFF_LOG); \
 	if { $(2) ; } > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
 	echo $$result > $(SIGNOFF_LOG)/$(1).status; echo "signoff: $(1) $$result"
 .PHONY: signoff
-signoff: handoff
+signoff: top
 	rm -rf $(SIGNOFF_LOG)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(NUM_CORES))
 	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(NUM_CORES))
 	$(call signoff_step,scan_check,$(MAKE) --no-print-directory scan-check)

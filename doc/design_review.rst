@@ -88,13 +88,18 @@ First review
      - Views from the routed tile, one corner a session, no driving cell on
        ``clk``; 6 ps hold margin in the tile.
      - views written one corner a session without a driving cell (run
-       tile-r2); the flat-timing script is not written yet, and hold at FF
-       inside the tile is 4.2 ps, under the 6 ps margin
+       tile-r2); ``make flat-timing`` (``scripts/flat_timing.tcl``) reads
+       both netlists flat with each tile's SPEF, boundary paths reported
+       apart, and fails a tightened SDC (``tests/cases``); its first run on
+       a routed top is the release run's. The tile's hold repair now aims at
+       16 ps, since 10 ps left 4.2 ps at FF after routing (tile-r2)
    * - DR-12
      - 710 SRAM inputs need about 3,500 hold buffers.
      - lesser
      - Counted in the top's area; SRAM clock pins on the register tree.
-     - top tree and repair run (not run yet)
+     - top-c6: SRAM clock pins rejoin the register tree after it is built;
+       the tree's repair put in 2,179 hold buffers for the whole top (6,033
+       with the stock macro tree, top-c4)
    * - DR-13
      - The slice report skipped the repair at global route.
      - lesser
@@ -117,7 +122,9 @@ First review
        reset.
      - lesser
      - Every register behind a control output is reset.
-     - four-state simulation script (not written yet)
+     - ``make xcheck`` (``scripts/xcheck.py``, Icarus, in CI): 793 cycles
+       through both resets and a short run, no unknown control output; the
+       case with BRESP unreset fails it
    * - DR-17
      - At the phase centre a full-scale source comes out 30 LSBs low at
        channel 15.
