@@ -54,6 +54,10 @@ export SLICES ?= 1
 export PRE_GLOBAL_PLACE_TCL = $(if $(filter 1,$(SLICES)),$(PROJECT_DIR)/flow/scripts/slices.tcl)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+# The same hook reports the slices after the repair at global route and after
+# detailed routing.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
 # The 70 clock gates get a tree of their own, and the register tree waits for
