@@ -106,6 +106,11 @@ export SETUP_SLACK_MARGIN = 0
 # overflow over the tiles still swung between rounds 15 and 20. It stops after
 # 15 and leaves what is left to the detailed router, whose rounds are bounded.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
+# The repair after global route took 28 minutes for its slew pass alone on
+# the congested routes of top-g8 and then failed to legalize 22 of its long-wire
+# buffers over the tiles (DPL-0036). This first pass goes to detailed routing
+# with the repair of the clock tree stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 

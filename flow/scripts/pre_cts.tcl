@@ -26,16 +26,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "pre_cts: [llength $::detached_clock_pins] SRAM and [llength $::detached_tile_pins] tile clock pins detached"
 
 # LEGALIZING THE TREE
-# The tree builder puts some buffers over the tiles, up to half a tile from the
-# nearest channel, and the flow legalizes them with the stock reach of 27 um
-# (DPL-0036). The command is wrapped to give it the placement stage's reach
-# (DETAIL_PLACEMENT_ARGS, which the flow clears for this stage).
-if {[info commands ::detailed_placement_stock] eq ""} {
-  rename ::detailed_placement ::detailed_placement_stock
-  proc ::detailed_placement {args} {
-    if {"-max_displacement" ni $args} {
-      set args [concat -max_displacement {{100 30}} $args]
-    }
-    ::detailed_placement_stock {*}$args
-  }
-}
+source [file join [file dirname [info script]] legalize_reach.tcl]

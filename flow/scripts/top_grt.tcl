@@ -6,3 +6,6 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
+
+# LEGALIZING REPAIR BUFFERS
+source [file join [file dirname [info script]] legalize_reach.tcl]
