@@ -141,7 +141,7 @@ top-image:
 # views of the placed tile, against which the top is synthesized and checked
 # early. A step whose input failed counts as failed. The last line gives the
 # count, and make fails if any step did.
-CI_STEPS = signoff_top signoff_tile xcheck tile_place tile_check tile_early tile_views top_synth top_early
+CI_STEPS = signoff_top signoff_tile xcheck tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths
 CI_LOG = build/ci/steps
 CI_TILE = $(CURDIR)/build/ci/vps_tile
 CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
@@ -153,10 +153,10 @@ ci_step = @mkdir -p $(CI_LOG); \
 	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
 ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
 
-.PHONY: ci ci-flow ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+.PHONY: ci ci-flow ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
 ci:
 	rm -rf build/ci
-	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-top-early ci-flow
+	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-top-early ci-scan-in-paths ci-flow
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if grep -qsx passed $(CI_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -190,6 +190,14 @@ CI_TOP_VARS = $(if $(shell grep -s '^tile_work *=' signoff/leman_vps.toml),-D ti
 ci-top-early: ci-top-synth
 	$(call ci_step,top_early,$(call ci_after,top_synth) && signoff run signoff/leman_vps.toml $(CI_TOP_VARS) \
 		--early $(CI_TOP_RESULTS)/1_2_yosys.v --out build/ci/early_top)
+
+# The func-mode proof for the tiles' scan inputs and its bad input, on the
+# placed tile (tap cells left out of its netlist) inside the synthesized top.
+ci-scan-in-paths: ci-top-synth
+	$(call ci_step,scan_in_paths,$(call ci_after,top_synth) && \
+		echo "read_db $(CI_RESULTS)/3_place.odb; write_verilog -remove_cells {TAPCELL*} $(CI_TILE)/3_place.v" | openroad -no_init -exit && \
+		$(MAKE) --no-print-directory scan-in-paths scan-in-paths-cases SCAN_TILE_NETLIST=$(CI_TILE)/3_place.v \
+		SCAN_TOP_NETLIST=$(CI_TOP_RESULTS)/1_2_yosys.v SCAN_CHECK=build/ci/scan_in_paths)
 
 # FLAT TIMING
 # Both levels' final netlists are read flat in OpenSTA, with the tile's SPEF
@@ -283,6 +291,25 @@ xcheck-cases:
 		else echo "$$name: the check found no unknown output"; exit 1; fi; \
 	done
 
+# SCAN INPUTS IN FUNC MODE
+# The proof for the func-mode false path through the tiles' scan_in pins:
+# both netlists flat with scan_en at 0 give no path through any of them. The
+# cases target sets scan_en to 1, where the check must fail on all 32.
+SCAN_IN_PATHS = LIB_FILES="$$libs $(FLAT_SRAM_LIBS)" TOP_NETLIST=$(SCAN_TOP_NETLIST) TILE_NETLIST=$(SCAN_TILE_NETLIST) \
+	timeout 1800 sta -no_init -no_splash -exit scripts/scan_in_paths.tcl
+.PHONY: scan-in-paths scan-in-paths-cases
+scan-in-paths:
+	@mkdir -p $(SCAN_CHECK)/scan_in_paths; libs="$(call flat_libs,WC)"; \
+	SCAN_EN=0 OUT=$(SCAN_CHECK)/scan_in_paths $(SCAN_IN_PATHS) > $(SCAN_CHECK)/scan_in_paths/run.log 2>&1; \
+	status=$$?; cat $(SCAN_CHECK)/scan_in_paths/run.log; \
+	test $$status -eq 0 && grep -q '^PASS scan_in_paths: scan_en = 0' $(SCAN_CHECK)/scan_in_paths/run.log
+scan-in-paths-cases:
+	@mkdir -p $(SCAN_CHECK)/cases/scan_in_paths; libs="$(call flat_libs,WC)"; \
+	SCAN_EN=1 OUT=$(SCAN_CHECK)/cases/scan_in_paths $(SCAN_IN_PATHS) > $(SCAN_CHECK)/cases/scan_in_paths/run.log 2>&1; \
+	cat $(SCAN_CHECK)/cases/scan_in_paths/run.log; \
+	if grep -q '^FAIL scan_in_paths: scan_en = 1, 32 of 32' $(SCAN_CHECK)/cases/scan_in_paths/run.log; then \
+		echo "scan_en at 1: failed as it should"; else echo "scan_en at 1: the check did not fail on every pin"; exit 1; fi
+
 # SLVT SHARE
 # Logic cells by Vt flavour in a database (STAGE, default 3_place); fails at
 # or above VT_CAP (default 0.25).
@@ -297,7 +324,7 @@ top-vt-share:
 # Both levels as make builds them, each a whole sign-off run, then the
 # project's own checks on the same layout. Every step runs, and make fails at
 # the end if any did.
-SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
+SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check scan_in_paths xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
 SIGNOFF_LOG = build/signoff/steps
 signoff_step = @mkdir -p $(SIGNOFF_LOG); \
 	if { $(2) ; } > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
@@ -309,6 +336,7 @@ signoff: top
 	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(NUM_CORES))
 	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(NUM_CORES))
 	$(call signoff_step,scan_check,$(MAKE) --no-print-directory scan-check)
+	$(call signoff_step,scan_in_paths,$(MAKE) --no-print-directory scan-in-paths scan-in-paths-cases)
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory tile-check STAGE=6_final)

@@ -43,9 +43,19 @@ foreach sram {fakeram_256x128 fakeram_256x64} {
 }
 
 # CASE ANALYSIS
+# The tiles' scan inputs feed only the first flop of each chain, through its
+# scan input, which carries data only while scan_en is 1. The tile's timing
+# view can't carry that case, so it times them against clk as data pins, and
+# the path from the scan_in ports across the die to tile 4 missed by 152 ps
+# at SS after the clock tree (release run of 10e8329). scripts/scan_in_paths.tcl
+# shows on the two netlists read flat that with scan_en at 0 no path, timed
+# or not, passes any of these 32 pins (make scan-in-paths), and that with
+# scan_en at 1 each of them has one (make scan-in-paths-cases).
+set tile_scan_in [get_pins u_tile_*/scan_in*]
 if {$mode eq "func"} {
   # Scan shift is off in functional operation.
   set_case_analysis 0 [get_ports scan_en]
+  set_false_path -through $tile_scan_in
 } elseif {$mode eq "shift"} {
   # Every flop shifts, so only the chains and the clock gates' test enables are timed.
   set_case_analysis 1 [get_ports scan_en]
@@ -54,6 +64,10 @@ if {$mode eq "func"} {
   # flow its tree to every flop gets five cycles, not what is left of one.
   set_multicycle_path 5 -setup -from [get_ports scan_en]
   set_multicycle_path 4 -hold -end -from [get_ports scan_en]
+  # The tiles' scan inputs likewise carry data only in shift (false in func,
+  # as above), so the flow gives them the shift window too.
+  set_multicycle_path 5 -setup -through $tile_scan_in
+  set_multicycle_path 4 -hold -end -through $tile_scan_in
 }
 
 # BOUNDARY (fF)
