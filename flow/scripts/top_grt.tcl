@@ -9,3 +9,20 @@ set_global_routing_layer_adjustment M7 0.15
 
 # LEGALIZING REPAIR BUFFERS
 source [file join [file dirname [info script]] legalize_reach.tcl]
+
+# INCREMENTAL ROUTES
+# The flow's own incremental routes (after the power recovery) end with
+# global_route -end_incremental, which stops on any overflow unless
+# -allow_congestion is given again. The first pass leaves its overflow to the
+# detailed router (GLOBAL_ROUTE_ARGS), so these do as well: in the release
+# attempt of 29098a4 the first pass ended with 213 gcells of overflow
+# (186 on M6) and the incremental route after it stopped with GRT-0116.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    return [::global_route_stock {*}$args]
+  }
+}
