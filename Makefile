@@ -124,6 +124,16 @@ tile-check:
 	LEVEL=vps_tile RESULTS=$(TILE_RESULTS) STAGE=$(STAGE) $(FLOORPLAN_CHECK)
 top-check:
 	LEVEL=leman_vps STAGE=$(STAGE) $(FLOORPLAN_CHECK)
+# The bad input: the tile's placed database with one cell unplaced.
+.PHONY: floorplan-cases
+floorplan-cases:
+	@mkdir -p build/floorplan_cases/results
+	@CASE_SOURCE=$(TILE_RESULTS)/$(STAGE).odb CASE_OUT=build/floorplan_cases/results/unplaced.odb \
+		openroad -no_init -exit tests/cases/floorplan_unplaced.tcl > build/floorplan_cases/case.log 2>&1 || \
+		{ cat build/floorplan_cases/case.log; exit 1; }
+	@LEVEL=vps_tile RESULTS=build/floorplan_cases/results STAGE=unplaced $(FLOORPLAN_CHECK) > build/floorplan_cases/check.log 2>&1; \
+	if grep -q '^FAIL cell .* is not placed' build/floorplan_cases/check.log && grep -q 'check_floorplan: vps_tile FAILED' build/floorplan_cases/check.log; \
+	then echo "check_floorplan: failed as it should"; else cat build/floorplan_cases/check.log; echo "check_floorplan: did not fail on an unplaced cell"; exit 1; fi
 tile-image:
 	mkdir -p build/images
 	ODB=$(TILE_RESULTS)/$(STAGE).odb \
@@ -141,7 +151,7 @@ top-image:
 # views of the placed tile, against which the top is synthesized and checked
 # early. A step whose input failed counts as failed. The last line gives the
 # count, and make fails if any step did.
-CI_STEPS = signoff_top signoff_tile xcheck tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths
+CI_STEPS = signoff_top signoff_tile xcheck tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases
 CI_LOG = build/ci/steps
 CI_TILE = $(CURDIR)/build/ci/vps_tile
 CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
@@ -153,10 +163,10 @@ ci_step = @mkdir -p $(CI_LOG); \
 	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
 ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
 
-.PHONY: ci ci-flow ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+.PHONY: ci ci-flow ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
 ci:
 	rm -rf build/ci
-	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-top-early ci-scan-in-paths ci-flow
+	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-vt-cases ci-top-early ci-scan-in-paths ci-flow
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if grep -qsx passed $(CI_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -165,14 +175,18 @@ ci-signoff-top:
 	$(call ci_step,signoff_top,signoff run signoff/leman_vps.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci/signoff_top -j 8)
 ci-xcheck:
 	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck xcheck-cases SCAN_CHECK=build/ci/scan_check)
+ci-vt-cases:
+	$(call ci_step,vt_cases,$(MAKE) --no-print-directory vt-cases)
 ci-signoff-tile:
 	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage --out build/ci/signoff_tile -j 8)
 
-ci-flow: ci-tile-check ci-tile-early
+ci-flow: ci-tile-check ci-tile-early ci-floorplan-cases
 ci-tile-place:
 	$(call ci_step,tile_place,rm -rf $(CI_TILE) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(CI_TILE) place)
 ci-tile-check: ci-tile-place
 	$(call ci_step,tile_check,$(call ci_after,tile_place) && LEVEL=vps_tile RESULTS=$(CI_RESULTS) $(FLOORPLAN_CHECK))
+ci-floorplan-cases: ci-tile-place
+	$(call ci_step,floorplan_cases,$(call ci_after,tile_place) && $(MAKE) --no-print-directory floorplan-cases TILE_RESULTS=$(CI_RESULTS) STAGE=3_place)
 ci-tile-early: ci-tile-place
 	$(call ci_step,tile_early,$(call ci_after,tile_place) && signoff run signoff/vps_tile.toml --early $(CI_RESULTS)/3_place.odb --out build/ci/early_tile)
 
@@ -319,6 +333,17 @@ tile-vt-share:
 	VT_ODB=$(TILE_RESULTS)/$(STAGE).odb $(VT_SHARE)
 top-vt-share:
 	VT_ODB=$(TOP_RESULTS)/$(STAGE).odb $(VT_SHARE)
+# The bad input: a netlist with two of five logic cells SLVT. Both the share
+# check and the Vt step must refuse it.
+.PHONY: vt-cases
+vt-cases:
+	@mkdir -p build/vt_cases
+	@VT_NETLIST=tests/cases/slvt_over_cap.v VT_TOP=slvt_over_cap $(VT_SHARE) > build/vt_cases/vt_share.log 2>&1; \
+	if grep -q '^vt_share: FAILED, SLVT share 40.00%' build/vt_cases/vt_share.log; then echo "vt_share: failed as it should"; \
+	else cat build/vt_cases/vt_share.log; echo "vt_share: did not fail on slvt_over_cap.v"; exit 1; fi
+	@openroad -no_init -exit tests/cases/vt_assign_over_cap.tcl > build/vt_cases/vt_assign.log 2>&1; \
+	if grep -q 'vt_assign: 2 SLVT cells on entry, above the cap' build/vt_cases/vt_assign.log; then echo "vt_assign: failed as it should"; \
+	else cat build/vt_cases/vt_assign.log; echo "vt_assign: did not stop on slvt_over_cap.v"; exit 1; fi
 
 # SIGN-OFF
 # Both levels as make builds them, each a whole sign-off run, then the

@@ -55,20 +55,36 @@ figure that crosses an SRAM is an estimate.
 
 ## Build and test
 
-Tools: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, and the installed sign-off
-command `signoff`, which is the project's sign-off and is required.
+Tools: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA (`sta`),
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and the installed
+sign-off command `signoff`, which is the project's sign-off and is required:
+only its SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench and mutants at the top, lock, design and bench at the tile, the tile through global placement with the floorplan and scan check, the top's synthesis, and sign-off's early constraint checks at both levels; ends with `N passed, M failed` |
-| `make tile-final` | the tile through ORFS to GDS, under `build/vps_tile` |
-| `make tile-views` | the tile's LEF and one Liberty view a corner from the routed tile |
-| `make top-place`, `make top-cts` and on | the top with the tile as a hardened macro |
-| `make tile-check`, `make top-check` | the floorplan and scan check on a placed database |
-| `signoff run signoff/vps_tile.toml` | the tile's sign-off |
+| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, and the func-mode scan-input proof with its bad input; ends with `N passed, M failed` |
+| `make` (`make all`) | both levels from RTL to GDS in order (tile, its views, top on them) and the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make signoff NUM_CORES=8` | `make all`, then `signoff run` on both levels and the project's own checks on the same layout; each step's log and status in `build/signoff/steps`, last line `N passed, M failed` |
+| `make tile`, `make top`, `make handoff` | the parts of `make all` |
+| `make tile-final`, `make top-final` (and `-synth`, `-place`, `-cts`, `-grt`, `-route`) | one level up to a stage; `FROM=stage` redoes that stage and the later ones |
+| `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile |
+| `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database |
+| `make scan-check` | scan shift simulation through every chain of the tile and of the top (`scripts/scan_flush.py`); `make scan-check-cases` runs it on the broken netlists of `tests/cases` |
+| `make scan-in-paths` | the proof for the func-mode false path through the tiles' `scan_in` pins (`scripts/scan_in_paths.tcl`); `make scan-in-paths-cases` is its bad input (scan_en at 1) |
+| `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset (`scripts/xcheck.py`); `make xcheck-cases` is its bad input |
+| `make flat-timing` | both final netlists read flat in sta, each tile's SPEF by instance, func and shift at SS and FF (`scripts/flat_timing.tcl`) |
+| `make tile-vt-share`, `make top-vt-share` (`STAGE=`) | cells by threshold flavour; fails at or above the 25% cap |
+| `make tile-image`, `make top-image` (`STAGE=`) | a layout picture in `build/images` |
+| `signoff run signoff/vps_tile.toml`, `signoff run signoff/leman_vps.toml` | each level's sign-off |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. The project's own checks
+are each seen to fail on a bad input: `make scan-check-cases`,
+`make scan-in-paths-cases`, `make xcheck-cases`, `make vt-cases` (the SLVT
+share and the Vt step on a netlist two fifths SLVT), and
+`make flat-timing FLAT_SDC_EXTRA=tests/cases/flat_timing_setup_uncertainty.sdc`
+(a whole-period setup uncertainty, run on the development netlists of
+ed68a80), and `make floorplan-cases` (the placed tile with one cell
+unplaced). All but the flat-timing case run in CI.
 
 ## Documents
 
