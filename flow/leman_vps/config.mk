@@ -111,6 +111,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
 # buffers over the tiles (DPL-0036). This first pass goes to detailed routing
 # with the repair of the clock tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules (sign-off: antenna N/A), and the repair found
+# none on the routes of the attempt of c059187, after which the route was gone
+# for the parasitics estimate (EST-0005); it is left out at the top.
+export SKIP_ANTENNA_REPAIR = 1
+# After detailed routing the repair would call the global router again, in a
+# session that never set -allow_congestion.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 

@@ -17,9 +17,18 @@ source [file join [file dirname [info script]] legalize_reach.tcl]
 # detailed router (GLOBAL_ROUTE_ARGS), so these do as well: in the release
 # attempt of 29098a4 the first pass ended with 213 gcells of overflow
 # (186 on M6) and the incremental route after it stopped with GRT-0116.
+# With -allow_congestion added there (a80d3b5), the route after it was gone
+# for the parasitics estimate (EST-0005, attempt of c059187). With no power
+# recovery and no repair at this stage nothing changes between the two
+# calls, so they are left out then; otherwise they get -allow_congestion.
 if {[info commands ::global_route_stock] eq ""} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
+    set incremental [expr {[lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0}]
+    if {$incremental && $::env(RECOVER_POWER) == 0 && $::env(SKIP_INCREMENTAL_REPAIR)} {
+      puts "top_grt: global_route $args left out, nothing changed since the route"
+      return
+    }
     if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
       lappend args -allow_congestion
     }
