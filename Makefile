@@ -86,6 +86,11 @@ tile:
 top: tile
 	$(MAKE) --no-print-directory top-final
 handoff: top
+	$(MAKE) --no-print-directory handoff-views
+# The views alone, from the built top (make signoff-steps runs this, so that
+# no step calls the flow while others read its results).
+.PHONY: handoff-views
+handoff-views:
 	mkdir -p $(HANDOFF)
 	VIEW_LIB_FILES="$(call top_corner_libs,WC) $(SRAM_LIBS) $(TILE_VIEWS_DIR)/vps_tile_ss.lib" VIEW_NAME=leman_vps_ss \
 		VIEW_LIB=$(HANDOFF)/leman_vps_ss.lib VIEW_LEF=$(HANDOFF)/leman_vps.lef VIEW_SDC_OUT=$(HANDOFF)/leman_vps.sdc \
@@ -347,27 +352,45 @@ vt-cases:
 
 # SIGN-OFF
 # Both levels as make builds them, each a whole sign-off run, then the
-# project's own checks on the same layout. Every step runs, and make fails at
-# the end if any did.
+# project's own checks on the same layout. The steps run side by side once
+# the top is built (make signoff-steps runs them alone), the top's sign-off
+# on SIGNOFF_TOP_JOBS threads and the tile's on SIGNOFF_TILE_JOBS. Every
+# step runs, and make fails at the end if any did.
 SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check scan_in_paths xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
 SIGNOFF_LOG = build/signoff/steps
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 3
 signoff_step = @mkdir -p $(SIGNOFF_LOG); \
 	if { $(2) ; } > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
 	echo $$result > $(SIGNOFF_LOG)/$(1).status; echo "signoff: $(1) $$result"
-.PHONY: signoff
+.PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 signoff: top
+	$(MAKE) --no-print-directory signoff-steps
+signoff-steps:
 	rm -rf $(SIGNOFF_LOG)
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
-	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(NUM_CORES))
-	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(NUM_CORES))
-	$(call signoff_step,scan_check,$(MAKE) --no-print-directory scan-check)
-	$(call signoff_step,scan_in_paths,$(MAKE) --no-print-directory scan-in-paths scan-in-paths-cases)
-	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory tile-check STAGE=6_final)
-	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top-check STAGE=6_final)
-	$(call signoff_step,tile_vt,$(MAKE) --no-print-directory tile-vt-share STAGE=6_final)
-	$(call signoff_step,top_vt,$(MAKE) --no-print-directory top-vt-share STAGE=6_final)
+	-$(MAKE) --no-print-directory -j $(words $(SIGNOFF_STEPS)) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 		if grep -qsx passed $(SIGNOFF_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+signoff-step-handoff:
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff-views NUM_CORES=2)
+signoff-step-signoff_tile:
+	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(SIGNOFF_TILE_JOBS))
+signoff-step-signoff_top:
+	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(SIGNOFF_TOP_JOBS))
+signoff-step-scan_check:
+	$(call signoff_step,scan_check,$(MAKE) --no-print-directory scan-check)
+signoff-step-scan_in_paths:
+	$(call signoff_step,scan_in_paths,$(MAKE) --no-print-directory scan-in-paths scan-in-paths-cases)
+signoff-step-xcheck:
+	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+signoff-step-flat_timing:
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing)
+signoff-step-tile_floorplan:
+	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory tile-check STAGE=6_final NUM_CORES=1)
+signoff-step-top_floorplan:
+	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top-check STAGE=6_final NUM_CORES=1)
+signoff-step-tile_vt:
+	$(call signoff_step,tile_vt,$(MAKE) --no-print-directory tile-vt-share STAGE=6_final)
+signoff-step-top_vt:
+	$(call signoff_step,top_vt,$(MAKE) --no-print-directory top-vt-share STAGE=6_final)
