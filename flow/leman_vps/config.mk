@@ -24,6 +24,9 @@ TILE_VIEWS ?= $(PROJECT_DIR)/build/vps_tile/views
 SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
 SRAM_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_LEF)
+# The tile's layout, merged into the top's GDS (the SRAMs have none).
+TILE_GDS ?= $(PROJECT_DIR)/build/vps_tile/results/asap7/vps_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/vps_tile_ss.lib
 
 # CORNERS
