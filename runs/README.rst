@@ -50,6 +50,36 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 147.4 um, 54.3%
+   * - `release-1 <release_1.rst>`_
+     - both
+     - c059187 (tile and top through the clock tree as in 29098a4)
+     - tile final and views; top global route (second attempt running)
+     - tile +21.8 final; top -25.0 after the tree
+     - top -86 after the tree
+     - tile +1.4 final; top -53.5 after the tree
+     - top 213 gcells after global route
+     - tile 0
+     - tile 32,581 cells, 55.5%
+   * - `top-c7, top-c8 <top_c7.rst>`_
+     - leman_vps
+     - release-1 databases, scripts after 96ab674
+     - clock tree
+     - -37.8 (c7), -328.6 (c8, undone)
+     - -115 (c7)
+     - -98.3 (c7; FF -85.7)
+     - not run
+     - not run
+     - 761.6 x 151.7 um
+   * - `top-c1 to top-g8 <top_c1.rst>`_
+     - leman_vps
+     - 6d14ad5 placement, flow scripts a5b65f4 to ed68a80
+     - clock tree; global route (g6 to g8)
+     - -126.2 (c4), -95.0 (c6) after the tree's repair
+     -
+     - not read
+     - 10,000 gcells (g6), about 1,400 to 5,000 (g7)
+     - not run
+     - 761.6 x 151.7 um
    * - `top-p5 <top_p3.rst>`_
      - leman_vps
      - 6d14ad5

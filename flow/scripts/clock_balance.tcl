@@ -9,11 +9,20 @@
 # registers at the mean.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set ::chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::chain_wire_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::chain_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set ::chain_step [expr {120 * $units}]
 set strip_reach [expr {60 * $units}]
+# Stages beyond the distance to the loads stand at the source. Lightly loaded
+# there, a BUFx4 stage is 24 ps at SS and 14 ps at FF, while the register
+# tree, with its wires and loaded buffers, keeps about 73% of its SS delay at
+# FF. The strip's 27-stage chain, balanced at SS, arrived 142 ps before the
+# registers at FF (release run of 29098a4). These stages now drive a wire
+# each: they stand by turns near the south and the north edge of the core,
+# on the source's x, so that each drives about 115 um of wire.
+set core [$block getCoreArea]
+set ::chain_meander [list [expr {[$core yMin] + 16 * $units}] [expr {[$core yMax] - 16 * $units}]]
+set ::chain_x_range [list [expr {[$core xMin] + 3 * $units}] [expr {[$core xMax] - 3 * $units}]]
 
 proc ::clock_balance_flops {clock} {
   set pins {}
@@ -213,11 +222,17 @@ proc ::clock_balance_stage {chain} {
   set distance [expr {hypot($source_x - $load_x, $source_y - $load_y)}]
   set reach [expr {([llength $taps] - 1) * $::chain_step}]
   set fraction [expr {$distance > 0 ? min(1.0, $reach / $distance) : 1.0}]
-  # Stages that span the distance drive a wire. The rest stand at the source.
-  set master [expr {$reach < $distance ? $::chain_wire_master : $::chain_master}]
-  set inst [odb::dbInst_create $block $master ${name}_[expr {[llength $taps] - 1}]]
-  $inst setLocation [expr {int($load_x + ($source_x - $load_x) * $fraction)}] \
-    [expr {int($load_y + ($source_y - $load_y) * $fraction)}]
+  # Stages that span the distance drive a wire. The rest stand at the
+  # source's x, by turns near the two edges, and drive a wire too.
+  set index [expr {[llength $taps] - 1}]
+  set inst [odb::dbInst_create $block $::chain_wire_master ${name}_$index]
+  if {$reach < $distance} {
+    $inst setLocation [expr {int($load_x + ($source_x - $load_x) * $fraction)}] \
+      [expr {int($load_y + ($source_y - $load_y) * $fraction)}]
+  } else {
+    lassign $::chain_x_range x_min x_max
+    $inst setLocation [expr {int(min(max($source_x, $x_min), $x_max))}] [lindex $::chain_meander [expr {$index % 2}]]
+  }
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect [dict get $chain source]
   [$inst findITerm Y] connect [lindex $taps end]

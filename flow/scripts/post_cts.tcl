@@ -1,9 +1,15 @@
 # SRAM CLOCK PINS
-# Each detached SRAM clock pin joins the net of the nearest tree buffer that
-# drives register clock pins.
+# Each detached SRAM clock pin gets a buffer of its own beside the pin, fed
+# from the input net of the leaf buffer nearest the pin, so that it arrives
+# with the registers that leaf drives. Joined to the leaf's own net, as
+# before, the pin hung on a wire of up to 100 um from a leaf that already
+# drove 25 registers: 223 ps of slew and 98 ps of wire at FF, and the SRAM's
+# clock 157 ps after the address registers' (release run of 29098a4, hold
+# -53.5 ps at the address pins of u_bl_tab_0).
 if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
+  set block [ord::get_db_block]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
       continue
     }
@@ -14,13 +20,18 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
       }
     }
   }
+  set count 0
   foreach detached $::detached_clock_pins {
     set pin [lindex $detached 0]
-    lassign [[$pin getInst] getLocation] x y
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
+      set leaf_box [$leaf getBBox]
+      set leaf_x [expr {([$leaf_box xMin] + [$leaf_box xMax]) / 2}]
+      set leaf_y [expr {([$leaf_box yMin] + [$leaf_box yMax]) / 2}]
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
@@ -28,12 +39,22 @@ if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
       }
     }
     if {$best eq ""} {
-      $pin connect [lindex $detached 1]
-    } else {
-      $pin connect [[$best findITerm Y] getNet]
+      error "post_cts: no leaf buffer of the register tree for [[$pin getInst] getName]"
     }
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_$count]
+    # beside the pin; the legalizer takes it to the nearest free site
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block sram_clock_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    incr count
   }
-  puts "post_cts: [llength $::detached_clock_pins] SRAM clock pins joined the register tree"
+  detailed_placement
+  puts "post_cts: $count SRAM clock pins on buffers of their own beside the register tree's leaves"
 }
 
 # CLOCK BALANCE
