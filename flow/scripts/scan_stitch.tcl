@@ -105,18 +105,36 @@ proc port_input_net {name} {
   return $net
 }
 
-# Moves the scan output from its tie cell to the chain's last flop.
+# Moves the scan output from its tie cell to the chain's last flop, through
+# a buffer: the last flop's output often feeds logic too. The tile's ports
+# have no buffer yet when the chains are stitched, and in release-1 the
+# tile's scan_out[1] stayed on the last flop's net beside an inverter (sign-off
+# electrical, port_buffers), where repair had buffered the other three. A
+# port without a buffer gets one here.
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
-  set target $bterm
   set old_net [$bterm getNet]
+  set buffer ""
   foreach iterm [$old_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set target [$inst findITerm A]
-      set old_net [$target getNet]
+      set buffer $inst
     }
+  }
+  if {$buffer eq ""} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] [string map {[ _ ] {}} $name]_buffer]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    set port_net [odb::dbNet_create $block [string map {[ _ ] {}} $name]_port]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set target [$buffer findITerm A]
+  } else {
+    set target [$buffer findITerm A]
+    set old_net [$target getNet]
   }
   $target disconnect
   $target connect $net
