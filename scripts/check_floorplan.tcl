@@ -49,6 +49,10 @@ foreach inst [$block getInsts] {
   } elseif {[string match fakeram* [$master getName]]} {
     lappend srams $inst
     set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # Filler cells take every free site after routing, so they are no part of
+    # the utilization (release-1 read 100% on the routed tile with them).
+    continue
   } elseif {[$master isCore] || [$master isEndCap]} {
     set cell_area [expr {$cell_area + $area}]
     if {[$inst getPlacementStatus] eq "NONE"} {
@@ -319,7 +323,7 @@ if {$level eq "leman_vps"} {
   set centre_cells 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || (![$master isCore] && ![$master isEndCap])} {
+    if {[$master isBlock] || (![$master isCore] && ![$master isEndCap]) || [$master getType] eq "CORE_SPACER"} {
       continue
     }
     set box [$inst getBBox]
@@ -381,6 +385,13 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
+      } elseif {$master eq "vps_tile" && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+        # A hardened tile carries the chain from its scan_in[i] to its
+        # scan_out[i]; the tile's own check traces the inside.
+        set through [$inst findITerm "scan_out\[$bit\]"]
+        if {$through ne "NULL" && [$through getNet] ne "NULL"} {
+          lappend queue [$through getNet]
+        }
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
