@@ -6,11 +6,38 @@
 # drove 25 registers: 223 ps of slew and 98 ps of wire at FF, and the SRAM's
 # clock 157 ps after the address registers' (release run of 29098a4, hold
 # -53.5 ps at the address pins of u_bl_tab_0).
+#
+# Only leaves whose path up to the clock port passes no clock gate qualify.
+# In release-1 the nearest leaf of four SRAMs hung below a residual entry's
+# clock gate, so that the SRAMs ran on a gated clock and every test failed on
+# the final netlist (sign-off gatesim and equiv, macro clock pins).
+# An even number of inverters on the way keeps the edge.
+proc ::post_cts_ungated {inst} {
+  set inversions [string match INV* [[$inst getMaster] getName]]
+  set input [$inst findITerm A]
+  for {set step 0} {$step < 200 && $input ne "NULL"} {incr step} {
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0 && $inversions % 2 == 0}]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    incr inversions [string match INV* $master]
+    set input [[$driver getInst] findITerm A]
+  }
+  return 0
+}
 if {[info exists ::detached_clock_pins] && [llength $::detached_clock_pins]} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match clkbuf* [$inst getName]] || ![::post_cts_ungated $inst]} {
       continue
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
