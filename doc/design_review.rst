@@ -81,7 +81,9 @@ First review
      - Point feeds at 50 um bumps read 2.5% at the top.
      - high
      - Feeds over 16 um pad footprints; 0.5% tile and 2.5% top.
-     - sign-off ``ir``: tile 0.32% (run tile-r2); top not run yet
+     - sign-off ``ir``: tile 0.29% VDD, 0.36% VSS (release-1); the top's
+       run had no activity, since the workload failed on its final netlist
+       (gated SRAM clocks, fixed in 868239c), so it is open
    * - DR-11
      - A tile view with a driving cell on ``clk`` hid a 12 ps hold miss.
      - high
@@ -90,9 +92,10 @@ First review
      - views written one corner a session without a driving cell (run
        tile-r2); ``make flat-timing`` (``scripts/flat_timing.tcl``) reads
        both netlists flat with each tile's SPEF, boundary paths reported
-       apart, and fails a tightened SDC (``tests/cases``); its first run on
-       a routed top is the release run's. The tile's hold repair now aims at
-       16 ps, since 10 ps left 4.2 ps at FF after routing (tile-r2)
+       apart, and fails a tightened SDC (``tests/cases``). Its first run on
+       the routed top (release-1) fails: func SS setup -234.3 ps, FF hold
+       -108.9 ps, top-to-tile hold -77.5 ps at FF. The tile's hold repair aims
+       at 16 ps; the tile ended at -0.04 ps at FF after routing (release-1)
    * - DR-12
      - 710 SRAM inputs need about 3,500 hold buffers.
      - lesser
@@ -104,8 +107,8 @@ First review
      - The slice report skipped the repair at global route.
      - lesser
      - A report after every repair step.
-     - slice report after placement and the post-CTS repair (run tile-p1);
-       after global route and routing not reported yet
+     - slice report after placement, the post-CTS repair (run tile-p1), and
+       after the repair at global route and after routing (tile, release-1)
    * - DR-14
      - Stage budgets read at the platform's fast default corner.
      - lesser
@@ -116,7 +119,7 @@ First review
      - Channel and strip rows had rails but no straps.
      - lesser
      - An M5 strap pair in every channel and the strip.
-     - sign-off ``grid`` at the top (not run yet)
+     - sign-off ``grid`` at the top: passed (release-1)
    * - DR-16
      - Registers behind ``m_res_tlast``, BRESP and RRESP were unknown after
        reset.
@@ -156,7 +159,9 @@ Second review
      - high
      - Each tile's power comes from its own sign-off run, applied at the
        top.
-     - sign-off ``ir`` at the top (not run yet)
+     - sign-off ``ir`` at the top: ran in release-1 but had no activity, the
+       workload failing on the final netlist (gated SRAM clocks, fixed in
+       868239c); open
    * - SR-3
      - After ``rst_n`` the rest of a cut packet was taken as a new one.
      - medium

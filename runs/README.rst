@@ -52,14 +52,14 @@ the RTL and scripts the run was made from.
      - 65.7 x 147.4 um, 54.3%
    * - `release-1 <release_1.rst>`_
      - both
-     - c059187 (tile and top through the clock tree as in 29098a4)
-     - tile final and views; top global route (second attempt running)
-     - tile +21.8 final; top -25.0 after the tree
-     - top -86 after the tree
-     - tile +1.4 final; top -53.5 after the tree
+     - fc7f67a
+     - final, GDS, sign-off at both levels (both FAIL)
+     - tile +21.8, top -252.8 (sign-off, SS)
+     - top -42,420 (sign-off, SS)
+     - tile -0.04 (FF), top -109.4 (SS) (sign-off)
      - top 213 gcells after global route
-     - tile 0
-     - tile 32,581 cells, 55.5%
+     - tile 0; top 2 (router), 485 in the deck's windows
+     - tile 55.5%; top 48.1%, 761.6 x 151.7 um
    * - `top-c7, top-c8 <top_c7.rst>`_
      - leman_vps
      - release-1 databases, scripts after 96ab674

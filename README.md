@@ -9,45 +9,70 @@ from the measured visibility. It is a hard macro in ASAP7 at 943 ps
 level (`leman_vps`) with two feeders, seven SRAMs, AXI4-Stream ports for
 visibilities, residuals and tables, and AXI4-Lite control.
 
-![The placed top, 761.6 x 151.7 um: eight tiles and the SRAM columns of the centre](runs/images/top_p4_place.png)
+![The routed top (release-1), 761.6 x 151.7 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_release1_final.png)
 
-![The routed tile, 65.7 x 147.4 um](runs/images/tile_r2_final.png)
+![The routed tile (release-1), 65.7 x 147.4 um](runs/images/tile_release1_final.png)
 
 ## Status
 
-Figures below come from commit 6d14ad5 and the runs named in the table
-(records in `runs/`).
+Figures below come from run release-1 (`runs/release_1.rst`): `make signoff`
+in a fresh clone, every stage's inputs as in commit fc7f67a; the earlier
+runs named in the table have records in `runs/`.
 
-- The tile `vps_tile` is routed and passes `signoff run signoff/vps_tile.toml`
-  with **SIGNOFF PASS** (run tile-r2, layout from 8befe36).
-- The top `leman_vps` is placed with the routed tile's views at -0.15 ps
-  after a setup repair; it is not yet through its clock tree (the first
-  attempt stopped in legalization), routing or sign-off, so **the macro is
-  not signed off**. Its open items are in `signoff/pending` and below.
-- The testbench passes all twelve runs on the RTL, and the mutation check
-  passes in CI.
+- **RTL freeze at a5b65f4.** Since then every RTL change needs a reason from
+  a report, a review or a failing test in its commit message; none has been
+  made.
+- The tile `vps_tile` is routed (0 DRC) and its views are written one corner
+  a session. Its sign-off on release-1 is **SIGNOFF FAIL**: a hold miss of
+  0.04 ps at FF from `scan_in[0]` (func and shift) and the port
+  `scan_out[1]` on a flop's net without a buffer. It passed at tile-r2
+  (8befe36); its figures in `runs/signoff.csv` are now release-1's.
+- The top `leman_vps` is routed and merged to GDS with the tile: after the
+  tree -25.0 ps setup at SS and -53.5 ps hold at FF (flow figures), 213
+  gcells of overflow after global route, 2 spacing violations left by the
+  detailed router. Its sign-off on release-1 is **SIGNOFF FAIL** (9 checks
+  pass, 14 open): setup -252.8 ps at SS, hold -109 ps, slew over the limit
+  on 1,758 pins, and every bench test failing on the final netlist, because
+  four SRAM clock pins had been joined to gated branches of the tree (fixed
+  in 868239c, not yet rebuilt).
+- **The macro is not signed off.** Every miss is in `signoff/pending` with
+  its figure and cause.
+- The testbench passes all twelve runs on the RTL; mutation and coverage
+  checks pass in CI.
 
-Open work: the top's clock tree (trunk along the row), routing and sign-off;
-the Vt assignment step (SLVT is not used at all yet); the project's own
-scan-shift, four-state and flat-timing scripts; hand-off views and
-`make signoff`; RTL freeze.
+Issue 3 (first full pass) is resolved by this: both levels have a whole
+`signoff run` report from the one rebuild release-1, the project's own
+checks ran on it (`runs/release_1.rst`), and the RTL is frozen. Commits
+after fc7f67a (SRAM clock buffers on ungated leaves, wire-driving delay
+chains, the scan_out buffer, the floorplan check's fixes) are not in
+release-1's figures.
+
+Open work (closure), each with its row in `signoff/pending`: a rebuild with
+the fixes above; repair after the clock tree stage at the top (slew, setup
+at the reset stages, `tab_open` and the tile 7 residual path, hold at
+`strip_stage_rst_n`); a hold ECO on the routed tile and a routing ECO for
+the top's two spacing violations; the M6 width and V7 enclosure rules in the
+top's DRC; `[[allow]]` and `[[crossing]]` entries for the top's constant
+outputs, unread inputs and AXI4-Lite crossings; the top's record.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +19.8 ps (SS), hold +4.2 ps (FF), sign-off | tile-r2, 8befe36 |
-| core clock, top | 943 ps | placed: -116.8 ps before repair, -0.15 ps after a setup repair (no clock tree yet) | top-p5, 6d14ad5 |
-| tile cells (synthesis) | 27,000 planned, 54,000 limit | 27,945 | tile-r2 |
-| top cells of its own (synthesis) | 18,000 planned, 54,000 allowed by sign-off | 53,724 (feeders 2 x 19,300) | top-p5 |
-| tile utilization | 58% | 54.3% | tile-r2 |
-| tile IR drop | 0.5% | 0.32% | tile-r2 |
-| clock skew, tile | port registers within 30 ps of the mean | skew 36.5 ps, port skew 14.5 ps | tile-r2 |
-| SLVT share | at most 25% | 0% (not loaded) | tile-r2 |
-| outline | about 5:1 | 761.6 x 151.7 um (5.0:1) | top-p5 |
-| layers | tile M1-M5, top M1-M7 | tile routes on M2-M5 | tile-r2 |
-| throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,681 cycles, fill 297 | bench, 54fc558 |
-| tile power on the workload | | 10.5 mW (TT) | tile-r2 |
+| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +21.8 ps (SS), hold -0.04 ps (FF, from `scan_in[0]`), sign-off | release-1, fc7f67a |
+| core clock, top | 943 ps | after the tree: -25.0 ps setup (SS), -53.5 ps hold (FF), flow figures; routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold (SS), -108.9 ps hold (FF) | release-1, fc7f67a |
+| tile cells (synthesis) | 27,000 planned, 54,000 limit | 27,945 | release-1 |
+| top cells of its own (synthesis) | 18,000 planned, 54,000 allowed by sign-off | 53,424 | release-1 |
+| tile utilization | 58% | 55.5% after routing (flow) | release-1 |
+| tile IR drop | 0.5% | 0.29% VDD, 0.36% VSS | release-1 |
+| top IR drop | 2.5% | not measured: the workload failed on the final netlist (gated SRAM clocks) | release-1 |
+| clock, tile | port registers within 47.2 ps (5% of the period) of the mean, sign-off bar | port skew 16.0 ps (SS); latency 278 ps (SS) | release-1 |
+| SLVT share | at most 25% | tile 0.07% (21 of 30,812), top 1.05% (673 of 63,995) after the Vt step | release-1 |
+| global route overflow, top | none | 213 gcells (186 on M6) after 15 rounds | release-1 |
+| outline | about 5:1 | 761.6 x 151.7 um (5.0:1) | release-1 |
+| layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | release-1 |
+| throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,683 cycles, fill 299 | release-1 (sign-off bench) |
+| tile power on the workload | | 10.6 mW (TT) | release-1 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench-m1, e7c688e |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
