@@ -181,5 +181,10 @@ u_bl_tab_1 to the nearest leaf that drove scan flops, and those leaves hung
 below residual entries' clock gates (traced on ``6_final.odb``). 868239c
 takes only ungated leaves.
 
+A second whole run of the top with ``--record`` (27:38 min at 10 threads,
+after the build) gave the same verdict and figures and wrote the top's 14
+figures to ``runs/signoff.csv``; its only other item is that the pending row
+for record no longer applies, and the row is removed.
+
 Pictures: ``images/tile_release1_final.png`` and
 ``images/top_release1_final.png``, both routed.

@@ -53,7 +53,7 @@ at the reset stages, `tab_open` and the tile 7 residual path, hold at
 `strip_stage_rst_n`); a hold ECO on the routed tile and a routing ECO for
 the top's two spacing violations; the M6 width and V7 enclosure rules in the
 top's DRC; `[[allow]]` and `[[crossing]]` entries for the top's constant
-outputs, unread inputs and AXI4-Lite crossings; the top's record.
+outputs, unread inputs and AXI4-Lite crossings.
 
 ## Targets and results
 
