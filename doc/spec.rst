@@ -361,12 +361,13 @@ tiles to a pin in one cycle. Outputs are tied low until then.
 Physical plan
 -------------
 
-The die is 761.6 x 151.7 um (5.0:1), between the corner-turn buffer to the
-north and the gain solver to the south. The eight tiles sit in one row, all
-R0, with 2.16 um channels, tiles 0 to 3 west of a centre about 209 um wide
-and tiles 4 to 7 east of it. A control strip of about 8 um at the west end
-holds the clock entry, the AXI4-Lite slave and the configuration
-registers::
+The die is 753.8 x 145.8 um (5.2:1, 109,910 um2), between the corner-turn
+buffer to the north and the gain solver to the south. The eight tiles sit in
+one row, all R0, with channels of 3.456 um (eight steps of 0.432 um, the common grid of the
+sites and the M5 tracks), tiles 0
+to 3 west of a centre about 185 um wide and tiles 4 to 7 east of it. A control
+strip of 8 um at the west end holds the clock entry, the AXI4-Lite slave and
+the configuration registers::
 
                                north: s_vis pins
    +----+----+-+----+-+----+-+----+-+-------------------+-+----+-+----+-+----+-+----+
@@ -376,44 +377,87 @@ registers::
                          south: m_res and s_tab pins
 
 The centre holds five upright SRAM columns (three 256x128 macros, the gain
-banks stacked, the visibility staging SRAM over the residual staging SRAM),
-83.6 um wide, toward the south edge, with a logic band of about 35 um north of
-them. The SRAM pins face west into channels of about 3 um.
+banks stacked, the visibility staging SRAM over the residual staging SRAM)
+toward the south edge, with a logic band north of them. The SRAM pins face
+west into channels of logic.
 
 Sizes
 ~~~~~
 
 The plan's first estimates were a tile of 3,500 um2 of cells with scan
 (6,800 um2 at 58%, 57 x 120 um) and a top of 18,000 cells of its own. The
-first syntheses replaced them:
+first syntheses replaced them, and the outline follows the routed cell areas
+of the first full build (release-1):
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - synthesis
+     - cells
      - footprint
    * - tile
-     - 27,945 cells, 4,131 um2; 441 um2 more as scan flops; 16% growth
-     - core 9,225 um2 (57.6%), tile 65.7 x 147.4 um
+     - 27,945 at synthesis, 4,131 um2; 5,120 um2 routed
+     - 65.664 x 141.48 um (9,290 um2), core 8,847 um2, 57.9% at the routed
+       area
    * - top
-     - 53,724 cells of its own (two feeders of about 19,300 each), 7,022
-       um2 of SRAM
-     - centre about 209 um wide over the tile height
+     - 53,424 of its own at synthesis (two feeders of about 19,300 each),
+       7,022 um2 of SRAM
+     - 753.84 x 145.8 um; 31,720 um2 of core outside the tiles, 51.8% at
+       release-1's routed area
 
-The tile's area comes from its scan netlist plus the growth that the clock
-tree and repair add on this kit (8 to 24%). The tile is taller and narrower
-than planned so that eight of them with the centre keep the outline at 5:1.
-The feeders are the largest departure from the plan: the 20-step phasor and
-the two multipliers of each feeder need about 13,500 cells between them.
+The tile is taller and narrower than planned so that eight of them with the
+centre keep the outline near 5:1. Its width of 152 site pitches leaves
+63.5 um of core, and 139.3 um of core height (whole row pairs) gives 58% on
+release-1's 5,120 um2. The top's width, a multiple of 0.432 um, keeps the die
+under 110,000 um2 at the tile's height plus the 2.16 um core margins. The feeders are the largest departure from the plan: the
+20-step phasor and the two multipliers of each feeder need about 13,500
+cells between them, and the top's own logic is three times the first
+estimate.
+
+Channels and repeater stations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles use M1 to M5, so over them the top has M6 for east-west wires and
+M7 for north-south. Every wire between the centre and a tile pin gets a
+repeater (BUFx4f) in each channel that it crosses, placed by script before
+global placement and fixed, so that no stage drives more than one tile width
+of M6 (about 66 um) and the bus registers are pulled to the centre's edge.
+Broadcast buses (operands and visibilities) are tapped at each tile from
+the repeater east or west of it. The counts per channel, from the top's
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - wires with a station
+   * - tile 0 to 1, 1 to 2, 2 to 3 (the same from tile 7 to 4)
+     - 235, 290, 345
+   * - tile 3 to centre, centre to tile 4
+     - 396 each
+
+Nets with a port (the chains' scan inputs) and the clock get no station.
+Along a channel the wires of each half keep the order of their pins. North
+edge wires (operands, valid, credit, reset, scan links: 160 per half) and south
+edge wires (visibilities and residuals: 256 per half) each run from their
+edge inward, 0.135 um apart (two stations a row), so that they fill about
+22 um and 35 um of the 139 um height. At 0.064 um pitch that uses about half
+of the M6 tracks in those bands and leaves the middle of each tile for the
+strip's and the centre's own wires. A channel row of 3.456 um takes seven
+BUFx4f between its end cells: two hold the stations and the rest is left to
+hold buffers and repair, which the legalizer brings from over the tiles.
 
 Timing budgets
 ~~~~~~~~~~~~~~
 
 Every top port has a register within a few microns of its pins. The stream
 ports leave 943 - 377 = 566 ps inside the block and the table port 519 ps.
-Every bus between the top and a tile is registered at the source and at the
-tile pin, with up to 260 um of M6 between (about 100 to 130 ps at SS). The
+Every bus between the top and a tile is registered at both ends: at the
+top's end by a bus stage (one each for operands, visibilities and residuals),
+and inside the tile. Between them lie up to 277 um of M6 (to the far pins
+of tiles 0 and 7) and up to four stations. One station and its tile width
+of M6 take about 50 ps at SS, so the far tiles' pins are reached in about
+200 to 260 ps from the bus register's clock. The
 tile's own port budgets give the outside 60% of the period (566 ps). Each
 stage of the four-cycle recursion has at most 650 ps of logic at synthesis,
 read at SS with LVT.

@@ -50,7 +50,7 @@ module leman_vps
   // Register stages between the centre and the tiles, on each bus
   localparam int OP_BUS_STAGES = 1;
   localparam int VIS_BUS_STAGES = 1;
-  localparam int RES_BUS_STAGES = 0;
+  localparam int RES_BUS_STAGES = 1;
 
   // Register stages between the control strip and the centre, each way
   localparam int LINK_STAGES = 2;

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Planned size from the first synthesis (53,424 cells of its own).
+cells = 54000
 
 [limits]
 ir_drop_pct = 2.5
@@ -87,3 +88,9 @@ min = 98304
 figure = "fill_cycles"
 value = "bench_cycles - bench_terms / 8"
 max = 512
+
+# Outline at 52% utilization of the core outside the tiles, with the tiles at
+# 58%, from the frozen RTL's routed cell areas.
+[[goal]]
+figure = "die_area_um2"
+max = 110000

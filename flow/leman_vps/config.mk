@@ -44,21 +44,24 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# Control strip 8 um, nine channels of 2 um, eight tiles and the centre, inside
-# a core margin of 2.16 um. The core is exactly as tall as a tile. The centre
-# is sized from the first synthesis: 8,479 um2 of the top's own cells, plus 675
-# for scan (9,266 flops), plus 16% for the tree and repair, and 6,880 um2 of
-# SRAM make 17,499 um2, which at 52% needs 33,650 um2 outside the tiles. Over
-# the tile's height, less the strip and channels (26 um), that gives the
-# centre's width: 202 um for a tile 147.42 um tall, and a die of about 5:1.
+# Control strip 8 um, nine channels of 3.456 um (eight site widths of 0.432),
+# eight tiles and the centre, inside a core margin of 2.16 um. The core is
+# exactly as tall as a tile. The die is held to the 110,000 um2 goal: 1,745
+# pitches of 0.432 um (753.84 um) by the tile's height plus 4.32 um. The
+# channels carry the repeater stations of the buses (stations.tcl), up to
+# about 410 wires across the widest (tile 3 to the centre); at two BUFx4f a
+# row side by side, 0.135 um of height a wire, they fill 56 um of the
+# channel's 139 um. Release-1's 2.16 um channels held the stations but left
+# no room beside them for the hold and repair buffers that the legalizer
+# brings from over the tiles. What is left, about 185 um, is the centre.
+export TOP_CHANNEL = 3.456
 TILE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
 ifeq ($(TILE_SIZE),)
 $(error no tile LEF at $(TILE_LEF): make tile-views first)
 endif
 TILE_WIDTH := $(word 1,$(TILE_SIZE))
 TILE_HEIGHT := $(word 2,$(TILE_SIZE))
-TOP_CENTRE ?= $(shell python3 -c "print(round(33650 / $(TILE_HEIGHT) - 26, 1))")
-TOP_WIDTH := $(shell python3 -c "import math; print(round(math.ceil((4.32 + 8 + 18 + 8 * ($(TILE_WIDTH) + 0.432) + $(TOP_CENTRE)) / 0.432) * 0.432, 3))")
+TOP_WIDTH := 753.84
 TOP_HEIGHT := $(shell python3 -c "print(round($(TILE_HEIGHT) + 4.32, 3))")
 export DIE_AREA := 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA := 2.16 2.16 $(shell python3 -c "print(round($(TOP_WIDTH) - 2.16, 3), round($(TOP_HEIGHT) - 2.16, 3))")
@@ -82,6 +85,7 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 # The stock metrics reports take minutes a stage at this size.
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 # Chains 0 to 7 leave the RTL at the last tile of each half; the top's own
 # flops continue them to scan_out.
@@ -94,6 +98,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_DESIGN_AFTER_CTS = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 # The Vt step after repair: SLVT by weight on the worst paths until they have
 # VT_TARGET_SLACK ps, under a cap of 20% of the logic cells.
@@ -109,11 +114,11 @@ export SETUP_SLACK_MARGIN = 0
 # overflow over the tiles still swung between rounds 15 and 20. It stops after
 # 15 and leaves what is left to the detailed router, whose rounds are bounded.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt.tcl
-# The repair after global route took 28 minutes for its slew pass alone on
-# the congested routes of top-g8 and then failed to legalize 22 of its long-wire
-# buffers over the tiles (DPL-0036). This first pass goes to detailed routing
-# with the repair of the clock tree stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global route runs. In top-g8 its slew pass took 28
+# minutes on congested routes and could not legalize 22 buffers over the
+# tiles (DPL-0036); the stations and wider channels are meant to remove both
+# causes.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna rules (sign-off: antenna N/A), and the repair found
 # none on the routes of the attempt of c059187, after which the route was gone
 # for the parasitics estimate (EST-0005); it is left out at the top.

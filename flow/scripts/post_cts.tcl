@@ -97,6 +97,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # REPAIR
+# At the top the tree and the balance chains change the loads on long wires,
+# so slew and capacitance are repaired again ahead of timing.
+if {[env_var_equals REPAIR_DESIGN_AFTER_CTS 1]} {
+  repair_design_helper
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
 # Floorplan of the top in um: tiles 0-3 east of the control strip, tiles 4-7
-# against the east edge of the core, 2 um channels, the centre in between.
+# against the east edge of the core, channels of TOP_CHANNEL, the centre in
+# between.
 # Positions snap to 0.432 um, the common grid of the sites and the M5 tracks,
 # and to 2.16 um in y, the common grid of the rows and the M4 tracks.
 proc snap {value grid {direction up}} {
@@ -25,7 +26,7 @@ proc top_plan {} {
   }
   set tile_width [expr {double([$tile getWidth]) / $units}]
   set strip 8.0
-  set channel 2.0
+  set channel $::env(TOP_CHANNEL)
 
   set plan [dict create strip_east [expr {$core_west + $strip}] tile_width $tile_width]
   set x [expr {$core_west + $strip}]

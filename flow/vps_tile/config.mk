@@ -28,15 +28,15 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# Sized from the scan netlist: 4,142 um2 at synthesis, plus 441 for the scan
-# flops (6,049 x 0.0729), plus 16% for the tree and repair, is 5,316 um2, which
-# at 58% needs 9,166 um2 of core. The tile is tall and narrow, so that eight of
-# them, the centre and the control strip make a die of about 5:1. A width of
-# 152 pitches of 0.432 um (65.664 um) leaves 63.504 um of core, which needs
-# 144.3 um of core height. Rounded up to whole row pairs that is 145.26 um of
-# core (57.6%) and 147.42 um of die.
+# Sized from release-1's routed tile: 5,120 um2 of cells (55.5% of its
+# 9,225 um2 core) at the 58% target need 8,828 um2 of core. The tile is tall
+# and narrow, so that eight of them, the centre and the control strip make a
+# die of about 5:1. A width of 152 pitches of 0.432 um (65.664 um) leaves
+# 63.504 um of core, which needs 139.0 um of core height. Rounded up to whole
+# row pairs that is 139.32 um of core (8,847 um2) and a die of
+# 65.664 x 141.48 um (9,290 um2, under the 9,300 um2 goal).
 export TILE_WIDTH ?= 65.664
-export TILE_HEIGHT ?= 147.42
+export TILE_HEIGHT ?= 141.48
 export DIE_AREA := 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA := 1.08 1.08 $(shell python3 -c "print(round($(TILE_WIDTH) - 1.08, 3), round($(TILE_HEIGHT) - 1.08, 3))")
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/tile_pins.tcl
