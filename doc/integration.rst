@@ -1,47 +1,440 @@
 Integration notes
 =================
 
-Leman-VPS is delivered as a hard macro with GDS, LEF, Liberty at SS and FF,
-the routed netlist, SPEF and the SDC of each mode. These notes give what the
-chip must provide around it. Ports and registers are in the interface
-specification (``doc/interface.rst``).
+Leman-VPS is delivered as a hard macro of 761.6 x 151.7 um, one for each
+polarization product, so the processor places four. The corner-turn buffer
+sits to the north, the gain solver to the south, and clocks, resets,
+AXI4-Lite and scan enter on the west edge. These notes give what the chip
+must provide around it. Ports and registers are in the interface
+specification, and resets and clocking in the specification.
+
+Figures below come from release-1 (fc7f67a) and are provisional. The views
+were written from release-1's routed databases by ``make handoff-views``,
+which the block does not yet sign off (see the README). Figures that cross an
+SRAM rest on its typical-only model and are estimates.
+
+Hand-off views
+--------------
+
+``make handoff-views`` writes them into ``build/handoff`` in four and a half
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``leman_vps.gds``
+     - the routed top with the eight tiles merged in
+   * - ``leman_vps.lef``
+     - abstract: size, pins, obstructions on M1 to M9, supplies on M9
+   * - ``leman_vps_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views at SS, TT and FF
+   * - ``leman_vps.v``, ``vps_tile.v``
+     - final netlists of the top and the tile, with scan
+   * - ``leman_vps.spef``, ``vps_tile.spef``
+     - parasitics of each level, for every corner
+   * - ``leman_vps_func.sdc``, ``leman_vps_shift.sdc``
+     - the block's constraints in each mode, as sign-off reads them
+   * - ``leman_vps_scan.txt``
+     - every scan chain: ports, length, tiles in order, inversion, order of
+       the flops
+
+Each Liberty view is written in an sta session of its own, from both final
+netlists read flat with their SPEF, and from the block's SDC without a driving
+cell on the clocks. Reading the tiles by their own views instead put the
+``scan_in`` and ``scan_en`` arcs up to 150 ps off flat timing, because a
+tile's scalar setup and hold do not follow the slow edges of the long nets
+into it. Two of OpenSTA's shortcuts in ``write_timing_model`` are corrected
+in ``flow/scripts/views.tcl``:
+
+- A clock-to-output table is built from the driving cell and a lumped load,
+  which leaves out the wire to the pin (``m_res_tdata[3]`` read 1,008 ps at
+  10 fF against 1,072 ps). Each table is shifted to the block's own arrival at
+  10 fF: the latest in the SS and TT views, the earliest in the FF view, since
+  the chip reads the one table for setup and hold alike.
+- The insertion delay of a clock pin leaves out the latency inside a hardened
+  block below it. Written from the top's database, ``max_clock_tree_path`` of
+  ``clk`` read 589 ps at SS against 880 ps.
+
+One SPEF a level serves every corner. The kit has one set of extraction
+rules, and in release-1 sign-off's SS, TT and FF parasitics were one file,
+the same as the flow's but for its date line. To time the block flat, read
+``leman_vps.spef`` on the top and ``vps_tile.spef`` with ``-path`` on each of
+``u_tile_0`` to ``u_tile_7``.
+
+The mode SDCs are written with ``write_sdc`` after the parasitics, so each
+port budget names the register nearest the mean clock arrival at SS, as
+sign-off chooses it. Their clock and port lines describe the block alone. The
+chip keeps their exceptions (``scan_en`` held by case analysis, the false
+path through the tiles' ``scan_in`` pins in func) and replaces clocks and
+port delays with its own.
+
+Pins
+----
+
+Every signal pin is on M4 at the west edge or on M5 at the north and south
+edges, 0.288 um deep. The table was written by
+``scripts/abstract_accept_layout.py`` from release-1's ``leman_vps.lef``.
+Positions are y on the west edge and x on the others, from the block's lower
+left corner.
+
+============  =====  ==================  ======  ====  =========  =======
+edge          layer  port                dir     pins  from (um)  to (um)
+============  =====  ==================  ======  ====  =========  =======
+west          M4     ``scan_en``         input   1     2.7        2.7
+west          M4     ``scan_in``         input   8     3.9        12.0
+west          M4     ``scan_out``        output  8     13.1       21.2
+west          M4     ``irq``             output  1     22.3       22.3
+west          M4     ``rst_n``           input   1     23.5       23.5
+west          M4     ``s_axil_aresetn``  input   1     24.6       24.6
+west          M4     ``s_axil_araddr``   input   12    25.8       38.5
+west          M4     ``s_axil_arvalid``  input   1     39.6       39.6
+west          M4     ``s_axil_arready``  output  1     40.8       40.8
+west          M4     ``s_axil_rdata``    output  32    41.9       77.6
+west          M4     ``s_axil_rresp``    output  2     78.7       79.9
+west          M4     ``s_axil_rvalid``   output  1     81.0       81.0
+west          M4     ``s_axil_rready``   input   1     82.2       82.2
+west          M4     ``clk``             input   1     83.3       83.3
+west          M4     ``s_axil_aclk``     input   1     84.5       84.5
+west          M4     ``s_axil_awaddr``   input   12    85.6       98.3
+west          M4     ``s_axil_awvalid``  input   1     99.5       99.5
+west          M4     ``s_axil_awready``  output  1     100.6      100.6
+west          M4     ``s_axil_wdata``    input   32    101.8      137.5
+west          M4     ``s_axil_wstrb``    input   4     138.6      142.1
+west          M4     ``s_axil_wvalid``   input   1     143.2      143.2
+west          M4     ``s_axil_wready``   output  1     144.4      144.4
+west          M4     ``s_axil_bresp``    output  2     145.5      146.7
+west          M4     ``s_axil_bvalid``   output  1     147.9      147.9
+west          M4     ``s_axil_bready``   input   1     149.0      149.0
+north         M5     ``s_vis_tdata``     input   64    285.2      477.6
+north         M5     ``s_vis_tvalid``    input   1     480.7      480.7
+north         M5     ``s_vis_tlast``     input   1     483.8      483.8
+north         M5     ``s_vis_tready``    output  1     486.8      486.8
+south         M5     ``m_res_tdata``     output  64    284.4      380.7
+south         M5     ``m_res_tvalid``    output  1     382.2      382.2
+south         M5     ``m_res_tlast``     output  1     383.7      383.7
+south         M5     ``m_res_tready``    input   1     385.2      385.2
+south         M5     ``s_tab_tdata``     input   128   386.4      484.1
+south         M5     ``s_tab_tdest``     input   2     484.9      485.6
+south         M5     ``s_tab_tvalid``    input   1     486.4      486.4
+south         M5     ``s_tab_tlast``     input   1     487.2      487.2
+south         M5     ``s_tab_tready``    output  1     487.9      487.9
+top (supply)  M9     ``VSS``             inout   38    6.2        746.2
+top (supply)  M9     ``VDD``             inout   38    16.2       756.2
+============  =====  ==================  ======  ====  =========  =======
+
+The stream pins sit over the centre, where the feeders, staging SRAMs and
+port registers are, so the neighbours' buses need not run along the tiles.
+Unused bits are still pins: ``s_vis_tdata[63:48]``, the AXI4-Lite byte
+address bits 1:0, ``s_axil_wdata[31:24]`` and ``s_axil_wstrb[3]`` are not
+read, and ``m_res_tdata[63:48]``, ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]`` are driven low. They have no arcs in the Liberty.
+
+Routing and keep-outs
+---------------------
+
+- The top routes M1 to M7 and carries its grid on M8 and M9. The LEF
+  obstructs M1 to M9 over the whole outline, so the chip routes nothing over
+  the block.
+- Each pin has a window in the obstruction of its layer: one pitch in from
+  the pin's inner end and one and a half pitches to either side of its track.
+  With one pitch to the side, OpenROAD's detailed router finds no access
+  point on the pins (DRT-0073).
+- The block's own wires run to within 0.02 to 0.07 um of its edges on M2 to
+  M6.
+  Chip wires keep the layer's spacing from the outline, which the obstruction
+  at the edge already enforces.
+- In release-1 each pin is drawn metal only at its inner end: the first 0.24
+  to 0.27 um from the edge carry the pin shape (datatype 251) and no metal.
+  Until the flow draws the pins to the edge, a chip wire must overlap the
+  whole depth of the pin, 0.288 um.
+- Leave at least 20 um beside the west edge for the clock leaves and the 128
+  west pins, as in the trial floorplan below.
 
 Clocks
 ------
 
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 943 ps
+     - 5 ns
+   * - ``s_axil_aclk``
+     - ``axil_clk``
+     - 1,886 ps, ``clk`` divided by two
+     - 5 ns, the same clock as ``clk``
+
 - ``s_axil_aclk`` is ``clk`` divided by two, with rising edges aligned at the
-  macro's pins to within 20 ps in either direction. The crossing between the
+  block's pins to within 20 ps in either direction. The crossing between the
   AXI4-Lite slave and the registers is timed as synchronous, with these 20 ps
   added to the hold uncertainty between the two clocks, so a larger skew can
   break hold there at any frequency.
-- Both clocks enter on the west edge. The block balances its own trees, so
-  the chip should drive both pins from points of equal insertion delay.
+- The two pins are aligned with each other, not balanced by their insertion
+  delays. The block balances its own trees.
+- The chip's registers that talk to the block are balanced against the
+  block's registers, that is, clocked later than the block's clock pin. The
+  windows for each neighbour are in the acceptance below.
+
+Insertion delay from each clock pin to the registers and SRAMs that it
+clocks, from the hand-off's Liberty (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge at the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 622.9 to 880.1
+     - 481.3 to 709.1
+     - 399.2 to 617.0
+   * - ``s_axil_aclk``
+     - 737.0 to 756.2
+     - 544.7 to 559.6
+     - 429.9 to 442.4
+
+The spread on ``clk`` runs from the top's earliest registers to the tiles'
+latest. The port registers are the top's, and the budgets count from their
+mean arrival.
 
 Resets
 ------
 
-- ``rst_n`` and ``s_axil_aresetn`` are synchronous to their clocks, active
-  low. ``rst_n`` must be held for at least 16 ``clk`` cycles.
-- ``rst_n`` resets the block's stream ports. The gain solver and the
-  corner-turn buffer must reset their stream logic with it, abandon any packet
-  cut by the reset and start again with a first beat, because the block takes
-  the first beat after the reset as the start of a packet or of a new
-  sequence of baselines.
-- ``s_axil_aresetn`` alone resets the slave's channels only. The AXI4-Lite
-  master must reset with it, since an owed response is dropped.
+Both resets are synchronous to their clocks and active low, and they are
+timed as inputs: ``rst_n`` within the 377 ps budget on ``clk``,
+``s_axil_aresetn`` within 1,040 ps on ``axil_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - the block
+     - the neighbours
+   * - ``rst_n`` alone, at least 16 ``clk`` cycles
+     - Resets the core: run, pending START and swap, bank select, tiles,
+       feeders, staging slots, stream ports and the configuration registers.
+       From the second edge after it is sampled low to the second edge after
+       it is sampled high, no stream port and no AXI4-Lite channel accepts a
+       transfer. An access accepted before and not yet answered completes
+       with SLVERR.
+     - The corner-turn buffer and the gain solver reset their stream logic
+       with it, abandon any packet cut by the reset and start again with a
+       first beat, because the block takes the first beat after the reset as
+       the start of a packet or of a new sequence of baselines. The
+       AXI4-Lite master sees SLVERR on an access in flight and is held off
+       for at least two cycles after the reset ends.
+   * - ``s_axil_aresetn`` alone
+     - Resets the slave's channels only, and drops any response it owed.
+       Configuration and any run carry on, and no access is replayed.
+     - The AXI4-Lite master must reset with it, since an owed response is
+       dropped. An access in the first cycle after the reset ends is taken
+       at once.
 
 Power
 -----
 
-- The supplies are fed from the chip's bumps over the macro's M9 straps.
-  The sign-off IR analysis assumes a 16 um pad footprint on a 50 um pitch for
-  each rail, over the straps. Other feeds need a new analysis.
-- The static IR-drop limit of 3% is shared as 0.5% inside each tile and 2.5%
-  in the top's grid, because the two drops add.
+- The supplies are 38 ``VDD`` and 38 ``VSS`` straps on M9, 1.6 um wide, on a
+  20 um pitch for each rail and from y = 2.15 to 149.59 um. The chip joins
+  them from its bumps.
+- The static IR-drop limit of 3% per rail is shared between the levels,
+  because their drops add: 0.5% inside each tile and 2.5% in the top's grid
+  (the specification's Physical plan, and the limits of sign-off at each
+  level). Sign-off feeds each rail over its M9 pins, whole length, so the
+  chip's share of the 3% is nothing. Its own drop up to and along the M9
+  straps, bumps and package included, comes on top and is for the chip to
+  budget. We have not analysed it.
+- In release-1 the tile's drop was 0.29% on ``VDD`` and 0.36% on ``VSS``.
+  The top's drop was not measured (no activity, below).
 
-Timing views
-------------
+Power on the sustained workload at TT (256 baselines, 32 sources), release-1
+(fc7f67a), from the sign-off records:
 
-The tile's views are written from the routed tile, one corner a session,
-from an SDC with no driving cell on ``clk``. The macro's own Liberty views
-follow the same rule.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - note
+   * - tile
+     - 10.6
+     - each of eight, 84.7 in all
+   * - top's own logic
+     - not measured
+     - the workload failed on release-1's final netlist (SRAM clocks joined
+       to gated leaves), so there is no activity
+   * - SRAMs
+     - 14
+     - seven at the 2 mW a macro that the requirements estimate
+
+Scan
+----
+
+Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
+enable. Shift runs both clocks at 5 ns (200 MHz) with ``scan_en`` high, and
+the port budgets are 2,000 ps. In func, ``scan_en`` must be held low. The
+chains, from ``leman_vps_scan.txt`` (written by
+``scripts/scan_description.py`` from release-1's netlists, with the tracing of
+``scripts/scan_flush.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - tiles in order (tile chain)
+     - length
+     - top's own flops
+     - inverted
+   * - 0, 1
+     - ``u_tile_0`` to ``u_tile_3`` (0, 1)
+     - 7,070
+     - 1,142
+     - no
+   * - 2, 3
+     - ``u_tile_0`` to ``u_tile_3`` (2, 3)
+     - 7,069
+     - 1,141
+     - yes
+   * - 4 to 7
+     - ``u_tile_4`` to ``u_tile_7`` (0 to 3)
+     - 7,069
+     - 1,141
+     - yes
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Each tile chain has
+1,482 flops and does not invert; the top's share ends near the west pins. An
+inverted chain returns the complement of what was shifted in.
+
+Abstract acceptance
+-------------------
+
+``make abstract-accept`` takes the chip owner's place and reads only the
+hand-off views. It fails on any miss.
+
+- The LEF against the GDS (``scripts/abstract_accept_layout.py``, KLayout):
+  size and origin, every pin rectangle a pin shape of the GDS on drawn metal
+  and labelled with the pin's name, no other pin shape or label, and every
+  metal shape under an obstruction of its layer or on a pin's own track.
+- The Liberty at SS and FF against flat timing (``scripts/abstract_accept_arcs.py``
+  and ``scripts/abstract_accept_flat.tcl``): both netlists flat in sta with
+  their SPEF, under the views' port conditions (data inputs driven by BUFx4,
+  no driver and no source latency on the clocks, 10 fF on the outputs, no
+  derates). Input setup and hold, clock to output at 10 fF (latest at SS,
+  earliest at FF), and the earliest and latest insertion of each clock pin
+  must agree within 5 ps, and a port has arcs exactly where flat timing has
+  paths. The flat figures take two minutes for both corners (``make -j2``)
+  and are kept until the netlists or SPEF change.
+- A trial floorplan (``scripts/abstract_accept.tcl``, OpenROAD): four blocks
+  in a row with 20 um between them and 40 um strips north and south,
+  origins on a 0.192 um grid so that the pins lie on the chip's tracks. Every
+  signal pin must be on an edge, on M2 to M7 in the direction that leaves
+  that edge, clear of the obstructions, free to leave its edge, and the
+  detailed router must find an access point on it. The Liberty and LEF must
+  have the same ports.
+- Timing in the trial, at SS and FF in func and shift. One clock port feeds
+  a toggle flop, and two matched trunks with a repeater pair a block carry
+  ``clk`` and ``s_axil_aclk`` to leaf buffers at each block's west edge; the
+  two pins must then be within the 20 ps. The chip-side budget is the
+  block's own: each neighbour's data reaches an input by the mode SDC's
+  ``-max`` delay after the neighbour's clock edge and not before its
+  ``-min``, and the same for what an output must meet, with 28 ps of setup
+  and 8 ps of hold uncertainty and 5% derates on the chip's cells. The trial
+  finds, for each neighbour (north, south and west on ``clk``, west on
+  ``axil_clk``), the window of its clock edge after the block's clock pin
+  in which every port meets setup and hold, and fails where a window is
+  closed. ``scan_in`` and ``scan_out`` are timed in shift only.
+
+The tolerance of 5 ps is set against the chip's own margins. The views and the
+flat figures come from the same netlists, parasitics and port conditions, so
+they should agree to the rounding, and any difference is an error of the view
+that the chip would take as real. 5 ps stays inside the 8 ps hold uncertainty
+at every port, the smallest margin the chip holds there.
+
+A bad input of each kind is in ``tests/cases``: a setup arc of
+``s_vis_tdata[5]`` set to 500 ps in the SS view, and the LEF pin
+``s_tab_tdata[7]`` moved along the south edge to x = 1.0 um. ``make
+abstract-accept-cases`` applies each to a copy of the hand-off and expects the
+acceptance to fail on it. It takes 23 s once the flat figures are kept.
+
+Results on release-1's databases, with the views written by this hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+   * - LEF against GDS
+     - FAIL. 366 pins are drawn metal only at their inner end (82 to 94% of
+       the pin bare), and the 29 unread inputs have no drawn metal at all.
+       On M5 two wires of other nets lie in the windows of ``s_tab_tdata[0]``
+       and ``s_tab_tdata[96]``, on the next track within the pin's depth.
+   * - Liberty against flat, SS and FF
+     - pass, 1,192 figures at each corner, largest difference 0.0 ps
+   * - trial pins
+     - pass: 395 signal pins on their edges, clear of the obstructions, and
+       the router reaches all of them
+   * - trial clocks
+     - pass: ``clk`` and ``s_axil_aclk`` 1.5 ps apart at SS, 2.8 ps at FF
+   * - trial timing, func
+     - pass, windows below
+   * - trial timing, shift
+     - pass; at FF the west window narrows to 420 to 510 ps (``scan_out``
+       hold)
+
+Windows of the neighbours' clock edge after the block's clock pin in func
+(ps), alike for the four blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - clock
+     - SS
+     - FF
+     - bound by (low, high)
+   * - north, corner-turn buffer
+     - ``clk``
+     - 571 to 884
+     - 389 to 555
+     - SS: ``s_vis_tdata`` hold, ``s_vis_tdata`` setup; FF: ``s_vis_tdata``
+       hold, ``s_vis_tready`` hold
+   * - south, gain solver
+     - ``clk``
+     - 676 to 767
+     - 484 to 523
+     - SS: ``m_res_tdata`` setup, ``m_res_tready`` setup; FF: ``s_tab_tdata``
+       hold, ``m_res_tdata`` hold
+   * - west, control
+     - ``clk``
+     - 740 to 834
+     - 420 to 704
+     - SS: ``irq`` setup, ``rst_n`` setup; FF: ``rst_n`` hold, ``rst_n``
+       setup
+   * - west, AXI4-Lite master
+     - ``axil_clk``
+     - 609 to 888
+     - 375 to 492
+     - ``s_axil_bready`` hold, ``s_axil_rdata`` hold
+
+The windows at FF are about 0.7 times those at SS, as the block's own
+insertion is, so one chip tree balanced to the block's registers can land in
+both. The gain solver's window is the narrowest, 40 ps at FF.
+
+Release-1's own hand-off views, written from the top's database with the
+tiles' Liberty, fail the same acceptance: ``max_clock_tree_path`` of ``clk``
+589 ps at SS against 880 ps flat (428 against 617 at FF), clock to output up
+to 64 ps off on 165 arcs at SS and 184 at FF, ``scan_in`` and ``scan_en``
+setup and hold up to 153 ps off, supply pins in the Liberty that the netlist
+lacks, and all 395 signal pins under the LEF's obstructions.
+
+Not checked by the acceptance: the TT view, the chip's own IR drop, and the
+shift mode's clocking, which the trial times through the same divider path
+undivided.
