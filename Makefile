@@ -67,14 +67,28 @@ tile-clean:
 	rm -rf $(TILE_WORK)
 
 # HAND-OFF VIEWS
-# The top's own views, written like the tile's, from the routed top.
+# The block as the chip receives it, in build/handoff: the top's GDS (the
+# tiles merged in), LEF, Liberty at SS, TT and FF, the final netlists and
+# SPEF of top and tile, the SDC of each mode and the scan chains. Each
+# Liberty view is one sta session with both netlists flat; the LEF and the
+# mode SDCs come from the routed top's database.
 TOP_WORK = $(CURDIR)/build/leman_vps
 TOP_RESULTS = $(TOP_WORK)/results/asap7/leman_vps/base
 HANDOFF = build/handoff
 SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
 top_corner_libs = $$($(TOP_FLOW) -s --no-print-directory print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 TOP_VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
-	VIEW_SDC=flow/constraints/leman_vps.sdc VIEW_CELL=leman_vps openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/views.tcl
+	VIEW_SDC=flow/constraints/leman_vps.sdc VIEW_CELL=leman_vps timeout 1800 openroad -no_init -exit -threads 2 flow/scripts/views.tcl
+HANDOFF_FLAT_VIEW = VIEW_NETLIST=$(TOP_RESULTS)/6_final.v VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEW_PART="vps_tile $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef" VIEW_SDC=flow/constraints/leman_vps.sdc \
+	VIEW_CELL=leman_vps timeout 1800 sta -no_init -no_splash -exit flow/scripts/views.tcl
+# One SPEF a level serves every corner: the kit has one set of extraction
+# rules, and sign-off's own SPEF of each corner is the same file.
+HANDOFF_COPIES = $(TOP_RESULTS)/6_final.gds:leman_vps.gds $(TOP_RESULTS)/6_final.v:leman_vps.v \
+	$(TOP_RESULTS)/6_final.spef:leman_vps.spef $(TILE_RESULTS)/6_final.v:vps_tile.v $(TILE_RESULTS)/6_final.spef:vps_tile.spef
+# Waits for the jobs of one group and fails if any did.
+handoff_wait = failed=0; for job in $(1); do wait $${job%%:*} || { echo "handoff-views: $${job\#*:} failed, see its log"; failed=1; }; done; \
+	test $$failed -eq 0
 # BUILD
 # Both levels to GDS in order: the tile, its views once its layout is newer,
 # then the top on them.
@@ -87,19 +101,101 @@ top: tile
 	$(MAKE) --no-print-directory top-final
 handoff: top
 	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory abstract-accept
 # The views alone, from the built top (make signoff-steps runs this, so that
-# no step calls the flow while others read its results).
+# no step calls the flow while others read its results). Three Liberty
+# sessions and the LEF run side by side, then the two modes' SDC.
 .PHONY: handoff-views
 handoff-views:
-	mkdir -p $(HANDOFF)
-	VIEW_LIB_FILES="$(call top_corner_libs,WC) $(SRAM_LIBS) $(TILE_VIEWS_DIR)/vps_tile_ss.lib" VIEW_NAME=leman_vps_ss \
-		VIEW_LIB=$(HANDOFF)/leman_vps_ss.lib VIEW_LEF=$(HANDOFF)/leman_vps.lef VIEW_SDC_OUT=$(HANDOFF)/leman_vps.sdc \
-		$(TOP_VIEW) > $(HANDOFF)/leman_vps_ss.log
-	VIEW_LIB_FILES="$(call top_corner_libs,BC) $(SRAM_LIBS) $(TILE_VIEWS_DIR)/vps_tile_ff.lib" VIEW_NAME=leman_vps_ff \
-		VIEW_LIB=$(HANDOFF)/leman_vps_ff.lib $(TOP_VIEW) > $(HANDOFF)/leman_vps_ff.log
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/leman_vps.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/leman_vps.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/leman_vps.spef
+	@mkdir -p $(HANDOFF); \
+	ss_libs="$(call top_corner_libs,WC)"; tt_libs="$(call top_corner_libs,TC)"; ff_libs="$(call top_corner_libs,BC)"; \
+	if [ -z "$$ss_libs" ] || [ -z "$$tt_libs" ] || [ -z "$$ff_libs" ]; then echo "handoff-views: no Liberty list from the platform"; exit 1; fi; \
+	started=$$(date +%s); jobs=""; \
+	for name in ss tt ff; do \
+		case $$name in ss) libs=$$ss_libs; side=late;; tt) libs=$$tt_libs; side=late;; ff) libs=$$ff_libs; side=early;; esac; \
+		VIEW_LIB_FILES="$$libs $(SRAM_LIBS)" VIEW_NAME=leman_vps_$$name VIEW_LIB=$(HANDOFF)/leman_vps_$$name.lib \
+			VIEW_OUTPUT=$$side $(HANDOFF_FLAT_VIEW) > $(HANDOFF)/leman_vps_$$name.log 2>&1 & jobs="$$jobs $$!:$$name"; \
+	done; \
+	VIEW_LEF=$(HANDOFF)/leman_vps.lef VIEW_LEF_ACCESS=1 $(TOP_VIEW) > $(HANDOFF)/leman_vps_lef.log 2>&1 & jobs="$$jobs $$!:lef"; \
+	$(call handoff_wait,$$jobs); \
+	jobs=""; \
+	for mode in func shift; do \
+		VIEW_LIB_FILES="$$ss_libs $(SRAM_LIBS) $(TILE_VIEWS_DIR)/vps_tile_ss.lib" VIEW_MODE=$$mode \
+			VIEW_SDC_OUT=$(HANDOFF)/leman_vps_$$mode.sdc $(TOP_VIEW) > $(HANDOFF)/leman_vps_$$mode.log 2>&1 & jobs="$$jobs $$!:$$mode"; \
+	done; \
+	$(call handoff_wait,$$jobs); \
+	for copy in $(HANDOFF_COPIES); do cp $${copy%%:*} $(HANDOFF)/$${copy#*:} || exit 1; done; \
+	python3 scripts/scan_description.py --tile $(HANDOFF)/vps_tile.v --top $(HANDOFF)/leman_vps.v \
+		--liberty $(SCAN_LIBERTY) --out $(HANDOFF)/leman_vps_scan.txt || exit 1; \
+	grep -h '^views: ' $(HANDOFF)/leman_vps_*.log; \
+	echo "handoff-views: written to $(HANDOFF) in $$(( $$(date +%s) - started )) s"
+
+# ABSTRACT ACCEPTANCE
+# The chip owner's acceptance of the views in ACCEPT_VIEWS (default the
+# hand-off): the LEF against the GDS, the Liberty at SS and FF against flat
+# timing of the hand-off's netlists and SPEF, and four blocks in a trial
+# floorplan at SS and FF in both modes (scripts/abstract_accept*.tcl and
+# *.py). The flat figures are kept in ACCEPT_DIR and made again only when the
+# hand-off's netlists or SPEF change. Every part runs, and make fails if any
+# did.
+ACCEPT_DIR ?= build/abstract_accept
+ACCEPT_VIEWS ?= $(HANDOFF)
+ACCEPT_OUT ?= $(ACCEPT_DIR)/out
+ACCEPT_KIT = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	CELL_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+accept_cells = $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*) $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_*.lib*)
+ACCEPT_FLAT_INPUTS = $(addprefix $(HANDOFF)/,leman_vps.v vps_tile.v leman_vps.spef vps_tile.spef)
+
+$(ACCEPT_DIR)/flat_%.txt: $(ACCEPT_FLAT_INPUTS) scripts/abstract_accept_flat.tcl
+	@mkdir -p $(ACCEPT_DIR)
+	@libs="$(if $(filter ss,$*),$(call flat_libs,WC),$(call flat_libs,BC))"; test -n "$$libs" || { echo "no Liberty list from the platform"; exit 1; }; \
+	THREADS=2 LIB_FILES="$$libs $(FLAT_SRAM_LIBS)" TOP_NETLIST=$(HANDOFF)/leman_vps.v TOP_SPEF=$(HANDOFF)/leman_vps.spef \
+		TILE_NETLIST=$(HANDOFF)/vps_tile.v TILE_SPEF=$(HANDOFF)/vps_tile.spef FIGURES=$@.part \
+		timeout 1800 sta -no_init -no_splash -exit scripts/abstract_accept_flat.tcl > $(ACCEPT_DIR)/flat_$*.log 2>&1 && mv $@.part $@ \
+		|| { tail -5 $(ACCEPT_DIR)/flat_$*.log; echo "flat figures at $* failed"; exit 1; }
+
+.PHONY: abstract-accept abstract-accept-cases
+abstract-accept: $(ACCEPT_DIR)/flat_ss.txt $(ACCEPT_DIR)/flat_ff.txt
+	@mkdir -p $(ACCEPT_OUT); started=$$(date +%s); failed=0; \
+	$${PYTHON_EXE:?names no Python with the klayout module} scripts/abstract_accept_layout.py --lef $(ACCEPT_VIEWS)/leman_vps.lef --gds $(ACCEPT_VIEWS)/leman_vps.gds \
+		--pins-table $(ACCEPT_OUT)/pins.rst > $(ACCEPT_OUT)/layout.log 2>&1 || failed=1; \
+	for corner in ss ff; do \
+		python3 scripts/abstract_accept_arcs.py --liberty $(ACCEPT_VIEWS)/leman_vps_$$corner.lib --flat $(ACCEPT_DIR)/flat_$$corner.txt \
+			--corner $$corner --report $(ACCEPT_OUT)/arcs_$$corner.txt > $(ACCEPT_OUT)/arcs_$$corner.log 2>&1 || failed=1; \
+	done; \
+	for run in ss:SS:func ss:SS:shift ff:FF:func ff:FF:shift; do \
+		corner=$${run%%:*}; rest=$${run#*:}; kit=$${rest%%:*}; mode=$${rest#*:}; \
+		if [ $$corner = ss ]; then cells="$(call accept_cells,SS)"; else cells="$(call accept_cells,FF)"; fi; \
+		HANDOFF=$(ACCEPT_VIEWS) CORNER=$$corner MODE=$$mode LIB_FILES="$$cells" OUT=$(ACCEPT_OUT) $(ACCEPT_KIT) \
+			timeout 600 openroad -no_init -exit -threads 1 scripts/abstract_accept.tcl > $(ACCEPT_OUT)/trial_$${corner}_$$mode.log 2>&1 \
+			|| failed=1; \
+	done; \
+	grep -h '^FAIL\|^abstract_accept[_a-z]*: .*\(PASS\|FAIL\)' $(ACCEPT_OUT)/*.log | head -60; \
+	for log in $(ACCEPT_OUT)/layout.log $(ACCEPT_OUT)/arcs_ss.log $(ACCEPT_OUT)/arcs_ff.log $(ACCEPT_OUT)/trial_*.log; do \
+		grep -q 'PASS' $$log || failed=1; \
+	done; \
+	echo "abstract-accept: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - started )) s, views in $(ACCEPT_VIEWS)"; \
+	test $$failed -eq 0
+
+# Each case is a sed script on one view, applied to a copy of the hand-off;
+# the acceptance must fail on it with the line named.
+ACCEPT_CASES = abstract_setup_arc:leman_vps_ss.lib:'^FAIL ss: s_vis_tdata\[5\] setup rise' \
+	abstract_pin_moved:leman_vps.lef:'^FAIL layout: pin s_tab_tdata\[7\]:'
+abstract-accept-cases: $(ACCEPT_DIR)/flat_ss.txt $(ACCEPT_DIR)/flat_ff.txt
+	@for case in $(ACCEPT_CASES); do \
+		name=$${case%%:*}; rest=$${case#*:}; view=$${rest%%:*}; expected=$${rest#*:}; \
+		views=$(ACCEPT_DIR)/cases/$$name/views; rm -rf $$views; mkdir -p $$views; \
+		for file in $(HANDOFF)/leman_vps.lef $(HANDOFF)/leman_vps_ss.lib $(HANDOFF)/leman_vps_ff.lib \
+			$(HANDOFF)/leman_vps_func.sdc $(HANDOFF)/leman_vps_shift.sdc; do cp $$file $$views/ || exit 1; done; \
+		ln -s $(abspath $(HANDOFF))/leman_vps.gds $$views/leman_vps.gds; \
+		sed -f tests/cases/$$name.sed $(HANDOFF)/$$view > $$views/$$view; \
+		if cmp -s $(HANDOFF)/$$view $$views/$$view; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+		$(MAKE) --no-print-directory abstract-accept ACCEPT_VIEWS=$$views ACCEPT_DIR=$(ACCEPT_DIR) \
+			ACCEPT_OUT=$(ACCEPT_DIR)/cases/$$name/out > $(ACCEPT_DIR)/cases/$$name/run.log 2>&1; status=$$?; \
+		grep -h "$$expected" $(ACCEPT_DIR)/cases/$$name/out/*.log; tail -1 $(ACCEPT_DIR)/cases/$$name/run.log; \
+		if [ $$status -ne 0 ] && grep -q "$$expected" $(ACCEPT_DIR)/cases/$$name/out/*.log; then echo "$$name: failed as it should"; \
+		else echo "$$name: the acceptance did not fail on it, see $(ACCEPT_DIR)/cases/$$name/run.log"; exit 1; fi; \
+	done
 
 top-synth:
 	$(TOP_FLOW) $(CLEAN) synth
@@ -156,7 +252,7 @@ top-image:
 # views of the placed tile, against which the top is synthesized and checked
 # early. A step whose input failed counts as failed. The last line gives the
 # count, and make fails if any step did.
-CI_STEPS = signoff_top signoff_tile xcheck tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases
+CI_STEPS = signoff_top signoff_tile xcheck feeder_rate tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases
 CI_LOG = build/ci/steps
 CI_TILE = $(CURDIR)/build/ci/vps_tile
 CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
@@ -168,10 +264,10 @@ ci_step = @mkdir -p $(CI_LOG); \
 	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
 ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
 
-.PHONY: ci ci-flow ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+.PHONY: ci ci-flow ci-feeder-rate ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
 ci:
 	rm -rf build/ci
-	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-vt-cases ci-top-early ci-scan-in-paths ci-flow
+	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-feeder-rate ci-vt-cases ci-top-early ci-scan-in-paths ci-flow
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 		if grep -qsx passed $(CI_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -180,6 +276,8 @@ ci-signoff-top:
 	$(call ci_step,signoff_top,signoff run signoff/leman_vps.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out build/ci/signoff_top -j 8)
 ci-xcheck:
 	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck xcheck-cases SCAN_CHECK=build/ci/scan_check)
+ci-feeder-rate:
+	$(call ci_step,feeder_rate,$(MAKE) --no-print-directory feeder-rate feeder-rate-cases)
 ci-vt-cases:
 	$(call ci_step,vt_cases,$(MAKE) --no-print-directory vt-cases)
 ci-signoff-tile:
@@ -350,13 +448,61 @@ vt-cases:
 	if grep -q 'vt_assign: 2 SLVT cells on entry, above the cap' build/vt_cases/vt_assign.log; then echo "vt_assign: failed as it should"; \
 	else cat build/vt_cases/vt_assign.log; echo "vt_assign: did not stop on slvt_over_cap.v"; exit 1; fi
 
+# FEEDER RATE
+# The bench's runs in Verilator with tb/vps_feeder_rate_check.sv bound into
+# the top. The check watches the tiles' operand pins, which sign-off's bench
+# may not reach, so it runs here and not in the bench. A run passes with exit
+# status 0, no %Error and both feeders' counts printed. Each case applies its
+# sed script in tests/cases to every RTL file, builds with the changed copies
+# and runs the bench test named after it, where the check must fail.
+FEEDER_RATE_DIR ?= build/feeder_rate
+design_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+FEEDER_RATE_RTL = $(call design_json,*d["files"])
+FEEDER_RATE_BENCH = $(call design_json,*d["bench"]["files"]) tb/vps_feeder_rate_check.sv
+FEEDER_RATE_PERIOD = $(call design_json,d["clocks"][0]["period_ns"])
+FEEDER_RATE_BUILD = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(call design_json,d["bench"]["top"]) -v $(XCHECK_CELLS) tb/xcheck_fakeram.sv
+feeder_rate_passed = [ $$status -eq 0 ] && ! grep -q '%Error' $$log && [ $$(grep -c '^feeder rate: feeder [0-9] sent' $$log) -eq 2 ]
+FEEDER_RATE_CASES = feeder_rate_early_padding:one_source feeder_rate_one_in_flight:workload
+
+.PHONY: feeder-rate feeder-rate-cases
+feeder-rate:
+	@mkdir -p $(FEEDER_RATE_DIR)
+	@$(FEEDER_RATE_BUILD) $(FEEDER_RATE_RTL) $(FEEDER_RATE_BENCH) --Mdir $(FEEDER_RATE_DIR)/obj -o bench \
+		> $(FEEDER_RATE_DIR)/build.log 2>&1 || { tail -20 $(FEEDER_RATE_DIR)/build.log; echo "feeder-rate: the bench did not build"; exit 1; }
+	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(FEEDER_RATE_DIR)/runs.txt
+	@failed=0; number=0; while read -r run; do \
+		number=$$((number + 1)); log=$(FEEDER_RATE_DIR)/run_$$number.log; \
+		$(FEEDER_RATE_DIR)/obj/bench $$run +period_ns=$(FEEDER_RATE_PERIOD) > $$log 2>&1; status=$$?; \
+		grep '^feeder rate: ' $$log | sed "s/^/$$run: /"; \
+		if $(feeder_rate_passed); then :; else grep '%Error' $$log; echo "$$run: failed, see $$log"; failed=1; fi; \
+	done < $(FEEDER_RATE_DIR)/runs.txt; \
+	if [ $$number -gt 0 ] && [ $$failed -eq 0 ]; then echo "feeder-rate: passed $$number runs"; else echo "feeder-rate: FAILED"; exit 1; fi
+
+feeder-rate-cases:
+	@for case in $(FEEDER_RATE_CASES); do \
+		name=$${case%%:*}; test=$${case#*:}; out=$(FEEDER_RATE_DIR)/cases/$$name; mkdir -p $$out/rtl; \
+		sources=""; changed=0; \
+		for file in $(FEEDER_RATE_RTL); do \
+			sed -f tests/cases/$$name.sed $$file > $$out/$$file; \
+			if cmp -s $$file $$out/$$file; then sources="$$sources $$file"; else sources="$$sources $$out/$$file"; changed=1; fi; \
+		done; \
+		if [ $$changed -eq 0 ]; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
+		$(FEEDER_RATE_BUILD) $$sources $(FEEDER_RATE_BENCH) --Mdir $$out/obj -o bench > $$out/build.log 2>&1 || \
+			{ tail -20 $$out/build.log; echo "$$name: the bench did not build"; exit 1; }; \
+		$$out/obj/bench +test=$$test +seed=1 +period_ns=$(FEEDER_RATE_PERIOD) > $$out/run.log 2>&1; \
+		grep '%Error.*feeder rate: ' $$out/run.log; \
+		if grep -q '%Error.*feeder rate: ' $$out/run.log; then echo "$$name: failed as it should"; \
+		else echo "$$name: the check did not fail, see $$out/run.log"; exit 1; fi; \
+	done
+
 # SIGN-OFF
 # Both levels as make builds them, each a whole sign-off run, then the
 # project's own checks on the same layout. The steps run side by side once
 # the top is built (make signoff-steps runs them alone), the top's sign-off
 # on SIGNOFF_TOP_JOBS threads and the tile's on SIGNOFF_TILE_JOBS. Every
 # step runs, and make fails at the end if any did.
-SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check scan_in_paths xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
+SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check feeder_rate scan_in_paths xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
 SIGNOFF_LOG = build/signoff/steps
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 3
@@ -373,7 +519,10 @@ signoff-steps:
 		if grep -qsx passed $(SIGNOFF_LOG)/$$step.status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 signoff-step-handoff:
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff-views NUM_CORES=2)
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff-views NUM_CORES=2 && \
+		$(MAKE) --no-print-directory abstract-accept abstract-accept-cases)
+signoff-step-feeder_rate:
+	$(call signoff_step,feeder_rate,$(MAKE) --no-print-directory feeder-rate)
 signoff-step-signoff_tile:
 	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(SIGNOFF_TILE_JOBS))
 signoff-step-signoff_top:
@@ -394,3 +543,38 @@ signoff-step-tile_vt:
 	$(call signoff_step,tile_vt,$(MAKE) --no-print-directory tile-vt-share STAGE=6_final)
 signoff-step-top_vt:
 	$(call signoff_step,top_vt,$(MAKE) --no-print-directory top-vt-share STAGE=6_final)
+
+# ECO
+# A stage between detailed routing and the final stage at both levels (see
+# flow/scripts/eco.tcl). It reads the routed database that the flow keeps as
+# 5_3_fillcell.odb, writes 5_4_eco.odb and copies it over 5_route.odb, which
+# the final stage reads. A new route therefore runs the ECO again, and
+# FROM=eco runs it again alone.
+ECO_THREADS ?= 4
+ECO_RUN = NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_FORCE = $(if $(filter eco,$(FROM)),rm -f $(1)/5_4_eco.odb)
+
+# The final targets run the ECO first. FROM cleans the stages there, ahead of
+# the route, and must not clean them again once the ECO has run, so the final
+# targets' own CLEAN is emptied.
+ECO_CLEAN := $(CLEAN)
+tile-final top-final: CLEAN =
+tile-final: tile-eco
+top-final: top-eco
+
+.PHONY: tile-eco top-eco
+tile-eco:
+	$(TILE_FLOW) $(ECO_CLEAN) route
+	$(call ECO_FORCE,$(TILE_RESULTS))
+	$(MAKE) --no-print-directory $(TILE_RESULTS)/5_4_eco.odb
+top-eco:
+	$(TOP_FLOW) $(ECO_CLEAN) route
+	$(call ECO_FORCE,$(TOP_RESULTS))
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
+
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(TILE_FLOW) $(ECO_RUN)
+	cp $@ $(TILE_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	$(TOP_FLOW) $(ECO_RUN)
+	cp $@ $(TOP_RESULTS)/5_route.odb

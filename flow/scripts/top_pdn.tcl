@@ -21,14 +21,34 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 # M5 pairs: one in the strip, one in each channel, and a 5.4 um pitch in the centre.
 set pair 0.312
-set strip_middle [expr {($core_west + [dict get $plan strip_east]) / 2}]
-set channels [list [expr {[dict get $plan tile_0] - 1.0}]]
-foreach index {0 1 2 4 5 6} {
-  lappend channels [expr {[dict get $plan tile_$index] + [dict get $plan tile_width] + 1.0}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vps_tile"} {
+    set box [$inst getBBox]
+    lappend tiles [list [expr {double([$box xMin]) / $units}] [expr {double([$box xMax]) / $units}]]
+  }
 }
-lappend channels [expr {[dict get $plan tile_3] + [dict get $plan tile_width] + 1.0}]
-lappend channels [expr {[dict get $plan tile_4] - 1.0}]
-foreach middle [concat $strip_middle $channels] {
+set tiles [lsort -real -index 0 $tiles]
+
+# Gaps west of each tile. The narrowest is a channel, and the centre's gap
+# gets a channel's pair at each end.
+set gaps {}
+set east [dict get $plan strip_east]
+foreach tile $tiles {
+  lappend gaps [list $east [lindex $tile 0]]
+  set east [lindex $tile 1]
+}
+set channel [tcl::mathfunc::min {*}[lmap gap $gaps {expr {[lindex $gap 1] - [lindex $gap 0]}}]]
+set middles [list [expr {($core_west + [dict get $plan strip_east]) / 2}]]
+foreach gap $gaps {
+  lassign $gap west east
+  if {$east - $west < 2 * $channel} {
+    lappend middles [expr {($west + $east) / 2}]
+  } else {
+    lappend middles [expr {$west + $channel / 2}] [expr {$east - $channel / 2}]
+  }
+}
+foreach middle $middles {
   set offset [snap [expr {$middle - $pair / 2 - $core_west}] 0.048 down]
   add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -offset $offset -pitch 5.4 -number_of_straps 1
 }
@@ -41,22 +61,31 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
 # M6 runs the whole core, and the tiles' grid cuts it over each tile.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh: 1.6 um straps, VDD and VSS 10 um apart on a 20 um pitch.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+# Mesh: M8 straps of 0.8 um with VDD and VSS 5 um apart on a 10 um pitch, and
+# M9 straps of 1.6 um with VDD and VSS 10 um apart on a 20 um pitch. The M8
+# pitch halves the run along the thin M5 straps to the nearest stack, which
+# sets most of the drop, and makes up for the stacks' fewer cuts.
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 4.2 -pitch 10.0 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
+
 # Cut pitches that keep the stacked vias within the deck's V6 and V8 spacing.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Each stack from M5 to M8 keeps to 8 rows of cuts (0.6 um). A stack across
+# the full width of an M8 strap lands on M6 wider than the deck's 640 nm
+# (M6.W.2), and its V7 rows ran past the V6 rows whose M7 encloses them
+# (V7.M7.EN.1).
+set stack_rows 8
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # Each tile's M5 supply pins take narrow via stacks from the mesh. M6 stays
 # clear over the tiles for the buses.
 define_pdn_grid -name tiles -macro -cells vps_tile -voltage_domains CORE -obstructions M6
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # SRAMS
 # M5 straps over each SRAM meet its M4 supply pins and rise to the mesh.
@@ -65,4 +94,4 @@ define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -volt
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows

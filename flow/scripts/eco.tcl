@@ -1,0 +1,265 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# DESIGN
+# The flow keeps its routed database as 5_3_fillcell.odb. The result goes to
+# 5_4_eco.odb, which make copies over 5_route.odb for the final stage.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# OpenRCX with the platform's rules, as in the final report and sign-off, so
+# that hold is judged on the routed wires and not on a global-route estimate.
+# Extraction rewrites every net's wire in the database it runs on, and the
+# detailed router then found hundreds of thousands of violations in wires
+# that were clean, so it runs on the saved database in a session of its own.
+# The rules hold one model. Its SPEF is read into each corner, since one plain
+# read_spef left the fast corner's hold 6 ps off.
+proc eco_extract {odb name} {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  set commands [join [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef"] "\n"]
+  puts "eco: extracting $odb"
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+proc eco_slack {label} {
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %-6s %-4s setup %8.2f ps (TNS %9.2f), hold %8.2f ps (TNS %9.2f)" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  puts [format "eco: %-6s violations: slew %d, capacitance %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+eco_extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
+
+# CONSTRAINTS
+# The flow's own SDC, read once the SPEF is in, so that its port budgets
+# count from this layout's mean clock arrival, as in sign-off. The stage copy
+# (5_route.sdc) keeps the arrival of the clock tree stage.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+eco_slack before
+
+# SNAPSHOT
+proc eco_terms {net} {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids [$iterm getId]
+  }
+  return [lsort -integer $ids]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set terms {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terms [$net getName] [eco_terms $net]
+  }
+}
+
+# REPAIR
+# Fill cells go first, so that new and larger cells find room.
+remove_fillers
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  repair_design_helper
+}
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# A cell swapped to another Vt keeps its place and its wires, because the
+# flavours share one layout. Only new cells and cells of another size count
+# as changed.
+proc eco_pins {master} {
+  set pins [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pins [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $pins
+}
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $masters $name]} {
+    dict set changed $name $inst
+  } elseif {[dict get $masters $name] ne [$master getName]} {
+    if {[eco_pins [[ord::get_db] findMaster [dict get $masters $name]]] eq [eco_pins $master]} {
+      incr swapped
+    } else {
+      dict set changed $name $inst
+    }
+  }
+}
+puts "eco: [dict size $changed] new or resized cells, $swapped cells swapped to another Vt"
+
+# LEGALIZING
+# Every cell that repair left alone is locked, so that only new and resized
+# cells move. The locks come off again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# CHANGED NETS
+# Nets on new or resized cells, nets whose pins changed, and nets that the
+# route stage left with violations lose their wires.
+set reroute {}
+dict for {name inst} $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [dict exists $terms $name] && [dict get $terms $name] ne [eco_terms $net]} {
+    dict set reroute $name $net
+  }
+}
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $route_report]} {
+  set file [open $route_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+  close $file
+}
+proc eco_unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $reroute {
+  eco_unroute $net
+}
+puts "eco: [dict size $reroute] nets to route again"
+
+# GLOBAL ROUTE
+# The incremental global route starts only now. It counts every wire in the
+# database as a blockage when it starts, so started before the repair, as
+# is usual, it saw the old wires of the changed nets beside their new routes,
+# and at the top it was still in its overflow rounds after 30 minutes. Each
+# changed net is then taken off one pin and put back, which is how the router
+# learns which nets to route.
+log_cmd global_route -start_incremental
+dict for {name net} $reroute {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+  {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+
+# DETAILED ROUTE
+set drt_args {}
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drt_log $::env(LOG_DIR)/5_4_eco_drt.log
+
+# The tree's nets carry a non-default rule of double spacing. Read back from
+# the database, their wires beside the rails broke it in 557 places on a tile
+# that the flow's own route had left clean, so the rule is taken off for the
+# route and put back afterwards. The ECO does not route clock nets.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The router can stop with DRT-1231 on pins of nets that the ECO never
+# touched, once a neighbour has moved in beside them. Those nets lose their
+# wires too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drt_log
+  set failed [catch {
+    tee -file $drt_log [list log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$drt_args]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set file [open $drt_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed_route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts "eco: $pin has no access point, [[$iterm getNet] getName] is routed again"
+      eco_unroute [$iterm getNet]
+    }
+  }
+}
+
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+
+# CHECKS
+set file [open $drc_report]
+set violations [regexp -all {violation type:} [read $file]]
+close $file
+puts "eco: $violations routing violations after the ECO"
+if {$violations > 0} {
+  error "eco: $violations routing violations left, see $drc_report"
+}
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# RESULT
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+eco_extract $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco_after
+eco_slack after
