@@ -49,10 +49,13 @@ First review
        word.
      - high
      - A second pipelined multiplier for ``D * rho``, G off the word path.
-     - workload fill figure (297 cycles); the rate itself is seen only in the
-       feeder's unit test, since the bench cannot reach inside the design and
-       the RTL's issue assertion fired from the random starts of gate-level
-       simulation and was removed
+     - workload fill figure (297 cycles); ``make feeder-rate``, a checker
+       bound into the top (``tb/vps_feeder_rate_check.sv``) that watches the
+       tiles' operand pins in all twelve bench runs for at most one word per
+       feeder in three cycles, none without credit, and in the workload a run
+       of 8 words three cycles apart. ``make feeder-rate-cases`` fails it
+       with a padding word sent a cycle early and with a six-cycle feeder.
+       Not yet run on a netlist
    * - DR-6
      - Accesses lost or replayed across one-sided resets; pulses lost across
        the clock crossing.
@@ -185,3 +188,80 @@ Second review
      - medium
      - AW and W are accepted only together.
      - bench ``registers`` and ``core_reset``
+
+Review of the closure plan
+--------------------------
+
+The outline at the new die-area goals, the channels with repeater stations
+and the register stage at the centre's end of the residual bus were given,
+with the requirements only, to a reviewer who had no part in them, before
+the first full run on them. Its cases were worked with OpenSTA on the kit's
+cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - With the kit's row halo of 2 um around macros, a 3.456 um channel
+       has no rows, so the stations have no sites.
+     - high
+     - Already in the flow: the top's MACRO_ROWS_HALO_X and _Y are 0, so
+       rows run up to the tiles. The plan now says so.
+     - top-r2 placement: 2,532 stations placed and legal (DPL overlap
+       check)
+   * - CR-2
+     - ``rst_n`` registered once at the west pin and fed to tile 7 across
+       740 um and 11 stations arrives at 590 to 606 ps against 538 ps.
+     - medium
+     - Each tile's reset register is free in placement and has stations
+       only on its output, so it is pulled to the centre's near edge; the
+       input wire from the pin is repaired. Setup at the register and at the
+       tile pin is read in every run.
+     - top-r2 slack at SS (open)
+   * - CR-3
+     - A centre-rooted clock reaches the strip's registers about 290 ps
+       after ``s_axil_aclk`` reaches the slave at FF, which breaks hold
+       between the slave and the registers; tapping the trunk near the pin
+       instead puts about 145 ps of skew on the centre-to-strip paths.
+     - medium
+     - The structural tree must give ``axil_clk`` a branch matched to the
+       clock's latency at the strip, with a stated limit; not built yet.
+       The 20 ps pin skew is also added to the setup uncertainty between
+       the clocks.
+     - open: the top's clock structure is still the chain-balanced tree of
+       release-1
+   * - CR-4
+     - Utilization has no margin: the tile is 57.87% and the top 51.8% on
+       release-1's area, and 299 um2 of stations take the top to 52.7%.
+     - medium
+     - The floorplan check states its formula (cells and SRAMs over the
+       core less the tiles' footprints) and judges each stage within two
+       points of the target after routing; 52.7% lies inside.
+     - floorplan check on top-r2 (open)
+   * - CR-5
+     - Tile 0 at 2.16 + 8 + 3.456 = 13.616 um is off the site and track
+       grids.
+     - low
+     - Already in the flow: top_plan.tcl snaps every tile to 0.432 um, so
+       tile 0 stands at 13.824 um.
+     - floorplan check (macro placement)
+   * - CR-6
+     - With a 5.4 um M5 strap pitch four channels have no VDD and VSS pair.
+     - low
+     - Already in the flow: top_pdn.tcl puts one M5 pair in every channel
+       by query of the tile positions.
+     - sign-off ``grid`` at the top
+   * - CR-7
+     - Figures in the plan were off: a station hop is about 50 ps at SS,
+       not 25 to 35, so four take 180 to 200 ps; the far pins lie 277 um
+       from the centre, not 260; 754.272 um is the largest width under the
+       goal.
+     - low
+     - The plan's figures corrected.
+     - review of the plan's text

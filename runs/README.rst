@@ -50,6 +50,47 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 147.4 um, 54.3%
+   * - `top-r2 <top_r2.rst>`_
+     - leman_vps
+     - 7eeeb5f
+     - global route, stopped in its repair
+     - -102.5 after the tree's repair, -98.1 after the Vt step; -395.8 at
+       global route
+     - -3,577 after the Vt step; -61,182 at global route
+     - -24.6 after the tree's repair
+     - 238 (M6 157, M4 62)
+     - not run
+     - 753.8 x 145.8 um, 2,532 stations
+   * - `cts A to F <top_r2.rst>`_
+     - leman_vps
+     - top-r2's placement
+     - clock tree, no repair
+     - -246.5 (A) to -182.6 (E)
+     -
+     - -159.7 (A) to -84.0 (E)
+     - not run
+     - not run
+     - 753.8 x 145.8 um
+   * - `top-s1 <top_r2.rst>`_
+     - leman_vps
+     - working tree before 7eeeb5f (scratch)
+     - placement
+     - -138.5 (tab_open), -128.8 with tab_open fixed
+     - -21,562
+     - not run
+     - not run
+     - not run
+     - 753.8 x 145.8 um
+   * - `tile-r3 <top_r2.rst>`_
+     - vps_tile
+     - 7eeeb5f (tile inputs)
+     - final, views
+     - +31.8
+     - 0
+     - +16.5 (FF view session)
+     - 0
+     - 0 (router)
+     - 65.7 x 141.5 um, 58%
    * - `release-1 <release_1.rst>`_
      - both
      - fc7f67a

@@ -85,7 +85,7 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 # The stock metrics reports take minutes a stage at this size.
 export SKIP_REPORT_METRICS = 1
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_pre_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/stations.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 # Chains 0 to 7 leave the RTL at the last tile of each half; the top's own
 # flops continue them to scan_out.
@@ -97,6 +97,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
+# Leaf clusters of 12 sinks within 15 um and a buffer every 60 um. With the
+# stock clustering some leaves drove long wires (180 ps in one leaf) and the
+# registers' arrivals spread 172 ps at SS; this gave 139 ps, and hold before
+# repair -84 ps at FF instead of -160 (top-r2's placement, cts experiments A
+# and E).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 15 -distance_between_buffers 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_DESIGN_AFTER_CTS = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl

@@ -91,16 +91,30 @@ if {[llength $order] < $chains} {
   error "scan_stitch: only [llength $order] scan flops for $chains chains"
 }
 
-# The port's own net, or the net behind the buffer that placement put on it.
+# The net behind a scan input's buffer. A port that drives nothing yet has
+# no buffer, since the flow buffers ports before the chains exist, and in
+# tile-r3 the tile's scan_in[0] met its first flop directly (sign-off
+# electrical, port_buffers): it gets a buffer here.
 proc port_input_net {name} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $name] getNet]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] [string map {[ _ ] {}} $name]_buffer]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set chain_net [odb::dbNet_create $block [string map {[ _ ] {}} $name]_chain]
+    [$buffer findITerm Y] connect $chain_net
+    return $chain_net
   }
   return $net
 }

@@ -11,69 +11,72 @@ visibilities, residuals and tables, and AXI4-Lite control.
 
 ![The routed top (release-1), 761.6 x 151.7 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_release1_final.png)
 
-![The routed tile (release-1), 65.7 x 147.4 um](runs/images/tile_release1_final.png)
+The macro is **not signed off**. The tile passes every sign-off check at its
+new outline except two open items; the top has not been routed at its new
+outline yet.
 
 ## Status
 
-Figures below come from run release-1 (`runs/release_1.rst`): `make signoff`
-in a fresh clone, every stage's inputs as in commit fc7f67a; the earlier
-runs named in the table have records in `runs/`.
+Figures come from the runs named in each row, with records in `runs/`:
+release-1 (`runs/release_1.rst`, every stage's inputs as in fc7f67a), and
+tile-r3, tile-r4, top-r2 and top-r3 (`runs/top_r2.rst`, at 7eeeb5f and the
+flow settings committed after it, as each record says).
 
-- **RTL freeze at a5b65f4.** Since then every RTL change needs a reason from
-  a report, a review or a failing test in its commit message; none has been
-  made.
-- The tile `vps_tile` is routed (0 DRC) and its views are written one corner
-  a session. Its sign-off on release-1 is **SIGNOFF FAIL**: a hold miss of
-  0.04 ps at FF from `scan_in[0]` (func and shift) and the port
-  `scan_out[1]` on a flop's net without a buffer. It passed at tile-r2
-  (8befe36); its figures in `runs/signoff.csv` are now release-1's.
-- The top `leman_vps` is routed and merged to GDS with the tile: after the
-  tree -25.0 ps setup at SS and -53.5 ps hold at FF (flow figures), 213
-  gcells of overflow after global route, 2 spacing violations left by the
-  detailed router. Its sign-off on release-1 is **SIGNOFF FAIL** (9 checks
-  pass, 14 open): setup -252.8 ps at SS, hold -109 ps, slew over the limit
-  on 1,758 pins, and every bench test failing on the final netlist, because
-  four SRAM clock pins had been joined to gated branches of the tree (fixed
-  in 868239c, not yet rebuilt).
-- **The macro is not signed off.** Every miss is in `signoff/pending` with
-  its figure and cause.
-- The testbench passes all twelve runs on the RTL; mutation and coverage
-  checks pass in CI.
+- **RTL freeze at a5b65f4.** One change since, with its reason: the residual
+  bus is registered at the centre (7eeeb5f), since release-1's worst routed
+  path had logic after 300 um of wire where the specification registers
+  every bus at both ends. The bench passes all its runs on it.
+- **Outline.** The die-area goals (tile 9,300 um2, top 110,000 um2) set a
+  tile of 65.664 x 141.48 um (9,290 um2, 58%) and a top of 753.84 x 145.8 um
+  (109,910 um2, 5.2:1) with 3.456 um channels, derived in `doc/spec.rst`.
+- **Tile.** tile-r3 routed clean at the new outline (setup +31.8 ps, flow);
+  its sign-off: 25 checks pass; open are `scan_in[0]` without a port buffer
+  (fixed in `scan_stitch.tcl`) and the figures recorded for the old outline.
+  tile-r4 rebuilds it with that fix and the routed ECO stage.
+- **Top.** Repeater stations on every tile bus (2,532 BUFx4f, placed before
+  global placement), the tree builder's clusters set from six experiments,
+  and a power grid whose via stacks keep the DRC rules. After the tree and
+  the Vt step (top-r3) only one path misses setup (-86.8 ps, tab_open) and
+  hold is -10.3 ps at FF; global route leaves 66 overflowing gcells (238 in
+  top-r2, 213 in release-1). At global route the tree's arrivals move apart
+  by up to 380 ps and setup reads -559.5 ps, so no detailed route was
+  started. The top's last routed sign-off is release-1's (SIGNOFF FAIL).
+- **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
+  (`make abstract-accept`) are written and ran on release-1's layout: the
+  Liberty agrees with flat timing of the routed block (1,192 figures a
+  corner, 0.0 ps apart), four blocks in a trial floorplan meet timing at SS
+  and FF, and the acceptance fails on the layout itself (366 pins whose
+  metal stops short of the die edge). Integration notes in
+  `doc/integration.rst` are provisional until a routed top at the new
+  outline.
 
-Issue 3 (first full pass) is resolved by this: both levels have a whole
-`signoff run` report from the one rebuild release-1, the project's own
-checks ran on it (`runs/release_1.rst`), and the RTL is frozen. Commits
-after fc7f67a (SRAM clock buffers on ungated leaves, wire-driving delay
-chains, the scan_out buffer, the floorplan check's fixes) are not in
-release-1's figures.
-
-Open work (closure), each with its row in `signoff/pending`: a rebuild with
-the fixes above; repair after the clock tree stage at the top (slew, setup
-at the reset stages, `tab_open` and the tile 7 residual path, hold at
-`strip_stage_rst_n`); a hold ECO on the routed tile and a routing ECO for
-the top's two spacing violations; the M6 width and V7 enclosure rules in the
-top's DRC; `[[allow]]` and `[[crossing]]` entries for the top's constant
-outputs, unread inputs and AXI4-Lite crossings.
+Open work, each with its row in `signoff/pending`: the top's clock at global
+route (clock nets routed first on their own layers, then a tree balanced by
+structure instead of long chains), `tab_open`, overflow to zero, then a
+detailed route with the ECO stage, sign-off and `--record` at both levels;
+pin metal to the die edge; DRC coverage of the whole die (sign-off draws a
+fifth of the windows).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +21.8 ps (SS), hold -0.04 ps (FF, from `scan_in[0]`), sign-off | release-1, fc7f67a |
-| core clock, top | 943 ps | after the tree: -25.0 ps setup (SS), -53.5 ps hold (FF), flow figures; routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold (SS), -108.9 ps hold (FF) | release-1, fc7f67a |
-| tile cells (synthesis) | 27,000 planned, 54,000 limit | 27,945 | release-1 |
-| top cells of its own (synthesis) | 18,000 planned, 54,000 allowed by sign-off | 53,424 | release-1 |
-| tile utilization | 58% | 55.5% after routing (flow) | release-1 |
-| tile IR drop | 0.5% | 0.29% VDD, 0.36% VSS | release-1 |
-| top IR drop | 2.5% | not measured: the workload failed on the final netlist (gated SRAM clocks) | release-1 |
-| clock, tile | port registers within 47.2 ps (5% of the period) of the mean, sign-off bar | port skew 16.0 ps (SS); latency 278 ps (SS) | release-1 |
-| SLVT share | at most 25% | tile 0.07% (21 of 30,812), top 1.05% (673 of 63,995) after the Vt step | release-1 |
-| global route overflow, top | none | 213 gcells (186 on M6) after 15 rounds | release-1 |
-| outline | about 5:1 | 761.6 x 151.7 um (5.0:1) | release-1 |
-| layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | release-1 |
-| throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,683 cycles, fill 299 | release-1 (sign-off bench) |
-| tile power on the workload | | 10.6 mW (TT) | release-1 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench-m1, e7c688e |
+| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +31.8 ps (SS), hold +7.4 ps (FF), sign-off | tile-r3, 7eeeb5f |
+| core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; after the tree at the new outline: -86.8 ps setup at one endpoint, -10.3 ps hold (flow) | release-1, fc7f67a; top-r3 |
+| tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r3 |
+| top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424 | release-1 |
+| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 as planned, not routed | tile-r3; 7eeeb5f |
+| tile utilization | 58% | 58% after routing (flow) | tile-r3 |
+| top utilization | 52% | 48.1% at the old outline | release-1 |
+| tile IR drop | 0.5% | passed (sign-off) | tile-r3 |
+| top IR drop | 2.5% | not measured: the workload failed on release-1's final netlist | release-1 |
+| SLVT share | at most 25% | tile 0.09% (14 cells), top 0.73% after the Vt step | tile-r3, top-r3 |
+| global route overflow, top | none | 66 (M6 39, M4 17) | top-r3 |
+| outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
+| layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r3, release-1 |
+| throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r3 (sign-off bench) |
+| tile power on the workload | | 10.5 mW (TT) | tile-r3 |
+| mutants | 26 of 30, 14 of 20 | passed (sign-off) | tile-r3 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
 figure that crosses an SRAM is an estimate.
@@ -87,10 +90,13 @@ only its SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, and the func-mode scan-input proof with its bad input; ends with `N passed, M failed` |
+| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the feeder rate check and its bad inputs, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, and the func-mode scan-input proof with its bad input; ends with `N passed, M failed` |
 | `make` (`make all`) | both levels from RTL to GDS in order (tile, its views, top on them) and the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff NUM_CORES=8` | `make all`, then `signoff run` on both levels and the project's own checks on the same layout; each step's log and status in `build/signoff/steps`, last line `N passed, M failed` |
-| `make tile`, `make top`, `make handoff` | the parts of `make all` |
+| `make tile`, `make top`, `make handoff` | the parts of `make all`; the final stage of each level runs the ECO stage on the routed database first (`flow/scripts/eco.tcl`, `make tile-eco`, `make top-eco`) |
+| `make handoff-views` | the hand-off views in `build/handoff` from the built levels: GDS, LEF, Liberty at SS, TT and FF (each in a session of its own, from both netlists read flat), netlists of both levels, SPEF, the SDC of each mode and the scan chains' description |
+| `make abstract-accept` | the chip owner's acceptance of the hand-off views: LEF against GDS, the Liberty's boundary arcs against flat timing of the routed block, and four blocks in a trial floorplan at SS and FF; `make abstract-accept-cases` is its bad inputs |
+| `make feeder-rate` | each feeder's issue rate at the tiles' operand pins in every bench run (`tb/vps_feeder_rate_check.sv`); `make feeder-rate-cases` is its bad inputs |
 | `make tile-final`, `make top-final` (and `-synth`, `-place`, `-cts`, `-grt`, `-route`) | one level up to a stage; `FROM=stage` redoes that stage and the later ones |
 | `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile |
 | `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database |
@@ -109,7 +115,9 @@ share and the Vt step on a netlist two fifths SLVT), and
 `make flat-timing FLAT_SDC_EXTRA=tests/cases/flat_timing_setup_uncertainty.sdc`
 (a whole-period setup uncertainty, run on the development netlists of
 ed68a80), and `make floorplan-cases` (the placed tile with one cell
-unplaced). All but the flat-timing case run in CI.
+unplaced), `make feeder-rate-cases` and `make abstract-accept-cases`. All
+but the flat-timing and abstract acceptance cases run in CI; those two need
+routed layouts.
 
 ## Documents
 
