@@ -550,8 +550,12 @@ signoff-step-top_vt:
 # 5_3_fillcell.odb, writes 5_4_eco.odb and copies it over 5_route.odb, which
 # the final stage reads. A new route therefore runs the ECO again, and
 # FROM=eco runs it again alone.
+# The ECO repairs hold only below ECO_HOLD_MARGIN, not the flow's margin: in
+# tile-r4 the flow's 16 ps added 264 hold buffers where hold was already
+# +11.3 ps at FF, and their routes left 86 violations.
 ECO_THREADS ?= 4
-ECO_RUN = NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_HOLD_MARGIN ?= 6
+ECO_RUN = NUM_CORES=$(ECO_THREADS) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 ECO_FORCE = $(if $(filter eco,$(FROM)),rm -f $(1)/5_4_eco.odb)
 
 # The final targets run the ECO first. FROM cleans the stages there, ahead of
