@@ -50,6 +50,16 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 147.4 um, 54.3%
+   * - `tile-r4 <top_r2.rst>`_
+     - vps_tile
+     - 94f7aa3
+     - final, views, sign-off (PASS)
+     - +30.5 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 65.7 x 141.5 um, 57.8%
    * - `top-r2 <top_r2.rst>`_
      - leman_vps
      - 7eeeb5f

@@ -1,5 +1,5 @@
-tile-r3, top-r2, top-r3 and the clock-tree experiments: the new outline and the stations
-========================================================================================
+tile-r3, tile-r4, top-r2, top-r3 and the clock-tree experiments: the new outline and the stations
+=================================================================================================
 
 The first runs at the die-area goals of the limits (tile 9,300 um2, top
 110,000 um2), with repeater stations on every bus between the centre and the
@@ -38,6 +38,44 @@ not change after it): 65.664 x 141.48 um.
      - hold +16.5 ps
 
 The tile's hold ECO stage was not part of this run.
+
+tile-r4 (94f7aa3): signed off
+-----------------------------
+
+tile-r3's sign-off failed only on ``scan_in[0]`` meeting its chain's first
+flop with no buffer (electrical, port_buffers) and on the figures recorded
+for the old outline. tile-r4 redid the tile from placement with the buffer
+that ``scan_stitch.tcl`` now puts on such a port, then the ECO stage and the
+final stage.
+
+- The ECO stage with the flow's hold margin (16 ps) added 264 hold buffers
+  where hold was +11.3 ps at FF; their routes left 86 violations and the
+  stage failed, which stopped ``make``. With ``ECO_HOLD_MARGIN = 6`` it found
+  nothing to change (0 cells, 0 nets). That run used the ECO script of
+  f410e08; the later script, which also routes the changed nets when there
+  are some, was committed after it and did not run on tile-r4.
+- ``signoff run signoff/vps_tile.toml --record`` (10 threads, 9 min):
+  **SIGNOFF PASS**, 27 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - tile-r4
+   * - setup slack, SS / TT / FF
+     - +30.5 / +151.8 / +200.2 ps
+   * - hold slack, SS / TT / FF
+     - +26.5 / +22.6 / +11.3 ps
+   * - clock latency, skew, port skew (SS)
+     - 258.2 ps, 38.1 ps, 11.3 ps
+   * - die, utilization
+     - 9,290.1 um2 (goal 9,300), 57.8%
+   * - power on the workload (TT), IR drop
+     - 10.52 mW, 0.36% (2.5 mV)
+   * - wire, vias, DRC
+     - 140,360 um, 309,057, 0
+   * - mutants
+     - 96.7% (control 100%)
 
 top-s1: stations and the table loader (scratch)
 -----------------------------------------------

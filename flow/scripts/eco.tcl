@@ -46,7 +46,7 @@ eco_extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
 # CONSTRAINTS
 # The flow's own SDC, read once the SPEF is in, so that its port budgets
 # count from this layout's mean clock arrival, as in sign-off. The stage copy
-# (5_route.sdc) keeps the arrival of the clock tree stage.
+# (5_route.sdc) keeps the reference register chosen at the clock tree stage.
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
@@ -75,15 +75,15 @@ foreach net [$block getNets] {
 # REPAIR
 # Fill cells go first, so that new and larger cells find room.
 remove_fillers
+log_cmd global_route -start_incremental
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design_helper
 }
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# A cell swapped to another Vt keeps its place and its wires, because the
-# flavours share one layout. Only new cells and cells of another size count
-# as changed.
+# A cell swapped to another Vt keeps its place, because the flavours share
+# one layout. Only new cells and cells of another size count as changed.
 proc eco_pins {master} {
   set pins [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -128,9 +128,19 @@ foreach inst $locked {
 }
 global_connect
 
+# GLOBAL ROUTE
+# The incremental route takes the wires off every net whose cells changed,
+# moved or were swapped, and gives guides to those whose pins moved. A wire
+# taken off by hand before that stays counted as a blockage, so at the top,
+# with 8,886 nets unrouted first, the router was still in its overflow rounds
+# after 25 minutes.
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+  {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+
 # CHANGED NETS
 # Nets on new or resized cells, nets whose pins changed, and nets that the
-# route stage left with violations lose their wires.
+# route stage left with violations are routed again. Any of them that the
+# incremental route left wired loses its wire now and keeps its old guides.
 set reroute {}
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -166,25 +176,13 @@ proc eco_unroute {net} {
 dict for {name net} $reroute {
   eco_unroute $net
 }
-puts "eco: [dict size $reroute] nets to route again"
-
-# GLOBAL ROUTE
-# The incremental global route starts only now. It counts every wire in the
-# database as a blockage when it starts, so started before the repair, as
-# is usual, it saw the old wires of the changed nets beside their new routes,
-# and at the top it was still in its overflow rounds after 30 minutes. Each
-# changed net is then taken off one pin and put back, which is how the router
-# learns which nets to route.
-log_cmd global_route -start_incremental
-dict for {name net} $reroute {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unrouted
   }
 }
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
-  {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+puts "eco: $unrouted nets to route again"
 
 # DETAILED ROUTE
 set drt_args {}
@@ -214,8 +212,10 @@ foreach net [$block getNets] {
 
 # The router can stop with DRT-1231 on pins of nets that the ECO never
 # touched, once a neighbour has moved in beside them. Those nets lose their
-# wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
+# wires too, and the route runs again. With nothing to route the router is
+# left out, since its first pass over an unchanged tile took 24 minutes on
+# two threads.
+for {set attempt 1} {$unrouted > 0} {incr attempt} {
   file delete $drt_log
   set failed [catch {
     tee -file $drt_log [list log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$drt_args]
@@ -243,9 +243,12 @@ foreach {net rule} $rules {
 }
 
 # CHECKS
-set file [open $drc_report]
-set violations [regexp -all {violation type:} [read $file]]
-close $file
+set violations 0
+if {$unrouted > 0} {
+  set file [open $drc_report]
+  set violations [regexp -all {violation type:} [read $file]]
+  close $file
+}
 puts "eco: $violations routing violations after the ECO"
 if {$violations > 0} {
   error "eco: $violations routing violations left, see $drc_report"

@@ -11,16 +11,19 @@ visibilities, residuals and tables, and AXI4-Lite control.
 
 ![The routed top (release-1), 761.6 x 151.7 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_release1_final.png)
 
-The macro is **not signed off**. The tile passes every sign-off check at its
-new outline except two open items; the top has not been routed at its new
-outline yet.
+![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
+
+The macro is **not signed off**. The tile `vps_tile` says **SIGNOFF PASS**
+at its new outline (tile-r4, 94f7aa3); the top has not been routed at its new
+outline yet, and its last routed sign-off (release-1) is SIGNOFF FAIL.
 
 ## Status
 
 Figures come from the runs named in each row, with records in `runs/`:
-release-1 (`runs/release_1.rst`, every stage's inputs as in fc7f67a), and
-tile-r3, tile-r4, top-r2 and top-r3 (`runs/top_r2.rst`, at 7eeeb5f and the
-flow settings committed after it, as each record says).
+release-1 (`runs/release_1.rst`, every stage's inputs as in fc7f67a),
+tile-r4 (94f7aa3, signed off), and tile-r3, top-r2 and top-r3
+(`runs/top_r2.rst`, at 7eeeb5f and the flow settings committed after it, as
+each record says).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -29,10 +32,10 @@ flow settings committed after it, as each record says).
 - **Outline.** The die-area goals (tile 9,300 um2, top 110,000 um2) set a
   tile of 65.664 x 141.48 um (9,290 um2, 58%) and a top of 753.84 x 145.8 um
   (109,910 um2, 5.2:1) with 3.456 um channels, derived in `doc/spec.rst`.
-- **Tile.** tile-r3 routed clean at the new outline (setup +31.8 ps, flow);
-  its sign-off: 25 checks pass; open are `scan_in[0]` without a port buffer
-  (fixed in `scan_stitch.tcl`) and the figures recorded for the old outline.
-  tile-r4 rebuilds it with that fix and the routed ECO stage.
+- **Tile.** tile-r4 is signed off (SIGNOFF PASS, figures recorded in
+  `runs/signoff.csv`): setup +30.5 ps at SS, hold +11.3 ps at FF, 9,290 um2,
+  0 DRC, IR 0.36%. It went through the ECO stage, which found nothing to
+  change at its margin of 6 ps.
 - **Top.** Repeater stations on every tile bus (2,532 BUFx4f, placed before
   global placement), the tree builder's clusters set from six experiments,
   and a power grid whose via stacks keep the DRC rules. After the tree and
@@ -61,22 +64,22 @@ fifth of the windows).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +31.8 ps (SS), hold +7.4 ps (FF), sign-off | tile-r3, 7eeeb5f |
+| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
 | core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; after the tree at the new outline: -86.8 ps setup at one endpoint, -10.3 ps hold (flow) | release-1, fc7f67a; top-r3 |
-| tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r3 |
+| tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424 | release-1 |
-| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 as planned, not routed | tile-r3; 7eeeb5f |
-| tile utilization | 58% | 58% after routing (flow) | tile-r3 |
+| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 as planned, not routed | tile-r4; 7eeeb5f |
+| tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
 | top utilization | 52% | 48.1% at the old outline | release-1 |
-| tile IR drop | 0.5% | passed (sign-off) | tile-r3 |
+| tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
 | top IR drop | 2.5% | not measured: the workload failed on release-1's final netlist | release-1 |
-| SLVT share | at most 25% | tile 0.09% (14 cells), top 0.73% after the Vt step | tile-r3, top-r3 |
+| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.73% after the Vt step | tile-r4, top-r3 |
 | global route overflow, top | none | 66 (M6 39, M4 17) | top-r3 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
-| layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r3, release-1 |
-| throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r3 (sign-off bench) |
-| tile power on the workload | | 10.5 mW (TT) | tile-r3 |
-| mutants | 26 of 30, 14 of 20 | passed (sign-off) | tile-r3 |
+| layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
+| throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
+| tile power on the workload | | 10.52 mW (TT) | tile-r4 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
 figure that crosses an SRAM is an estimate.
