@@ -64,13 +64,14 @@ foreach inst [$block getInsts] {
 # UTILIZATION
 # The tile's is its cells over its core. The top's is its own cells and the
 # SRAMs over the core less the tile footprints. At placement the tree, hold and
-# repair are still to come, so the window lies below the target.
+# repair are still to come, so the window lies below the target; from the
+# tree on it is two points either side.
 set targets {vps_tile 0.58 leman_vps 0.52}
 set target [dict get $targets $level]
 if {$stage in {2_floorplan 3_place}} {
   set window [list [expr {$target - 0.15}] [expr {$target + 0.03}]]
 } else {
-  set window [list [expr {$target - 0.06}] [expr {$target + 0.04}]]
+  set window [list [expr {$target - 0.02}] [expr {$target + 0.02}]]
 }
 set tile_area 0.0
 foreach tile $tiles {
