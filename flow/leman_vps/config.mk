@@ -133,6 +133,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # After detailed routing the repair would call the global router again, in a
 # session that never set -allow_congestion.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Resistance-aware layer assignment: on top-r3's tree the overflow fell from
+# 139 to 31 gcells and setup before repair from -333.5 to -310.2 ps, with the
+# centre's clock arrivals back within their spread after the tree (scratch
+# runs G1, G2).
+export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 

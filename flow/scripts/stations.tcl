@@ -246,3 +246,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "stations: $count buffers on [llength $ranked] nets"
+
+# The link registers between the strip and the centre (link_anchor.tcl).
+source [file join [file dirname [info script]] link_anchor.tcl]

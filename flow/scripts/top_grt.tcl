@@ -7,6 +7,16 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.15
 
+# CLOCK LAYERS
+# The tree is balanced on M5's resistance (set_rc.tcl). Left to M2 and M3,
+# its nets between buffers took up to 4 times their length at global route
+# and the registers' arrivals moved apart by up to 380 ps (top-r3). Nets
+# between clock buffers go on M4 to M7 here; the leaves keep the signal
+# layers, which their pins need. Kept to M6 and M7 (or M5 to M7), the
+# horizontal clock runs all rode M6 and its overflow rose from 31 to 825
+# and 897 gcells (scratch runs E1, E1b on top-r3's placement).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
 # LEGALIZING REPAIR BUFFERS
 source [file join [file dirname [info script]] legalize_reach.tcl]
 
