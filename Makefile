@@ -244,6 +244,36 @@ top-image:
 	ODB=$(CURDIR)/build/leman_vps/results/asap7/leman_vps/base/$(STAGE).odb \
 		IMAGE=$(CURDIR)/build/images/leman_vps_$(STAGE).png RESOLUTION=0.6 $(IMAGE)
 
+# CONGESTION MAP
+# The top's global route read from its guides, demand over tracks in 5 um
+# bins, as build/images/leman_vps_grt_map.png and a summary. The GUI's own
+# heat map cannot be saved in this install (GUI-0078). The cases are a map
+# with an unreadable line, one with no bins, and a database with no guides
+# (the tile's placement, GRT_CASE_ODB).
+GRT_MAP = build/grt_map
+GRT_CASE_ODB ?= $(TILE_RESULTS)/3_place.odb
+.PHONY: top-grt-map grt-map-cases
+top-grt-map:
+	mkdir -p $(GRT_MAP) build/images
+	GRT_ODB=$(TOP_RESULTS)/5_1_grt.odb GRT_MAP_BIN=5 GRT_MAP_CSV=$(GRT_MAP)/leman_vps_grt.csv \
+		openroad -no_init -exit flow/scripts/grt_map.tcl > $(GRT_MAP)/map.log 2>&1 || { tail -5 $(GRT_MAP)/map.log; exit 1; }
+	python3 scripts/grt_map.py $(GRT_MAP)/leman_vps_grt.csv build/images/leman_vps_grt_map.png "leman_vps global route" \
+		| tee $(GRT_MAP)/summary.txt
+grt-map-cases:
+	@mkdir -p $(GRT_MAP)/cases
+	@for case in grt_map_bad_line:'line 3 unreadable' grt_map_no_bins:'no bins in the map'; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if python3 scripts/grt_map.py tests/cases/$$name.csv $(GRT_MAP)/cases/$$name.png > $(GRT_MAP)/cases/$$name.log 2>&1; then \
+			echo "$$name: the map did not fail"; exit 1; fi; \
+		if grep -q "$$expected" $(GRT_MAP)/cases/$$name.log; then echo "$$name: failed as it should"; \
+		else cat $(GRT_MAP)/cases/$$name.log; echo "$$name: failed for another reason"; exit 1; fi; \
+	done
+	@if GRT_ODB=$(GRT_CASE_ODB) GRT_MAP_BIN=5 GRT_MAP_CSV=$(GRT_MAP)/cases/no_guides.csv \
+		openroad -no_init -exit flow/scripts/grt_map.tcl > $(GRT_MAP)/cases/no_guides.log 2>&1; then \
+		echo "grt_map_no_guides: the map did not fail"; exit 1; fi; \
+	if grep -q 'holds no route guides' $(GRT_MAP)/cases/no_guides.log; then echo "grt_map_no_guides: failed as it should"; \
+	else cat $(GRT_MAP)/cases/no_guides.log; echo "grt_map_no_guides: failed for another reason"; exit 1; fi
+
 # CONTINUOUS INTEGRATION
 # Every step keeps its log and status in build/ci/steps. The independent parts
 # run side by side: sign-off's RTL checks of both levels beside the flow. The
@@ -252,7 +282,7 @@ top-image:
 # views of the placed tile, against which the top is synthesized and checked
 # early. A step whose input failed counts as failed. The last line gives the
 # count, and make fails if any step did.
-CI_STEPS = signoff_top signoff_tile xcheck feeder_rate tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases
+CI_STEPS = signoff_top signoff_tile xcheck feeder_rate tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases grt_map_cases
 CI_LOG = build/ci/steps
 CI_TILE = $(CURDIR)/build/ci/vps_tile
 CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
@@ -264,7 +294,7 @@ ci_step = @mkdir -p $(CI_LOG); \
 	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
 ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
 
-.PHONY: ci ci-flow ci-feeder-rate ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+.PHONY: ci ci-flow ci-grt-map-cases ci-feeder-rate ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
 ci:
 	rm -rf build/ci
 	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-feeder-rate ci-vt-cases ci-top-early ci-scan-in-paths ci-flow
@@ -283,13 +313,15 @@ ci-vt-cases:
 ci-signoff-tile:
 	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage --out build/ci/signoff_tile -j 8)
 
-ci-flow: ci-tile-check ci-tile-early ci-floorplan-cases
+ci-flow: ci-tile-check ci-tile-early ci-floorplan-cases ci-grt-map-cases
 ci-tile-place:
 	$(call ci_step,tile_place,rm -rf $(CI_TILE) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(CI_TILE) place)
 ci-tile-check: ci-tile-place
 	$(call ci_step,tile_check,$(call ci_after,tile_place) && LEVEL=vps_tile RESULTS=$(CI_RESULTS) $(FLOORPLAN_CHECK))
 ci-floorplan-cases: ci-tile-place
 	$(call ci_step,floorplan_cases,$(call ci_after,tile_place) && $(MAKE) --no-print-directory floorplan-cases TILE_RESULTS=$(CI_RESULTS) STAGE=3_place)
+ci-grt-map-cases: ci-tile-place
+	$(call ci_step,grt_map_cases,$(call ci_after,tile_place) && $(MAKE) --no-print-directory grt-map-cases GRT_CASE_ODB=$(CI_RESULTS)/3_place.odb)
 ci-tile-early: ci-tile-place
 	$(call ci_step,tile_early,$(call ci_after,tile_place) && signoff run signoff/vps_tile.toml --early $(CI_RESULTS)/3_place.odb --out build/ci/early_tile)
 

@@ -60,6 +60,26 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um, 57.8%
+   * - `top-r4 <top_r4.rst>`_
+     - leman_vps
+     - 9d88ce5
+     - clock tree and Vt step (global route lost with the machine)
+     - +20.01 after the Vt step
+     - 0
+     - -15.25 after the Vt step
+     - not read
+     - not run
+     - 753.8 x 145.8 um, 164 link registers fixed
+   * - `G1, G2, E1, E1b, r3grt <top_r4.rst>`_
+     - leman_vps
+     - top-r3's ``4_cts.odb``, global-route settings of 9d88ce5 (G2, r3grt)
+     - global route (scratch); r3grt in its repair
+     - -333.5 (G1), -310.2 (G2), -519 (E1), -583 (E1b)
+     - -63,544 (G2)
+     - -139 (G1), -71.4 (G2), -253 (E1)
+     - 139 (G1), 31 (G2), 1,099 (E1), 937 (E1b), 5 (r3grt)
+     - not run
+     - 753.8 x 145.8 um
    * - `top-r2 <top_r2.rst>`_
      - leman_vps
      - 7eeeb5f

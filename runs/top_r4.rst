@@ -1,0 +1,136 @@
+Top: clock routes, global-route layers and top-r4
+=================================================
+
+top-r3 met setup after the tree but read -335 ps once its clock nets had
+routes. These runs find where the routed clock moves and what the router
+does to the clock and to the buses, on top-r3's ``4_cts.odb`` in a scratch
+folder (4 threads each, no repair unless stated), and then take 9d88ce5
+through the tree as top-r4. Times are at SS with global-route parasitics,
+hold at FF. Figures that touch the SRAMs rest on their typical-only model
+and are estimates.
+
+Clock nets on the router's layers
+---------------------------------
+
+In G1 the clock nets were routed on M4 to M7 and the rest on M2 to M7, as
+9d88ce5's ``top_grt.tcl`` sets it. The centre's registers arrived between
+703 and 965 ps, where the tree's placement estimate had 653 to 800 ps. The
+worst path has its launch 189 ps after its capture:
+
+::
+
+   863.9  clock network delay (propagated)   u_feeder_west.u_phase.direction[12]  (launch)
+   674.8  clock network delay (propagated)   u_distance_multiplier.product_sum[15]  (capture)
+   -333.5  slack (VIOLATED)
+
+One leaf shows the cause. ``clknet_6_51__leaf_clk_regs`` spans about 40 um,
+with 6.96 fF of wire at placement and 25.7 fF after global route (39.9 um on
+M4, 122.6 um on M5): the gain SRAM pair blocks M1 to M4 between its sinks,
+and the route goes round it.
+
+G2 added the router's resistance-aware layer assignment
+(``ENABLE_RESISTANCE_AWARE``), which puts long nets on the upper layers.
+E1 and E1b instead kept the clock nets on M6 and M7 (or M5 to M7) with the
+tree built on an M6 estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock layers, setting
+     - overflow (gcells)
+     - setup WNS, TNS (ps)
+     - hold WNS (ps)
+     - centre register arrivals (ps)
+   * - G1
+     - M4-M7
+     - 139 (M6 62, M5 46)
+     - -333.5
+     - -139
+     - 703 to 965
+   * - G2
+     - M4-M7, resistance-aware
+     - 31
+     - -310.2, -63,544
+     - -71.4
+     - 659 to 822
+   * - E1
+     - M6-M7, tree on an M6 estimate
+     - 1,099 (M6 825)
+     - -519
+     - -253
+     - 655 to 951
+   * - E1b
+     - M5-M7
+     - 937 (M6 897)
+     - -583
+     -
+     - 653 to 1,125
+
+M6 already carries the buses over the tiles, so the clock cannot go there.
+G2's settings went into 9d88ce5. The ORFS global-route stage on top-r3's
+tree with them (r3grt) left an overflow of 5 gcells (M6 4). Its repair fixed
+206 slew nets with 387 buffers in 375 s and then started on setup at
+-322.4 ps, which was top-r3's ``u_sequencer.run_done`` path through the
+strip, fixed at the source in top-r4 (below). It had reached -257.7 ps after
+40 iterations when the session ended, and its end is not known.
+
+The congestion map
+------------------
+
+The router's heat map cannot be saved in this install (GUI-0078), so
+``make top-grt-map`` reads the guides in the database: guide length on each
+layer against the tracks of each 5 um bin, less macro obstructions and the
+layer adjustments. On G2 the centre's M2 to M5 are the hot part (M2 139 bins
+over 0.9, worst 1.31 at (320, 115) um, M3 73, M4 36, M5 42), between and
+above the SRAM columns. M6 and M7 have no bin over 0.9 (worst 0.82 and
+0.59); the channels read between 0.8 and 1.0. Supply straps are not taken
+off the tracks, so the figures read low where straps run.
+
+top-r4
+------
+
+9d88ce5 from synthesis (``make top-grt FROM=floorplan NUM_CORES=8``), which
+also fixes the 164 link registers of ``u_link_out`` and ``u_link_back`` in
+the channels between tiles 1 and 2 and between tile 3 and the centre
+(``link_anchor.tcl``). In top-r3 ``u_table_load.tab_open`` had followed the
+link into the control strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - top-r3
+     - top-r4
+   * - registers before balancing, delayed to
+     - 490.0 ps, 772.0 ps
+     - 495.6 ps, 772.5 ps
+   * - control strip's leaves, chain stages
+     - more, with the link registers
+     - 3 leaves, 33 registers, 13 stages
+   * - setup before, after the tree's repair
+     - -208.3, -136.1 ps
+     - -176.3, -24.35 ps
+   * - hold before, after the tree's repair
+     - , +10.0 ps (6,212 buffers)
+     - -95, -15 ps (19 buffers, RSZ-0064)
+   * - Vt step: SLVT swaps, share
+     - 0.73%
+     - 503, 0.75%
+   * - setup WNS, TNS; hold WNS after the Vt step
+     - -86.8 ps, -86.8 ps; -10.3 ps
+     - +20.01 ps, 0; -15.25 ps
+
+The only setup miss of top-r3 after the tree is gone. Hold repair stopped
+after 19 buffers with RSZ-0064, leaving -15.25 ps at FF on a scan input.
+top-r4's global route had started when the session ended; nothing of it was
+read, and its databases were lost with the machine.
+
+Not run or not read
+-------------------
+
+- top-r4's global route and its repair, detailed route and sign-off.
+- r3grt's end.
+- The structural clock trunk of the plan (a matched trunk from a centre
+  root) is not built; the tree still reaches tile 7 and the centre's
+  registers by delay chains from the west pin (772.5 ps).

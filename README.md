@@ -93,7 +93,7 @@ only its SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the feeder rate check and its bad inputs, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, and the func-mode scan-input proof with its bad input; ends with `N passed, M failed` |
+| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the feeder rate check and its bad inputs, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, the func-mode scan-input proof with its bad input, and the congestion map's bad inputs; ends with `N passed, M failed` |
 | `make` (`make all`) | both levels from RTL to GDS in order (tile, its views, top on them) and the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff NUM_CORES=8` | `make all`, then `signoff run` on both levels and the project's own checks on the same layout; each step's log and status in `build/signoff/steps`, last line `N passed, M failed` |
 | `make tile`, `make top`, `make handoff` | the parts of `make all`; the final stage of each level runs the ECO stage on the routed database first (`flow/scripts/eco.tcl`, `make tile-eco`, `make top-eco`) |
@@ -109,6 +109,7 @@ only its SIGNOFF PASS signs a level off.
 | `make flat-timing` | both final netlists read flat in sta, each tile's SPEF by instance, func and shift at SS and FF (`scripts/flat_timing.tcl`) |
 | `make tile-vt-share`, `make top-vt-share` (`STAGE=`) | cells by threshold flavour; fails at or above the 25% cap |
 | `make tile-image`, `make top-image` (`STAGE=`) | a layout picture in `build/images` |
+| `make top-grt-map` | the congestion map of the top's global route from its guides (`flow/scripts/grt_map.tcl`, `scripts/grt_map.py`): demand over tracks in 5 um bins, a PNG in `build/images` and the worst bins; `make grt-map-cases` is its bad inputs |
 | `signoff run signoff/vps_tile.toml`, `signoff run signoff/leman_vps.toml` | each level's sign-off |
 
 `build/` holds every result and is not committed. The project's own checks
@@ -118,7 +119,9 @@ share and the Vt step on a netlist two fifths SLVT), and
 `make flat-timing FLAT_SDC_EXTRA=tests/cases/flat_timing_setup_uncertainty.sdc`
 (a whole-period setup uncertainty, run on the development netlists of
 ed68a80), and `make floorplan-cases` (the placed tile with one cell
-unplaced), `make feeder-rate-cases` and `make abstract-accept-cases`. All
+unplaced), `make feeder-rate-cases`, `make abstract-accept-cases` and
+`make grt-map-cases` (a map with an unreadable line, one with no bins, and a
+database without route guides). All
 but the flat-timing and abstract acceptance cases run in CI; those two need
 routed layouts.
 
