@@ -15,7 +15,7 @@ set bin [expr {round($::env(GRT_MAP_BIN) * $units)}]
 set die [$block getDieArea]
 set nx [expr {int(ceil(double([$die xMax]) / $bin))}]
 set ny [expr {int(ceil(double([$die yMax]) / $bin))}]
-set adjust [dict create M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.05 M7 0.15]
+set adjust [dict create M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0.15]
 set layers {M2 M3 M4 M5 M6 M7}
 set demand [dict create]
 set guides 0

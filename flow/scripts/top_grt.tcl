@@ -3,8 +3,12 @@
 # run east-west. The platform's 25% derate on every layer left 10,000 gcells
 # of horizontal overflow over tiles 1 to 3 and 5 to 7 (run top-g6), where
 # 740 to 840 nets cross each tile against about 1,700 usable M6 tracks.
+# M6 has no pins to reach over the tiles, so it keeps all its tracks. At 5%
+# top-r5 left 66 gcells of overflow, all on M6 and one track each, 49 of them
+# in one row over tile 3 where a clock net and two scan nets cross to the
+# link registers.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.15
 
 # CLOCK LAYERS
