@@ -60,6 +60,37 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um, 57.8%
+   * - `top-r7 <top_r4.rst>`_
+     - leman_vps
+     - 7f1cd86
+     - detailed route (running)
+     - +0.06 after the global-route repair
+     - 0
+     - +10.03 after the global-route repair
+     - 0
+     - not yet
+     - 753.8 x 145.8 um
+   * - `top-r5 <top_r4.rst>`_
+     - leman_vps
+     - 9d88ce5; 13a4672 from global route
+     - detailed route, stopped at 93 violations
+     - +20.01 after the Vt step; +0.06 after the global-route repair (M6 at
+       0), -309.4 before it with M6 at 5% (top-r5a)
+     - 0
+     - -15.17 after the Vt step; +10.03 after the global-route repair
+     - 66 (M6 at 5%), 0 (M6 at 0)
+     - 93 (router, stopped after pass 8)
+     - 753.8 x 145.8 um
+   * - `tile-r5 <top_r4.rst>`_
+     - vps_tile
+     - 481de97 (tile inputs of 94f7aa3)
+     - final, views, sign-off (PASS, not recorded again)
+     - +30.5 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 65.7 x 141.5 um, 57.8%
    * - `top-r4 <top_r4.rst>`_
      - leman_vps
      - 9d88ce5

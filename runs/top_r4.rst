@@ -126,10 +126,73 @@ after 19 buffers with RSZ-0064, leaving -15.25 ps at FF on a scan input.
 top-r4's global route had started when the session ended; nothing of it was
 read, and its databases were lost with the machine.
 
+tile-r5
+-------
+
+The machine was replaced between sessions, so the tile was built again from
+the committed files (``make tile NUM_CORES=8``, 49 min from synthesis to its
+three views, 30:12 min of it in detailed route). It repeats tile-r4: +30.48
+ps of setup in the flow's final report, 251.2 ps of insertion in its slow
+view. ``signoff run signoff/vps_tile.toml`` (6 threads) says **SIGNOFF
+PASS**, 28 passed, with the figures that tile-r4 recorded (setup +30.5 ps,
+hold +11.3 ps, 9,290.1 um2, 10.52 mW). It was not recorded again.
+
+top-r5: M6 keeps its tracks
+---------------------------
+
+top-r5 is 9d88ce5 again from synthesis on this machine, 8 threads, with the
+tile rebuilt first (tile-r5, below). Up to the tree it repeats top-r4 to the
+figure: registers at 495.6 ps delayed to 772.4 ps, setup +20.01 ps and hold
+-15.17 ps at FF after the Vt step, 503 SLVT cells (0.75%).
+
+Its global route (top-r5a) left 66 gcells of overflow, all on M6 and one
+track each. 49 of them lie in one row of gcells over tile 3 (y = 98.6 um,
+x = 240 to 280 um), where four nets cross the tile beside the buses: the
+clock leaf net ``clknet_6_1__leaf_clk_regs`` from the centre's edge to a
+buffer in the channel between tiles 2 and 3, a scan net and two repair
+buffers' nets. The router reported GRT-0704 (reduce M6's adjustment from 5%
+to 0%). Over the tiles M6 reaches no pins, so the 5% held back for pin
+access only took tracks from the buses. The detours that the overflow left
+spread into the clock nets and the centre: setup read -309.4 ps before the
+repair, and the repair was still at -157.6 ps after 1,600 iterations when it
+was stopped.
+
+top-r5 proper is the same ``4_cts.odb`` through the global-route stage with
+M6 at 0 (13a4672):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - top-r5a (M6 at 5%)
+     - top-r5 (M6 at 0)
+   * - overflow after the route
+     - 66 (M6 66)
+     - 0
+   * - route time (8 threads)
+     - 11:50 min
+     - 7:39 min
+   * - repair_design: slew nets, buffers, time
+     - 220, 417, 1,076 s
+     - 59, 107, 95 s
+   * - setup WNS before and after repair_timing
+     - -309.4 ps, stopped at -157.6 ps
+     - -24.7 ps, +0.06 ps (187 endpoints to 0)
+   * - hold WNS at FF after repair
+     - not reached
+     - +10.03 ps (187 buffers)
+
+The congestion map of top-r5's route (``make top-grt-map``,
+``runs/images/top_r5_grt_map.png``) has, in its own reading of the guides,
+151 bins of M2 over 0.9 (worst 1.46 at (320, 115) um), 60 of M3 and 25 of
+M4, all in the centre's logic band and beside its SRAM columns, and 14 of
+M6 (worst 1.02); M7 peaks at 0.71. The router's own count is 0.
+
 Not run or not read
 -------------------
 
-- top-r4's global route and its repair, detailed route and sign-off.
+- top-r4's global route and its repair, detailed route and sign-off (top-r5
+  repeats top-r4 up to the tree).
 - r3grt's end.
 - The structural clock trunk of the plan (a matched trunk from a centre
   root) is not built; the tree still reaches tile 7 and the centre's

@@ -14,16 +14,17 @@ visibilities, residuals and tables, and AXI4-Lite control.
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
 The macro is **not signed off**. The tile `vps_tile` says **SIGNOFF PASS**
-at its new outline (tile-r4, 94f7aa3); the top has not been routed at its new
-outline yet, and its last routed sign-off (release-1) is SIGNOFF FAIL.
+at its new outline (tile-r4, 94f7aa3, and again rebuilt as tile-r5 on the
+present machine); the top has not been routed at its new outline yet, and
+its last routed sign-off (release-1) is SIGNOFF FAIL.
 
 ## Status
 
 Figures come from the runs named in each row, with records in `runs/`:
 release-1 (`runs/release_1.rst`, every stage's inputs as in fc7f67a),
-tile-r4 (94f7aa3, signed off), and tile-r3, top-r2 and top-r3
-(`runs/top_r2.rst`, at 7eeeb5f and the flow settings committed after it, as
-each record says).
+tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
+(`runs/top_r2.rst`), and tile-r5, top-r4, top-r5 and top-r7
+(`runs/top_r4.rst`, at 9d88ce5, 13a4672 and 7f1cd86).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -34,16 +35,19 @@ each record says).
   (109,910 um2, 5.2:1) with 3.456 um channels, derived in `doc/spec.rst`.
 - **Tile.** tile-r4 is signed off (SIGNOFF PASS, figures recorded in
   `runs/signoff.csv`): setup +30.5 ps at SS, hold +11.3 ps at FF, 9,290 um2,
-  0 DRC, IR 0.36%. It went through the ECO stage, which found nothing to
-  change at its margin of 6 ps.
+  0 DRC, IR 0.36%. Rebuilt from the committed files as tile-r5, it passes
+  again with the same figures.
 - **Top.** Repeater stations on every tile bus (2,532 BUFx4f, placed before
-  global placement), the tree builder's clusters set from six experiments,
-  and a power grid whose via stacks keep the DRC rules. After the tree and
-  the Vt step (top-r3) only one path misses setup (-86.8 ps, tab_open) and
-  hold is -10.3 ps at FF; global route leaves 66 overflowing gcells (238 in
-  top-r2, 213 in release-1). At global route the tree's arrivals move apart
-  by up to 380 ps and setup reads -559.5 ps, so no detailed route was
-  started. The top's last routed sign-off is release-1's (SIGNOFF FAIL).
+  global placement), the link registers fixed in two channels, the tree
+  builder's clusters set from six experiments, and a power grid whose via
+  stacks keep the DRC rules. After the tree and the Vt step (top-r5, top-r7)
+  setup is +20.01 ps at SS and hold -15.17 ps at FF. At global route the
+  overflow is 0 once M6 keeps all its tracks (13a4672, 66 gcells before),
+  and after the flow's repair there setup is +0.06 ps and hold +10.03 ps.
+  top-r5's detailed route stalled at 93 violations on M6 over the gain SRAM
+  column, beside the centre's straps, and was stopped. top-r7 (7f1cd86)
+  stops those straps at the SRAMs; its detailed route is the open step. The
+  top's last routed sign-off is release-1's (SIGNOFF FAIL).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) are written and ran on release-1's layout: the
   Liberty agrees with flat timing of the routed block (1,192 figures a
@@ -53,19 +57,18 @@ each record says).
   `doc/integration.rst` are provisional until a routed top at the new
   outline.
 
-Open work, each with its row in `signoff/pending`: the top's clock at global
-route (clock nets routed first on their own layers, then a tree balanced by
-structure instead of long chains), `tab_open`, overflow to zero, then a
-detailed route with the ECO stage, sign-off and `--record` at both levels;
-pin metal to the die edge; DRC coverage of the whole die (sign-off draws a
-fifth of the windows).
+Open work, each with its row in `signoff/pending`: the top's detailed route,
+the ECO stage, sign-off and `--record`; a clock tree balanced by structure
+(a matched trunk from a root in the centre) in place of the delay chains,
+which still take the tree to 772 ps; pin metal to the die edge; DRC coverage
+of the whole die (sign-off draws a fifth of the windows).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
-| core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; after the tree at the new outline: -86.8 ps setup at one endpoint, -10.3 ps hold (flow) | release-1, fc7f67a; top-r3 |
+| core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; at the new outline after the global-route repair: +0.06 ps setup, +10.03 ps hold at FF (flow) | release-1, fc7f67a; top-r7, 7f1cd86 |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424 | release-1 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 as planned, not routed | tile-r4; 7eeeb5f |
@@ -73,8 +76,8 @@ fifth of the windows).
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
 | top IR drop | 2.5% | not measured: the workload failed on release-1's final netlist | release-1 |
-| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.73% after the Vt step | tile-r4, top-r3 |
-| global route overflow, top | none | 66 (M6 39, M4 17) | top-r3 |
+| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.75% after the Vt step (503 of 66,957) | tile-r4, top-r7 |
+| global route overflow, top | none | 0 | top-r7, 7f1cd86 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
