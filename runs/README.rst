@@ -83,7 +83,7 @@ the RTL and scripts the run was made from.
      - 753.8 x 145.8 um
    * - `tile-r5 <top_r4.rst>`_
      - vps_tile
-     - 481de97 (tile inputs of 94f7aa3)
+     - 9d88ce5 (tile inputs of 94f7aa3)
      - final, views, sign-off (PASS, not recorded again)
      - +30.5 (sign-off, SS)
      - 0
