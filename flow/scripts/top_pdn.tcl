@@ -88,12 +88,10 @@ define_pdn_grid -name tiles -macro -cells vps_tile -voltage_domains CORE -obstru
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # SRAMS
-# M5 straps over each SRAM meet its M4 supply pins and rise to the mesh. The
-# centre's M6 straps stop at the SRAMs: nets that cross a column east-west
-# have only M6 there, and beside the straps and their vias top-r5's detailed
-# route kept about 90 shorts and spacing faults on M6 over the gain column.
+# M5 straps over each SRAM meet its M4 supply pins and rise to the mesh.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE \
-  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary -obstructions M6
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
