@@ -62,13 +62,13 @@ the RTL and scripts the run was made from.
      - 65.7 x 141.5 um, 57.8%
    * - `top-r7 <top_r4.rst>`_
      - leman_vps
-     - 7f1cd86
-     - detailed route (running)
+     - 7f1cd86 (reverted in 25ec577)
+     - detailed route, stopped in pass 2 (same database as top-r5)
      - +0.06 after the global-route repair
      - 0
      - +10.03 after the global-route repair
      - 0
-     - not yet
+     - 3,556 after pass 1, as top-r5
      - 753.8 x 145.8 um
    * - `top-r5 <top_r4.rst>`_
      - leman_vps

@@ -188,11 +188,46 @@ The congestion map of top-r5's route (``make top-grt-map``,
 M4, all in the centre's logic band and beside its SRAM columns, and 14 of
 M6 (worst 1.02); M7 peaks at 0.71. The router's own count is 0.
 
+Detailed route of top-r5
+------------------------
+
+``make top-final`` on top-r5's global route (8 threads) came down from
+23,483 violations after the first pass to 3,556, 132 and 111 (pass 5) and
+93 (passes 7 and 8), about 20 min a pass from pass 7 on, and was stopped in
+pass 9. At pass 5, 82 of the 111 were M6 shorts and spacing faults over the
+gain SRAM column (x = 347 to 362 um, y = 19 to 47 um), half of them against
+VDD or VSS, and 10 were M4 spacing faults at the SRAMs' west-edge pins:
+
+::
+
+   Viol/Layer          M2     M4     V5     M6     V6
+   CutSpcTbl            0      0      3      0      2
+   EOL                  0      0      0      3      0
+   Metal Spacing        1      8      0     41      0
+   Short                0      0      0     32      0
+   eolKeepOut           0      0      0      9      0
+
+The supply shapes there are the landings of the SRAM grid's M5-to-M8 via
+stacks: 54 x 600 nm on M6 at every SRAM M5 strap (2.7 um apart) under every
+M8 strap (5 um apart), so that every 5 um a band of M6 across the column is
+broken every 2.7 um. The nets that cross a column east-west have only M6
+there, and the global route counts none of these landings (M6 resources are
+the same with or without them). top-r7 (7f1cd86) took the centre's M6
+straps off the SRAMs instead, but those straps already stopped there; it
+routed the same database to the same counts and was stopped, and the change
+was reverted (25ec577).
+
+The fix for the next run is at the cause: fewer stacks over the SRAM
+columns (on every other SRAM M5 strap, or at the columns' edges), with the
+drop checked at the SRAMs, or a routing blockage on M6 beside each stack so
+that the global route sees it.
+
 Not run or not read
 -------------------
 
 - top-r4's global route and its repair, detailed route and sign-off (top-r5
   repeats top-r4 up to the tree).
+- The top's detailed route to zero, the ECO stage, its final stage and sign-off.
 - r3grt's end.
 - The structural clock trunk of the plan (a matched trunk from a centre
   root) is not built; the tree still reaches tile 7 and the centre's

@@ -23,8 +23,8 @@ its last routed sign-off (release-1) is SIGNOFF FAIL.
 Figures come from the runs named in each row, with records in `runs/`:
 release-1 (`runs/release_1.rst`, every stage's inputs as in fc7f67a),
 tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
-(`runs/top_r2.rst`), and tile-r5, top-r4, top-r5 and top-r7
-(`runs/top_r4.rst`, at 9d88ce5, 13a4672 and 7f1cd86).
+(`runs/top_r2.rst`), and tile-r5, top-r4 and top-r5
+(`runs/top_r4.rst`, at 9d88ce5 and 13a4672).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -40,14 +40,14 @@ tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
 - **Top.** Repeater stations on every tile bus (2,532 BUFx4f, placed before
   global placement), the link registers fixed in two channels, the tree
   builder's clusters set from six experiments, and a power grid whose via
-  stacks keep the DRC rules. After the tree and the Vt step (top-r5, top-r7)
+  stacks keep the DRC rules. After the tree and the Vt step (top-r5)
   setup is +20.01 ps at SS and hold -15.17 ps at FF. At global route the
   overflow is 0 once M6 keeps all its tracks (13a4672, 66 gcells before),
   and after the flow's repair there setup is +0.06 ps and hold +10.03 ps.
-  top-r5's detailed route stalled at 93 violations on M6 over the gain SRAM
-  column, beside the centre's straps, and was stopped. top-r7 (7f1cd86)
-  stops those straps at the SRAMs; its detailed route is the open step. The
-  top's last routed sign-off is release-1's (SIGNOFF FAIL).
+  top-r5's detailed route stalled at 93 violations, most of them on M6 over
+  the gain SRAM column against the landings of the SRAM grid's M5-to-M8 via
+  stacks, and was stopped. Fewer stacks over the SRAM columns is the next
+  fix. The top's last routed sign-off is release-1's (SIGNOFF FAIL).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) are written and ran on release-1's layout: the
   Liberty agrees with flat timing of the routed block (1,192 figures a
@@ -57,8 +57,8 @@ tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
   `doc/integration.rst` are provisional until a routed top at the new
   outline.
 
-Open work, each with its row in `signoff/pending`: the top's detailed route,
-the ECO stage, sign-off and `--record`; a clock tree balanced by structure
+Open work, each with its row in `signoff/pending`: the top's detailed route
+(via stacks over the SRAM columns), the ECO stage, sign-off and `--record`; a clock tree balanced by structure
 (a matched trunk from a root in the centre) in place of the delay chains,
 which still take the tree to 772 ps; pin metal to the die edge; DRC coverage
 of the whole die (sign-off draws a fifth of the windows).
@@ -68,7 +68,7 @@ of the whole die (sign-off draws a fifth of the windows).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
-| core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; at the new outline after the global-route repair: +0.06 ps setup, +10.03 ps hold at FF (flow) | release-1, fc7f67a; top-r7, 7f1cd86 |
+| core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; at the new outline after the global-route repair: +0.06 ps setup, +10.03 ps hold at FF (flow) | release-1, fc7f67a; top-r5, 13a4672 |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424 | release-1 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 as planned, not routed | tile-r4; 7eeeb5f |
@@ -76,8 +76,8 @@ of the whole die (sign-off draws a fifth of the windows).
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
 | top IR drop | 2.5% | not measured: the workload failed on release-1's final netlist | release-1 |
-| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.75% after the Vt step (503 of 66,957) | tile-r4, top-r7 |
-| global route overflow, top | none | 0 | top-r7, 7f1cd86 |
+| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.75% after the Vt step (503 of 66,957) | tile-r4, top-r5 |
+| global route overflow, top | none | 0 | top-r5, 13a4672 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
