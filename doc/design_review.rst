@@ -265,3 +265,94 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
      - low
      - The plan's figures corrected.
      - review of the plan's text
+
+Findings from release-1
+-----------------------
+
+Release-1's reports gave these findings at the top. Each row names the
+cause found in the reports, the fix and the run that shows it. A row whose
+run has not reached the stage that judges it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - id
+     - finding and cause
+     - fix
+     - run and status
+   * - RF-1
+     - Detailed route started with 213 gcells of overflow, with no repair
+       after the tree or the global route (``SKIP_INCREMENTAL_REPAIR``).
+     - Repair after the tree (``post_cts.tcl``) and after the global route
+       (``SKIP_INCREMENTAL_REPAIR = 0``). No detailed route starts with
+       overflow or with setup at global route worse than a few ps.
+     - top-r5: overflow 0, setup +0.06 ps and hold +10.03 ps after the
+       global-route repair (flow). Its detailed route stalled (RF-14).
+   * - RF-2
+     - No planned repeaters on the tile buses: 834 ps of slew at the
+       visibility sinks and 1,758 pins over the limit.
+     - Repeater stations placed by ``stations.tcl`` before global placement
+       in 3.456 um channels.
+     - top-r5: 2,532 stations on 824 nets; the global-route repair fixed 59
+       slew nets. Slew and delay per hop at SS are not yet tabulated.
+   * - RF-3
+     - M6 carried 186 of the 213 overflowing gcells.
+     - M6 keeps all its tracks in the global route (13a4672); the router's
+       5% held back for pin access, which M6 over the tiles never needs.
+     - top-r5: 66 gcells of overflow at 5%, 0 at 0
+       (``runs/images/top_r5_grt_map.png``).
+   * - RF-4
+     - 392 M6.W.2 and 93 V7.M7.EN.1 from the power grid's stacks.
+     - Stacks kept to 8 rows of cuts under 0.8 um M8 straps
+       (``top_pdn.tcl``).
+     - Clean in a grid-only run of the kit's deck; not yet in a routed top.
+   * - RF-5
+     - 761 ps of insertion from delay chains that share nothing with the
+       centre's tree.
+     - A tree balanced by its structure (trunk to a centre root).
+     - Open: top-r5 still balances by chains, to 772.4 ps.
+   * - RF-6
+     - Logic after 300 um of wire on ``u_tile_7/res_valid``.
+     - The residual bus is registered at the centre (7eeeb5f).
+     - In every run since top-r2; not yet signed off.
+   * - RF-7
+     - Hold misses at the SRAM pins, the strip's scan links and the tile's
+       ``scan_in[0]``.
+     - SRAM clock buffers (868239c), the tile's scan-input buffer, and the
+       ECO stage on the routed database.
+     - Tile signed off (tile-r4, tile-r5). Top: +10.03 ps at FF after the
+       global-route repair; ECO stage not yet run there.
+   * - RF-8
+     - Flat timing failed at SS and FF.
+     - ``make flat-timing`` on the final netlists.
+     - Not run on the new outline.
+   * - RF-9
+     - The top's ``gatesim``, ``equiv`` and ``rtl`` failed on gated SRAM
+       clocks.
+     - SRAM clocks from ungated leaves (868239c).
+     - Not yet in a routed top.
+   * - RF-10
+     - ``[[allow]]`` and ``[[crossing]]`` entries without reasons.
+     - Each entry states why it holds (``signoff/leman_vps.toml``).
+     - Read by sign-off's design check in CI.
+   * - RF-11
+     - No IR analysis at the top with workload activity.
+     - Sign-off's IR with each tile's own current.
+     - Open until a routed top.
+   * - RF-12
+     - The feeder's issue-rate assertion had been removed.
+     - ``make feeder-rate`` (``tb/vps_feeder_rate_check.sv``) with its bad
+       inputs.
+     - In CI.
+   * - RF-13
+     - The README named an issue and gave no figure sources.
+     - Status with commits and runs.
+     - README.
+   * - RF-14
+     - top-r5's detailed route stalled at 93 violations, most on M6 over
+       the gain SRAM column against the landings of the SRAM grid's
+       M5-to-M8 via stacks (every 2.7 by 5 um), which the global route does
+       not count.
+     - Fewer stacks over the SRAM columns, with the drop checked there.
+     - Open (``runs/top_r4.rst``).
