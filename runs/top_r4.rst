@@ -217,6 +217,13 @@ straps off the SRAMs instead, but those straps already stopped there; it
 routed the same database to the same counts and was stopped, and the change
 was reverted (25ec577).
 
+A scratch run of the same ``4_cts.odb`` (top-r6, not committed) instead
+told the global route that M6 over each SRAM had 30% fewer tracks
+(``set_global_routing_region_adjustment``). It moved traffic onto M5 and M7
+(M5 demand 100,750 to 221,351, M7 98,539 to 184,252), left 1 gcell of
+overflow over tile 3, 603 slew nets for the repair and setup at -326.8 ps
+before repair_timing, and was stopped there.
+
 The fix for the next run is at the cause: fewer stacks over the SRAM
 columns (on every other SRAM M5 strap, or at the columns' edges), with the
 drop checked at the SRAMs, or a routing blockage on M6 beside each stack so
