@@ -235,6 +235,18 @@ floorplan-cases:
 	@LEVEL=vps_tile RESULTS=build/floorplan_cases/results STAGE=unplaced $(FLOORPLAN_CHECK) > build/floorplan_cases/check.log 2>&1; \
 	if grep -q '^FAIL cell .* is not placed' build/floorplan_cases/check.log && grep -q 'check_floorplan: vps_tile FAILED' build/floorplan_cases/check.log; \
 	then echo "check_floorplan: failed as it should"; else cat build/floorplan_cases/check.log; echo "check_floorplan: did not fail on an unplaced cell"; exit 1; fi
+# The top's bad input: its placed database with a mirrored SRAM turned.
+# It needs a placed top, so it runs by hand and not in CI.
+.PHONY: top-floorplan-cases
+top-floorplan-cases:
+	@mkdir -p build/floorplan_cases/top
+	@CASE_SOURCE=$(TOP_RESULTS)/$(STAGE).odb CASE_OUT=build/floorplan_cases/top/turned.odb \
+		openroad -no_init -exit tests/cases/floorplan_sram_turned.tcl > build/floorplan_cases/top/case.log 2>&1 || \
+		{ cat build/floorplan_cases/top/case.log; exit 1; }
+	@cp $(TOP_RESULTS)/$(STAGE).sdc build/floorplan_cases/top/turned.sdc 2>/dev/null || true
+	@LEVEL=leman_vps RESULTS=build/floorplan_cases/top STAGE=turned $(FLOORPLAN_CHECK) > build/floorplan_cases/top/check.log 2>&1; \
+	if grep -q '^FAIL macro .* is R180, not R0 or MY' build/floorplan_cases/top/check.log && grep -q 'check_floorplan: leman_vps FAILED' build/floorplan_cases/top/check.log; \
+	then echo "check_floorplan: failed as it should"; else cat build/floorplan_cases/top/check.log; echo "check_floorplan: did not fail on a turned SRAM"; exit 1; fi
 tile-image:
 	mkdir -p build/images
 	ODB=$(TILE_RESULTS)/$(STAGE).odb \

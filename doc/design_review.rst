@@ -362,4 +362,20 @@ run has not reached the stage that judges it says so.
        route stalls at 264 violations on signal nets over and beside the
        gain column, which about 990 nets cross on M6; top-r9 (a column order
        with the baseline banks facing one channel) moved the M6 hot spot to
-       the south edge and was not routed. Open (``runs/top_r8.rst``).
+       the south edge and was not routed (``runs/top_r8.rst``). The
+       columns now hang from the north edge, leaving the south band where
+       the tiles' residual and visibility buses come in free of SRAMs
+       (top-r10, ``runs/top_r10.rst``): 348 to 464 nets must cross a
+       column (top-r8: 725 to 971), the map's worst M6 bin is 0.84 and 0
+       are over 0.9. Its detailed route is open.
+   * - RF-15
+     - The 2,532 repeater stations' VDD and VSS pins were on no net in
+       every database up to global route: ``stations.tcl`` marks them
+       dont_touch and ``global_connect`` skips dont_touch cells
+       (ODB-0383). Found by the floorplan check on top-r10's placement.
+     - ``supply_connect.tcl`` joins the supply pins of dont_touch cells
+       after ``global_connect``, after detailed placement, after the tree
+       and in the ECO stage.
+     - On a copy of top-r10's global route: 5,064 pins joined and the
+       floorplan check passes. top-r10's own stations are joined in its
+       ECO stage (``runs/top_r10.rst``).

@@ -376,10 +376,19 @@ the configuration registers::
    +----+----+-+----+-+----+-+----+-+-------------------+-+----+-+----+-+----+-+----+
                          south: m_res and s_tab pins
 
-The centre holds five upright SRAM columns (three 256x128 macros, the gain
-banks stacked, the visibility staging SRAM over the residual staging SRAM)
-toward the south edge, with a logic band north of them. The SRAM pins face
-west into channels of logic.
+The centre holds five SRAM columns (three 256x128 macros, the gain banks
+stacked, the visibility staging SRAM over the residual staging SRAM) that
+hang from its north edge, so that the band south of them, where the residual
+and visibility buses of all eight tiles come in, is free of SRAMs across the
+whole centre. The staging column stands against the centre's west edge. The
+four table columns, which only the sequencer reads, form a block in the
+middle of the rest, in two pairs whose pins face each other across a 14 um
+channel (baseline banks 0 and 1; gain banks and source list). An SRAM's pins
+lie on its west edge when it is upright (R0) and on its east edge when it is
+mirrored (MY); the rows stop 1.296 um from the pin side and 0.432 um from
+the other side. This departs from the plan's columns toward the south edge:
+with them, about 1,000 nets had to cross the middle column on M6 and the
+top's detailed route stalled there (``runs/top_r8.rst``, ``runs/top_r10.rst``).
 
 Sizes
 ~~~~~

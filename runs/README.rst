@@ -60,6 +60,16 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um, 57.8%
+   * - `top-r10 <top_r10.rst>`_
+     - leman_vps
+     - this commit's tree (SRAM columns hung from the north edge)
+     - global route; detailed route running
+     - +0.16 after the global-route repair
+     - 0
+     - +4.28 after the global-route repair
+     - 1 gcell in the first pass, none after the repairs
+     - running
+     - 753.8 x 145.8 um, 53.5% at global route
    * - `top-r9 <top_r8.rst>`_
      - leman_vps
      - 4b33bab with a scratch column order (not committed)

@@ -86,7 +86,10 @@ if {$utilization < [lindex $window 0] || $utilization > [lindex $window 1]} {
 }
 
 # MACROS
-# Every macro is fixed, upright (R0) and inside the core, and no two overlap.
+# Every macro is fixed and inside the core, and no two overlap. The tiles are
+# upright (R0). An SRAM is upright, with its pins on its west edge, or
+# mirrored about its vertical axis (MY), with its pins on its east edge
+# (top_macros.tcl); no other orientation puts its M4 pins on a row's side.
 # No standard cell lies within the row halo of a macro.
 set macros [concat $tiles $srams]
 set halo_x [expr {[llength $macros] ? [setting MACRO_ROWS_HALO_X] : 0}]
@@ -94,8 +97,9 @@ set halo_y [expr {[llength $macros] ? [setting MACRO_ROWS_HALO_Y] : 0}]
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
-  if {[$macro getOrient] ne "R0"} {
-    fault "macro $name is [$macro getOrient], not R0"
+  set allowed [expr {[lsearch -exact $srams $macro] >= 0 ? {R0 MY} : {R0}}]
+  if {[$macro getOrient] ni $allowed} {
+    fault "macro $name is [$macro getOrient], not [join $allowed { or }]"
   }
   if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fault "macro $name is [$macro getPlacementStatus], not fixed"
@@ -340,8 +344,15 @@ if {$level eq "leman_vps"} {
     if {[$box xMin] < $centre_west || [$box xMax] > $centre_east} {
       fault "SRAM [$sram getName] lies outside the centre"
     }
-    set x1 [expr {[$box xMin] - 3 * $units}]
-    set x2 [expr {[$box xMin] - 1}]
+    # The pin channel is 3 um wide on the pin side: west of an upright SRAM,
+    # east of a mirrored (MY) one.
+    if {[$sram getOrient] eq "MY"} {
+      set x1 [expr {[$box xMax] + 1}]
+      set x2 [expr {[$box xMax] + 3 * $units}]
+    } else {
+      set x1 [expr {[$box xMin] - 3 * $units}]
+      set x2 [expr {[$box xMin] - 1}]
+    }
     set y1 [expr {[$box yMin] + 1}]
     set y2 [expr {[$box yMax] - 1}]
     foreach other $macros {

@@ -126,7 +126,7 @@ log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 # GLOBAL ROUTE
 # The incremental route takes the wires off every net whose cells changed,
@@ -260,7 +260,7 @@ if {![design_is_routed]} {
 # FILL
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 # RESULT
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb

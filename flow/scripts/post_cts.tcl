@@ -105,7 +105,7 @@ if {[env_var_equals REPAIR_DESIGN_AFTER_CTS 1]} {
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 estimate_parasitics -placement
 
 # VT ASSIGNMENT

@@ -1,7 +1,7 @@
 # SUPPLIES
 # Cells added by repair join the supplies here, not at the end of the flow, so
 # that every stage's database is whole.
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 # SLICES
 if {[info exists ::env(SLICES)] && $::env(SLICES)} {

@@ -3,10 +3,15 @@ set plan [top_plan]
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-proc place_fixed {inst x y} {
+# Places inst with its lower-left corner at (x, y) um.
+proc place_fixed {inst x y {orient R0}} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  $inst setOrient R0
+  $inst setOrient $orient
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  set box [$inst getBBox]
+  if {[$box xMin] != round($x * $units) || [$box yMin] != round($y * $units)} {
+    error "top_macros: [$inst getName] placed at [$box xMin] [$box yMin], not at $x $y"
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -30,29 +35,87 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # SRAM COLUMNS
-# Five upright columns against the south edge of the core, each at the east end
-# of its share of the centre, so that its west-edge pins face a channel of logic.
-# Stacked macros are listed south first.
-set columns {
-  {fakeram_256x128 u_bl_tab_0}
-  {fakeram_256x64 u_gain_tab_0 fakeram_256x64 u_gain_tab_1}
-  {fakeram_256x128 u_src_list}
-  {fakeram_256x64 u_res_stage fakeram_256x64 u_vis_stage}
-  {fakeram_256x128 u_bl_tab_1}
-}
+# Five columns hang from the north edge of the core, so that the south band
+# of the centre, where the residual and visibility buses of all eight tiles
+# come in (their pins are on the tiles' south edges) and the residual
+# collector sums them, is free of SRAMs over its whole width. In top-r8 the
+# columns stood on the south edge: about 1,000 nets had to cross the middle
+# column on M6 below the SRAMs' tops, and the detailed route stalled there
+# with M6 shorts. Placed and globally routed with the columns hung from the
+# north (scratch runs of this script), the nets that must cross a column fell
+# from 750 to 890 a column to 340 to 450, and the worst M6 bin of the centre
+# from 0.80 to 0.69 (runs/top_r10.rst).
+#
+# West to east: the staging column (residual under visibility) mirrored (MY,
+# pins on its east edge) against the centre's west edge, then the four table
+# columns as a block in the middle of what is left. The sequencer alone reads
+# the tables and answers both feeders, so the tables face each other in pairs
+# across two channels of CHANNEL um: baseline bank 0 (MY) and bank 1 (R0),
+# then the gain banks (MY) and the source list (R0). Bank 1 and the gain
+# banks stand back to back, BACK um apart. Each entry: orientation, the space
+# west of it (west: against the centre's edge; block: the block's start),
+# and its macros south first.
+set channel 14.0
+set back 0.864
+set columns [list \
+  [list MY west {fakeram_256x64 u_res_stage fakeram_256x64 u_vis_stage}] \
+  [list MY block {fakeram_256x128 u_bl_tab_0}] \
+  [list R0 $channel {fakeram_256x128 u_bl_tab_1}] \
+  [list MY $back {fakeram_256x64 u_gain_tab_0 fakeram_256x64 u_gain_tab_1}] \
+  [list R0 $channel {fakeram_256x128 u_src_list}]]
+set core [$block getCoreArea]
+set core_north [expr {double([$core yMax]) / $units}]
 set centre_west [dict get $plan centre_west]
-set share [expr {([dict get $plan centre_east] - $centre_west) / [llength $columns]}]
-set index 0
+set centre_east [dict get $plan centre_east]
+proc master_size {master} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set m [[ord::get_db] findMaster $master]
+  return [list [expr {double([$m getWidth]) / $units}] [expr {double([$m getHeight]) / $units}]]
+}
+# the block's width: its columns and the spaces between them
+set block_width 0.0
+set west_width 0.0
 foreach column $columns {
-  set y [dict get $plan tile_y]
-  foreach {master prefix} $column {
-    set inst [find_macro $master $prefix]
-    set width [expr {double([[$inst getMaster] getWidth]) / $units}]
-    set x [snap [expr {$centre_west + ($index + 1) * $share - $width - 0.5}] 0.432 down]
-    place_fixed $inst $x $y
-    set y [expr {$y + double([[$inst getMaster] getHeight]) / $units}]
+  lassign $column orient space macros
+  set width [lindex [master_size [lindex $macros 0]] 0]
+  if {$space eq "west"} {
+    set west_width $width
+  } elseif {$space eq "block"} {
+    set block_width [expr {$block_width + $width}]
+  } else {
+    set block_width [expr {$block_width + $space + $width}]
   }
-  incr index
+}
+set west_x [snap [expr {$centre_west + 0.5}] 0.432 down]
+set free [expr {$centre_east - ($west_x + $west_width) - $block_width}]
+if {$free < 40.0} {
+  error "top_macros: only $free um of the centre left beside the SRAM block"
+}
+set x [expr {$west_x + $west_width + $free / 2}]
+foreach column $columns {
+  lassign $column orient space macros
+  set height 0.0
+  foreach {master prefix} $macros {
+    set height [expr {$height + [lindex [master_size $master] 1]}]
+  }
+  set y [snap [expr {$core_north - $height}] 2.16 down]
+  if {$space eq "west"} {
+    set left $west_x
+  } else {
+    if {$space ne "block"} {
+      set x [expr {$x + $space}]
+    }
+    set left [snap $x 0.432 down]
+  }
+  foreach {master prefix} $macros {
+    set inst [find_macro $master $prefix]
+    place_fixed $inst $left $y $orient
+    puts [format "top_macros: %s %s at %.3f %.3f" [$inst getName] $orient $left $y]
+    set y [expr {$y + [lindex [master_size $master] 1]}]
+  }
+  if {$space ne "west"} {
+    set x [expr {$left + [lindex [master_size [lindex $macros 0]] 0]}]
+  }
 }
 
 # PIN ACCESS
@@ -64,20 +127,34 @@ foreach column $columns {
 # stop 1.296 um (three times the 0.432 um grid) west of each SRAM, which
 # leaves the router room to reach the pins on M4 from the west. The rows are
 # cut here, ahead of the tap cells, so that the end caps sit at the new ends.
+# A mirrored SRAM (MY) has its pins on its east edge, and the rows stop east
+# of it. On the other side the rows stop 0.432 um off the SRAM: in top-r8,
+# wires to cells against the gain SRAM's east edge broke M4 spacing to its
+# obstruction and to its M4 supply pins, which end 48 nm inside the edge.
 set access [expr {round(1.296 * $units)}]
+set clear [expr {round(0.432 * $units)}]
 set strips {}
 foreach inst [$block getInsts] {
   if {[string match fakeram_* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend strips [list [expr {[$box xMin] - $access}] [$box xMin] [$box yMin] [$box yMax]]
+    if {[$inst getOrient] eq "MY"} {
+      lappend strips [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $access}] [$box yMin] [$box yMax]]
+    } else {
+      lappend strips [list [expr {[$box xMin] - $access}] [expr {[$box xMax] + $clear}] [$box yMin] [$box yMax]]
+    }
   }
 }
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set pieces [list [list [$box xMin] [$box xMax]]]
+  set site_width [[$row getSite] getWidth]
+  set origin [$box xMin]
   foreach strip $strips {
     lassign $strip x0 x1 y0 y1
+    # Out to the row's site grid: a mirrored SRAM's east edge lies off it.
+    set x0 [expr {$origin + int(floor(double($x0 - $origin) / $site_width)) * $site_width}]
+    set x1 [expr {$origin + int(ceil(double($x1 - $origin) / $site_width)) * $site_width}]
     if {[$box yMax] <= $y0 || [$box yMin] >= $y1} {
       continue
     }
@@ -109,7 +186,9 @@ foreach row [$block getRows] {
     if {$sites * $width != $b - $a} {
       error "top_macros: row $name cut off the site grid at $a $b"
     }
-    if {$sites > 0} {
+    # A piece under 2 um between two SRAMs would hold two end caps on top
+    # of each other (DPL-0033 in a scratch run with SRAMs 1 um apart).
+    if {$sites * $width >= 2 * $units} {
       odb::dbRow_create $block ${name}_$index $site $a $y $orient HORIZONTAL $sites $width
       incr index
     }
@@ -119,4 +198,4 @@ foreach row [$block getRows] {
 if {$cut == 0} {
   error "top_macros: no row was cut west of the SRAMs"
 }
-puts "top_macros: $cut rows cut [expr {double($access) / $units}] um west of [llength $strips] SRAMs"
+puts "top_macros: $cut rows cut [expr {double($access) / $units}] um beside the pins of [llength $strips] SRAMs"

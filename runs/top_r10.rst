@@ -1,0 +1,185 @@
+Top: SRAM columns hung from the north edge, top-r10
+====================================================
+
+top-r8's detailed route stalled with M6 shorts over and beside the gain
+SRAM column (``runs/top_r8.rst``): with the five columns standing on the
+south edge of the centre, about 1,000 nets had cells on both sides of the
+middle column below the SRAMs' tops, and over an SRAM M6 is the only layer
+that runs east-west. top-r10 moves the columns so that fewer nets must
+cross them, and is built from the floorplan on (8 threads,
+``make top-grt FROM=floorplan``, then ``make top-final``). Setup is at SS
+with the flow's parasitics, hold at FF. Figures that touch the SRAMs rest
+on their typical-only model and are estimates.
+
+Where the crossing nets come from
+---------------------------------
+
+In top-r8's ``4_cts.odb``, cells were given the module of the named nets
+around them (the netlist is flat; a cell takes the most frequent module of
+its neighbours, repeated until no cell changes). The nets with cells on
+both sides of a column and all of them within its height, so that no route
+goes round it (a scratch script), by module:
+
+- The residual collector (``u_res_collect``, 6,600 cells) spread over the
+  whole width of the centre's south band (x = 296 to 452 um, y = 14 to
+  43 um): it sums the residual buses of all eight tiles, whose pins are on
+  the tiles' south edges. 107 to 175 of its own nets crossed each column,
+  and with the residual and visibility bus registers (``u_res_bus``,
+  ``u_vis_bus_*``) and the egress it made up most of the crossings; the
+  median crossing net lay at y = 32 to 41 um.
+- The rest were the feeders' own nets and the sequencer's answers to them.
+
+So the south band of the centre, which every tile's residual and
+visibility traffic enters, was the band that the columns cut.
+
+The fix: columns hung from the north edge
+-----------------------------------------
+
+``top_macros.tcl`` now hangs each column from the north edge of the core
+(SRAMs at y = 58.32 to 142.32 um), which leaves the south band, 56 um
+high, free of SRAMs across the whole centre. A column may be mirrored (MY),
+which puts the SRAM's pins on its east edge; the rows stop 1.296 um from
+the pin side and 0.432 um from the other side (the east-edge M4 faults of
+top-r8), and a row piece under 2 um between two SRAMs is dropped (two end
+caps on top of each other failed DPL-0033 in a scratch run with the SRAMs
+1 um apart). ``scripts/check_floorplan.tcl`` accepts R0 or MY for an SRAM
+and looks for the pin channel on the pin side; ``make top-floorplan-cases``
+turns one SRAM to R180 and the check fails on it, as it should.
+
+Seven arrangements were placed and globally routed in scratch folders from
+the same synthesis (4 threads each, the committed flow to ``3_place.odb``
+with a scratch copy of ``top_macros.tcl``, then one global route with the
+flow's layer adjustments and no repair, and the congestion map of
+``grt_map.tcl``). Crossings are counted as above, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch run
+     - columns
+     - crossing nets a column
+     - overflow (gcells)
+     - worst M6 bin, centre
+     - wirelength (um)
+   * - v0
+     - top-r8's: on the south edge, all R0
+     - 753, 787, 892, 597, 319
+     - 0
+     - 0.80 at (385, 0)
+     - 858,531
+   * - v1
+     - top-r8's order, hung from the north
+     - 452, 514, 570, 474, 152
+     - 2
+     - 0.69 at (450, 25)
+     - 839,051
+   * - v2
+     - top-r9's order (bank 0 MY facing bank 1), hung from the north
+     - 390, 493, 473, 462, 173
+     - 1
+     - 0.70 at (455, 20)
+     - 823,357
+   * - v3
+     - v2 with the staging column on the south edge
+     - 358, 497, 530, 427, 300
+     - 7
+     - 0.74 at (435, 30)
+     - 814,230
+   * - v4a
+     - table block in the middle (two facing pairs), staging at the east end
+     - 484, 425, 425, 489, 179
+     - 4
+     - 0.68 at (450, 20)
+     - 821,404
+   * - v4b
+     - table block in the middle, staging (MY) at the west end
+     - 339, 422, 432, 432, 450
+     - 0
+     - 0.69 at (305, 15)
+     - 813,275
+   * - v4d
+     - table block and staging column together in the middle
+     - 456, 459, 459, 439, 439
+     - 2
+     - 0.70 at (460, 20)
+     - 817,368
+
+Every arrangement hung from the north halves the crossings of the worst
+column (892 to 570 or fewer). v4b has the fewest crossings on its worst
+column, the only zero overflow of the hung ones and the shortest wire, and
+is the one committed: the staging column (residual under visibility, MY)
+against the centre's west edge, then a block of the four table columns in
+the middle of the rest, baseline bank 0 (MY) facing bank 1 across a 14 um
+channel, bank 1 back to back with the gain banks (MY), which face the
+source list across another 14 um channel. The feeders' own nets are now
+the largest group that crosses (up to 197 a column), since the placer
+spreads each feeder into the channels.
+
+Supply pins of the repeater stations
+------------------------------------
+
+The floorplan check on top-r10's ``3_place.odb`` failed on 5,064 supply
+pins: the VDD and VSS pins of all 2,532 repeater stations were on no net.
+``stations.tcl`` marks the stations dont_touch, and ``global_connect``
+skips dont_touch instances (``ODB-0383``), so no stage had joined them.
+The new ``supply_connect.tcl`` runs ``global_connect`` and then joins the
+supply pins of dont_touch cells by their type; it replaces the plain
+``global_connect`` after detailed placement, after the tree, and twice in
+the ECO stage. top-r10's own placement and tree ran before it, so its
+stations are joined in its ECO stage. On a copy of top-r10's
+``5_1_grt.odb`` it joined 5,064 pins and the floorplan check passed.
+
+Tree, global route and repair
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r8 (4b33bab)
+     - top-r10
+   * - after the tree and the Vt step: setup, hold at FF
+     - +20.07 ps, -16.34 ps
+     - +14.48 ps, -10.09 ps
+   * - SLVT cells
+     - 463 of 66,228 (0.70%)
+     - 516 of 66,559 (0.78%)
+   * - crossing nets a column in ``4_cts.odb`` (as above)
+     - 773, 805, 971, 725, 370
+     - 348, 431, 438, 438, 464
+   * - global-route overflow
+     - 0
+     - 1 gcell in the first pass (M6 over tile 3 at (250.2, 53.0) um,
+       capacity 4, usage 5); no congestion reported by the incremental
+       routes after the repairs
+   * - repair_design: slew nets, buffers
+     - 95, 193
+     - 33, 85
+   * - setup before and after repair_timing
+     - -18.9 ps, -3.45 ps
+     - 118 endpoints, +0.16 ps
+   * - hold at FF after repair
+     - +10.00 ps (287 buffers)
+     - +4.28 ps at ``u_tile_4/op_data[51]`` (19 buffers; RSZ-0064: not
+       all within the 10 ps margin)
+   * - congestion map: M6 bins over 0.9, worst
+     - 1, 0.91 at (345, 35) um, where the route stalled
+     - 0, 0.84 at (290, 140) um (the op buses over the staging column's
+       north-west corner); in the south band 0.72 at (450, 25) um
+
+The map is ``runs/images/top_r10_grt_map.png``.
+
+Detailed route
+--------------
+
+``make top-final`` (8 threads) started on this global route. Its first
+pass left 21,979 violations (top-r8: 24,488). The rest of the route is
+recorded below once it has run.
+
+Open
+----
+
+- The ECO, final stage and sign-off of the top.
+- top-r8b's hold at FF on the extracted routes (-115 ps at
+  ``u_axil_slave``) against +10 ps at global route, to be read on
+  top-r10's routed layout.
