@@ -382,6 +382,18 @@ FLAT_SESSION = FLAT_OUT=$$run LIB_FILES="$$libs $(FLAT_SRAM_LIBS)" \
 	TILE_SPEF=$(FLAT_TILE_SPEF) SDC=flow/constraints/leman_vps.sdc SDC_EXTRA=$(FLAT_SDC_EXTRA) \
 	FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# Per-hop delay and slew of the repeater stations at SS on the routed top
+# (scripts/hop_table.tcl), the tiles read as their SS Liberty view.
+HOP_DIR ?= build/hop_table
+.PHONY: hop-table
+hop-table:
+	@mkdir -p $(HOP_DIR); libs="$(call flat_libs,WC)"; test -n "$$libs" || { echo "hop-table: no Liberty list from the platform"; exit 1; }; \
+	LIB_FILES="$$libs $(FLAT_SRAM_LIBS) $(TILE_WORK)/views/vps_tile_ss.lib" TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+		SDC=flow/constraints/leman_vps.sdc HOP_OUT=$(HOP_DIR) timeout 1800 sta -no_init -no_splash -exit scripts/hop_table.tcl > $(HOP_DIR)/hop_table.log 2>&1 \
+		|| { tail -5 $(HOP_DIR)/hop_table.log; exit 1; }; \
+	grep -q '^hop_table: [1-9]' $(HOP_DIR)/hop_table.log || { tail -5 $(HOP_DIR)/hop_table.log; exit 1; }; \
+	cat $(HOP_DIR)/summary.txt
+
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR); rm -f $(FLAT_DIR)/summary.txt; \

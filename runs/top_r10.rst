@@ -172,14 +172,110 @@ The map is ``runs/images/top_r10_grt_map.png``.
 Detailed route
 --------------
 
-``make top-final`` (8 threads) started on this global route. Its first
-pass left 21,979 violations (top-r8: 24,488). The rest of the route is
-recorded below once it has run.
+``make top-final`` (8 threads) routed it in 61 minutes (top-r8 was stopped
+after more than two hours):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 29
+   * - top-r8 violations
+     - 24,488
+     - 3,819
+     - 2,619
+     - 561
+     - 292 at pass 10, 264 at pass 13, stopped
+   * - top-r10 violations
+     - 21,979
+     - 3,031
+     - 74
+     - 13
+     - 2 from pass 6 to the last
+
+The two that stayed are M4 spacing faults at the seams of the two stacked
+columns, the only places where two SRAMs touch:
+
+::
+
+   violation type: Metal Spacing
+     srcs: inst:u_res_stage.u_macro net:u_vis_dist.stage_read_data\[0\]
+     bbox = (307.4320, 100.3200) - (307.4560, 100.3680) on Layer M4
+   violation type: Metal Spacing
+     srcs: inst:u_gain_tab_0.u_macro net:gain_tab_1_read_data\[0\]
+     bbox = (408.0880, 100.3200) - (408.1120, 100.3680) on Layer M4
+
+The wire to the lowest pin of the upper SRAM runs on M4 between 0 and
+48 nm above the lower SRAM's top edge, where the lower SRAM's M4
+obstruction ends. ``top_macros.tcl`` now stands stacked SRAMs 2.16 um
+apart and cuts the rows in the gap (top-r11).
+
+Timing on the routed wires
+--------------------------
+
+The ECO stage extracts the routed layout (OpenRCX) and reads, before its
+repair:
+
+::
+
+   eco: before slow setup  -146.53 ps (TNS  -3747.94), hold   -84.80 ps (TNS   -130.36)
+   eco: before fast setup   237.75 ps (TNS      0.00), hold  -143.79 ps (TNS  -7343.34)
+
+``eco.tcl`` now prints the worst paths at this point with their clock paths
+expanded. Both misses are between ``clk`` and ``axil_clk``:
+
+- setup at SS, -146.5 ps, from ``u_axil_slave.req`` (axil_clk, clock pin
+  at 934.2 ps) to ``u_regs.rho[19]`` (clk, clock pin at 1680.2 - 943 =
+  737.2 ps);
+- hold at FF, -143.8 ps, from ``scan_en`` (its budget counted from clk's
+  mean register arrival, 448.8 ps at FF) to ``u_axil_slave.req_wdata[3]/SE``
+  (axil_clk, 679.9 ps at FF).
+
+The axil_clk registers are clocked about 200 ps (SS) and 230 ps (FF) after
+clk's. The 13-stage chain that ``clock_balance.tcl`` builds from the
+``s_axil_aclk`` pin reached the root of the axil_clk tree at 868.4 ps at SS
+on the extracted wires, where the tree stage had it at 782.9 ps against a
+target of 772.5 ps; its stages, each driving about 115 um of wire, are
+slower on the extracted wires than in the estimate that balanced them, and
+the register tree under that root adds another 66 ps. This is top-r8b's
+-115 ps hold at ``u_axil_slave``, read now. It is design review finding
+RF-5 (a tree balanced by chains rather than by its structure), still open.
+
+The ECO's repair brought setup to +2.52 ps (63 endpoints repaired) and hold
+to +6.06 ps (232 endpoints, 523 buffers), on the ECO's own parasitics.
+
+Repeater stations per hop (RF-2)
+--------------------------------
+
+``make hop-table`` (``scripts/hop_table.tcl``) reads a routed netlist and
+its SPEF in OpenSTA at SS and lists every station hop: from a station's
+input pin to the next pin on its chain, the difference of the latest
+arrivals, and the latest slew at the hop's end. On top-r10's routed
+database before the ECO (its netlist written from ``5_3_fillcell.odb``
+without the fill and tap cells, and the ECO's extraction of it): 3,588 hops
+on the 2,532 stations, worst by bus:
+
+::
+
+   bus                                hops    worst delay    worst slew
+   east_tile_op_data                   896        90.7 ps      160.0 ps
+   tile_res_data                       960       113.1 ps      202.1 ps
+   u_op_bus_west.sink_data             896        82.9 ps      128.9 ps
+   u_vis_bus_west.sink_data            336        84.9 ps      136.4 ps
+   east_tile_vis_data                  336        90.7 ps      178.3 ps
+   tile_vis_credit                      20       102.6 ps      181.0 ps
+
+The worst hop is 113.1 ps and the worst slew at a hop's end 202 ps, both
+on the residual buses. The hops are between stations of one bus; the first
+hop, from the bus's register to its first station, is not in the table.
 
 Open
 ----
 
 - The ECO, final stage and sign-off of the top.
-- top-r8b's hold at FF on the extracted routes (-115 ps at
-  ``u_axil_slave``) against +10 ps at global route, to be read on
-  top-r10's routed layout.
+- The clock chains: axil_clk arrives 200 to 230 ps after clk on the
+  extracted wires (RF-5).

@@ -52,6 +52,11 @@ log_cmd read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 eco_slack before
+# The worst paths as the routed wires give them, with the clock paths
+# expanded, so that a miss that the global route's estimate did not show
+# (top-r8b: hold -115 ps at FF against +10 ps) can be read from the log.
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # SNAPSHOT
 proc eco_terms {net} {

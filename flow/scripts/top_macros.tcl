@@ -57,6 +57,12 @@ foreach index {0 1 2 3 4 5 6 7} {
 # and its macros south first.
 set channel 14.0
 set back 0.864
+# Stacked SRAMs stand STACK_GAP um apart. Abutted, the wires to the lowest
+# pin of the upper macro ran 24 nm above the lower macro's M4 obstruction,
+# and the detailed route of top-r10 ended with those two M4 spacing faults
+# (u_vis_stage over u_res_stage, u_gain_tab_1 over u_gain_tab_0). The rows
+# in the gap are cut with the SRAMs' own.
+set stack_gap 2.16
 set columns [list \
   [list MY west {fakeram_256x64 u_res_stage fakeram_256x64 u_vis_stage}] \
   [list MY block {fakeram_256x128 u_bl_tab_0}] \
@@ -94,9 +100,9 @@ if {$free < 40.0} {
 set x [expr {$west_x + $west_width + $free / 2}]
 foreach column $columns {
   lassign $column orient space macros
-  set height 0.0
+  set height [expr {-$stack_gap}]
   foreach {master prefix} $macros {
-    set height [expr {$height + [lindex [master_size $master] 1]}]
+    set height [expr {$height + [lindex [master_size $master] 1] + $stack_gap}]
   }
   set y [snap [expr {$core_north - $height}] 2.16 down]
   if {$space eq "west"} {
@@ -111,7 +117,7 @@ foreach column $columns {
     set inst [find_macro $master $prefix]
     place_fixed $inst $left $y $orient
     puts [format "top_macros: %s %s at %.3f %.3f" [$inst getName] $orient $left $y]
-    set y [expr {$y + [lindex [master_size $master] 1]}]
+    set y [expr {$y + [lindex [master_size $master] 1] + $stack_gap}]
   }
   if {$space ne "west"} {
     set x [expr {$left + [lindex [master_size [lindex $macros 0]] 0]}]
@@ -133,14 +139,15 @@ foreach column $columns {
 # obstruction and to its M4 supply pins, which end 48 nm inside the edge.
 set access [expr {round(1.296 * $units)}]
 set clear [expr {round(0.432 * $units)}]
+set gap [expr {round($stack_gap * $units)}]
 set strips {}
 foreach inst [$block getInsts] {
   if {[string match fakeram_* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MY"} {
-      lappend strips [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $access}] [$box yMin] [$box yMax]]
+      lappend strips [list [expr {[$box xMin] - $clear}] [expr {[$box xMax] + $access}] [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
     } else {
-      lappend strips [list [expr {[$box xMin] - $access}] [expr {[$box xMax] + $clear}] [$box yMin] [$box yMax]]
+      lappend strips [list [expr {[$box xMin] - $access}] [expr {[$box xMax] + $clear}] [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
     }
   }
 }
