@@ -295,7 +295,9 @@ run has not reached the stage that judges it says so.
      - Repeater stations placed by ``stations.tcl`` before global placement
        in 3.456 um channels.
      - top-r5: 2,532 stations on 824 nets; the global-route repair fixed 59
-       slew nets. Slew and delay per hop at SS are not yet tabulated.
+       slew nets. ``make hop-table`` on top-r10's routed wires at SS:
+       3,588 hops, worst 113.1 ps and 202 ps of slew at a hop's end, on the
+       residual buses (``runs/top_r10.rst``); not yet on a signed-off top.
    * - RF-3
      - M6 carried 186 of the 213 overflowing gcells.
      - M6 keeps all its tracks in the global route (13a4672); the router's
@@ -311,7 +313,10 @@ run has not reached the stage that judges it says so.
      - 761 ps of insertion from delay chains that share nothing with the
        centre's tree.
      - A tree balanced by its structure (trunk to a centre root).
-     - Open: top-r5 still balances by chains, to 772.4 ps.
+     - Open: top-r5 still balances by chains, to 772.4 ps. On top-r10's
+       extracted wires the axil_clk chain put its registers 200 ps (SS) to
+       230 ps (FF) after clk's, and the ECO repaired the crossings with
+       data-path buffers (``runs/top_r10.rst``).
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).

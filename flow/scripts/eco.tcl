@@ -178,6 +178,19 @@ proc eco_unroute {net} {
     odb::dbWire_destroy $wire
   }
 }
+# ECO_ROUTE_ALL=1 takes the wires off every net, so that the route starts
+# from the guides as the flow's own route does. In top-r10 the route of the
+# changed nets alone stood at 481 violations from its fourth pass to its
+# last, 315 of them shorts between a kept net and a rerouted one, all over
+# the die (runs/top_r10.rst).
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+  puts "eco: ECO_ROUTE_ALL=1, every net is routed again"
+}
 dict for {name net} $reroute {
   eco_unroute $net
 }
@@ -255,8 +268,14 @@ if {$unrouted > 0} {
   close $file
 }
 puts "eco: $violations routing violations after the ECO"
-if {$violations > 0} {
+# ECO_ALLOWED_VIOLATIONS lets a run with known faults go on to its final
+# stage, so that sign-off reads the layout; its default is 0, and sign-off's
+# own DRC still counts every fault.
+set allowed [expr {[info exists ::env(ECO_ALLOWED_VIOLATIONS)] ? $::env(ECO_ALLOWED_VIOLATIONS) : 0}]
+if {$violations > $allowed} {
   error "eco: $violations routing violations left, see $drc_report"
+} elseif {$violations > 0} {
+  puts "eco: $violations routing violations left and allowed by ECO_ALLOWED_VIOLATIONS=$allowed, see $drc_report"
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
