@@ -60,15 +60,25 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um, 57.8%
+   * - `top-r11 <top_r10.rst>`_
+     - leman_vps
+     - c21390b (stacked SRAMs 2.16 um apart)
+     - global route, stopped in its hold repair
+     - +0.02 after the global-route repair
+     - 0
+     - -232.1 (u_link_out) in the hold repair
+     - 3 gcells in the first pass
+     - not run
+     - 753.8 x 145.8 um
    * - `top-r10 <top_r10.rst>`_
      - leman_vps
-     - this commit's tree (SRAM columns hung from the north edge)
-     - global route; detailed route running
-     - +0.16 after the global-route repair
-     - 0
-     - +4.28 after the global-route repair
+     - d4e5f03 (SRAM columns hung from the north edge); ECO of 4e9bfef
+     - detailed route; ECO route stopped at 481, run again routing every net
+     - +0.16 after the global-route repair; -146.5 routed and extracted
+     - -3,748 routed and extracted
+     - +4.28 after the global-route repair; -143.8 (FF) routed and extracted
      - 1 gcell in the first pass, none after the repairs
-     - running
+     - 2 after the route (M4 at the stacked SRAMs' seams)
      - 753.8 x 145.8 um, 53.5% at global route
    * - `top-r9 <top_r8.rst>`_
      - leman_vps

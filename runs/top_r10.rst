@@ -248,6 +248,36 @@ RF-5 (a tree balanced by chains rather than by its structure), still open.
 The ECO's repair brought setup to +2.52 ps (63 endpoints repaired) and hold
 to +6.06 ps (232 endpoints, 523 buffers), on the ECO's own parasitics.
 
+The ECO's route (4 threads, the Makefile's ``ECO_THREADS``) took the wires
+off the 963 changed nets and the 2 nets of the route's faults, and routed
+them among the kept wires: 1,865 violations after its first pass, 537, 524,
+482, then 481 from the fourth pass to the thirtieth, in 63 minutes. The
+ECO stage stopped on them, as it is written to. 315 of the 481 are shorts
+between two signal nets, spread over the whole die, most of them between a
+kept net and a rerouted one, for example
+
+::
+
+   violation type: Short
+     srcs: net:net68 net:net299
+     bbox = (2.8440, 31.9110) - (2.8620, 31.9570) on Layer M3
+
+with 123 end-of-line keep-out, 18 spacing, 15 cut-spacing and 9
+end-of-line faults. top-r8b's ECO route had stopped the same way at 720.
+A route that leaves a fault in place for 26 passes does not move the kept
+wire; the ECO now has ``ECO_ROUTE_ALL=1``, which takes every net's wire off
+so that its route starts from the guides as the flow's own does, and
+``ECO_ALLOWED_VIOLATIONS`` (default 0), which lets a run whose faults are
+known go on to its final stage so that sign-off can read it.
+
+top-r10's ECO was run again with both (``ECO_ROUTE_ALL=1
+ECO_ALLOWED_VIOLATIONS=10 make top-final FROM=eco ECO_THREADS=8``, the two
+seam faults being known). A first start of that command rebuilt the
+floorplan's macro and tap-cell steps of top-r10's folder, since the stack
+gap had changed ``top_macros.tcl``; it was stopped in the power-grid step,
+before any later result was written, and the later results were touched
+back into their order, so the ECO read top-r10's own routed database.
+
 Repeater stations per hop (RF-2)
 --------------------------------
 
@@ -272,6 +302,20 @@ on the 2,532 stations, worst by bus:
 The worst hop is 113.1 ps and the worst slew at a hop's end 202 ps, both
 on the residual buses. The hops are between stations of one bus; the first
 hop, from the bus's register to its first station, is not in the table.
+
+top-r11: the stack gap, judged at global route
+----------------------------------------------
+
+The committed floorplan of c21390b (stacked SRAMs 2.16 um apart) was built
+in a folder of its own from top-r10's synthesis (8 threads). After the tree
+and the Vt step setup was +18.02 ps and hold -4.72 ps (474 SLVT, 0.72%);
+the first global route left 3 gcells of overflow. The clock balance put 41
+registers on 4 strip leaves (top-r10: 27 on 3), and after the global route
+hold at FF stood at -232.1 ps at ``u_link_out...data[37]`` through 480
+passes of the hold repair (TNS from -22.5 to -13.7 ns). It was stopped
+there and not routed. Its cause was not read; that the strip's leaves took
+14 more registers than in top-r10 points at the clock balance (RF-5), but
+was not checked.
 
 Open
 ----

@@ -24,8 +24,9 @@ Figures come from the runs named in each row, with records in `runs/`:
 release-1 (`runs/release_1.rst`, every stage's inputs as in fc7f67a),
 tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
 (`runs/top_r2.rst`), and tile-r5, top-r4 and top-r5
-(`runs/top_r4.rst`, at 9d88ce5 and 13a4672), and top-r8, top-r8b and
-top-r9 (`runs/top_r8.rst`, at 4b33bab).
+(`runs/top_r4.rst`, at 9d88ce5 and 13a4672), top-r8, top-r8b and
+top-r9 (`runs/top_r8.rst`, at 4b33bab), and top-r10 and top-r11
+(`runs/top_r10.rst`, at d4e5f03 and c21390b).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -57,7 +58,20 @@ top-r9 (`runs/top_r8.rst`, at 4b33bab).
   stopped on 720 routing violations. A column order with both
   baseline-table banks facing one channel (top-r9, not committed) moved the
   congestion map's M6 hot spot to the south edge (one bin at 1.24) and was
-  not routed. The top's last routed sign-off is release-1's (SIGNOFF FAIL).
+  not routed. d4e5f03 hangs the SRAM columns from the centre's north edge,
+  so that the south band where all tiles' residual and visibility buses
+  come in is free of SRAMs (top-r10, `runs/top_r10.rst`): 348 to 464 nets
+  must cross a column (top-r8: 725 to 971), setup +0.16 ps and hold
+  +4.28 ps after the global-route repair, and the detailed route went from
+  21,979 to 2 violations in 61 minutes, both M4 spacing faults where two
+  stacked SRAMs touch (c21390b sets them 2.16 um apart). On the extracted
+  routes the axil_clk registers are clocked 200 to 230 ps after clk's
+  through the balance chain (RF-5): setup -146.5 ps at SS and hold
+  -143.8 ps at FF before the ECO's repair. The ECO's route of the changed
+  nets stood at 481 violations; it now can route every net again
+  (4e9bfef). The repeater stations' supply pins were on no net before
+  d4e5f03 (RF-15). The top's last routed sign-off is release-1's
+  (SIGNOFF FAIL).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) are written and ran on release-1's layout: the
   Liberty agrees with flat timing of the routed block (1,192 figures a
@@ -67,13 +81,14 @@ top-r9 (`runs/top_r8.rst`, at 4b33bab).
   `doc/integration.rst` are provisional until a routed top at the new
   outline.
 
-Open work, each with its row in `signoff/pending`: the top's detailed route
-(nets crossing the SRAM columns on M6 below their tops: a floorplan fix,
-judged by the congestion map's worst M6 bin at global route), hold at FF on
-the routed top's extracted wires, the ECO stage, sign-off and `--record`; a clock tree balanced by structure
-(a matched trunk from a root in the centre) in place of the delay chains,
-which still take the tree to 772 ps; pin metal to the die edge; DRC coverage
-of the whole die (sign-off draws a fifth of the windows).
+Open work, each with its row in `signoff/pending`: a clock tree balanced by
+structure (a matched trunk from a root in the centre) in place of the delay
+chains, which still take the tree to 772 ps and on the extracted routes
+clock the axil_clk registers 200 to 230 ps after clk's (top-r10), and
+whose strip leaves moved with the placement in top-r11 (hold -232 ps at
+global route); the ECO's route and the top's routed layout without faults;
+sign-off and `--record`; pin metal to the die edge; DRC coverage of the
+whole die (sign-off draws a fifth of the windows).
 
 ## Targets and results
 
@@ -88,8 +103,9 @@ of the whole die (sign-off draws a fifth of the windows).
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
 | top IR drop | 2.5% | not measured: the workload failed on release-1's final netlist | release-1 |
-| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.75% after the Vt step (503 of 66,957) | tile-r4, top-r5 |
-| global route overflow, top | none | 0 | top-r5, 13a4672; top-r8, 4b33bab |
+| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.78% after the Vt step (516 of 66,559) | tile-r4, top-r10 (d4e5f03) |
+| global route overflow, top | none | 0 after the repairs' incremental routes (1 gcell in the first pass) | top-r10, d4e5f03 |
+| detailed route, top | no violations | 2 after 30 passes (M4 spacing at the stacked SRAMs' seams) | top-r10, d4e5f03 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
@@ -117,7 +133,8 @@ only its SIGNOFF PASS signs a level off.
 | `make feeder-rate` | each feeder's issue rate at the tiles' operand pins in every bench run (`tb/vps_feeder_rate_check.sv`); `make feeder-rate-cases` is its bad inputs |
 | `make tile-final`, `make top-final` (and `-synth`, `-place`, `-cts`, `-grt`, `-route`) | one level up to a stage; `FROM=stage` redoes that stage and the later ones |
 | `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile |
-| `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database |
+| `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database; `make top-floorplan-cases` turns one SRAM of the placed top to R180 and the check must fail |
+| `make hop-table` | delay and slew of every repeater-station hop at SS on the routed top's netlist and SPEF (`scripts/hop_table.tcl`), a table by bus in `build/hop_table` |
 | `make scan-check` | scan shift simulation through every chain of the tile and of the top (`scripts/scan_flush.py`); `make scan-check-cases` runs it on the broken netlists of `tests/cases` |
 | `make scan-in-paths` | the proof for the func-mode false path through the tiles' `scan_in` pins (`scripts/scan_in_paths.tcl`); `make scan-in-paths-cases` is its bad input (scan_en at 1) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset (`scripts/xcheck.py`); `make xcheck-cases` is its bad input |
