@@ -73,12 +73,14 @@ the RTL and scripts the run was made from.
    * - `top-r10 <top_r10.rst>`_
      - leman_vps
      - d4e5f03 (SRAM columns hung from the north edge); ECO of 4e9bfef
-     - detailed route; ECO route stopped at 481, run again routing every net
-     - +0.16 after the global-route repair; -146.5 routed and extracted
-     - -3,748 routed and extracted
-     - +4.28 after the global-route repair; -143.8 (FF) routed and extracted
+     - final (ECO run again with every net routed, ECO_ALLOWED_VIOLATIONS=10)
+     - +0.16 after the global-route repair; -146.5 routed before the ECO;
+       -37.32 after it (ECO's extraction)
+     - -305 after the ECO
+     - +4.28 after the global-route repair; -143.8 (FF) routed before the
+       ECO; -42.76 (FF) after it
      - 1 gcell in the first pass, none after the repairs
-     - 2 after the route (M4 at the stacked SRAMs' seams)
+     - 2 after the route and after the ECO (M4 at the stacked SRAMs' seams)
      - 753.8 x 145.8 um, 53.5% at global route
    * - `top-r9 <top_r8.rst>`_
      - leman_vps

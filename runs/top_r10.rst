@@ -278,6 +278,25 @@ gap had changed ``top_macros.tcl``; it was stopped in the power-grid step,
 before any later result was written, and the later results were touched
 back into their order, so the ECO read top-r10's own routed database.
 
+That run's repair was the same as the first one's (538 cells, 523 hold
+buffers). Its route of all 69,249 nets took 21,704, 2,821, 1,947, 77, 10,
+10 and then 2 violations to its thirtieth pass (8 threads, 64 minutes):
+the two seam faults again, and nothing else. The ECO then read on its own
+extraction of the new routes:
+
+::
+
+   eco: after  slow setup   -37.32 ps (TNS   -305.27), hold    13.44 ps (TNS      0.00)
+   eco: after  fast setup   233.73 ps (TNS      0.00), hold   -42.76 ps (TNS   -218.81)
+   eco: after  violations: slew 1, capacitance 0
+
+so the full route moved the wires that the repair had been judged on, and
+the clk/axil_clk crossings miss again by tens of picoseconds; an ECO whose
+route moves every wire needs a second repair on its own result. The final
+stage ran on it (``runs/images/top_r10_final.png``). ``make hop-table`` on
+the final netlist and SPEF: worst hop 107.6 ps and 197.2 ps of slew, on the
+residual buses.
+
 Repeater stations per hop (RF-2)
 --------------------------------
 

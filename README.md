@@ -68,8 +68,10 @@ top-r9 (`runs/top_r8.rst`, at 4b33bab), and top-r10 and top-r11
   routes the axil_clk registers are clocked 200 to 230 ps after clk's
   through the balance chain (RF-5): setup -146.5 ps at SS and hold
   -143.8 ps at FF before the ECO's repair. The ECO's route of the changed
-  nets stood at 481 violations; it now can route every net again
-  (4e9bfef). The repeater stations' supply pins were on no net before
+  nets stood at 481 violations; run again routing every net (4e9bfef), it
+  left only the 2 seam faults, but on the new wires setup was -37.3 ps at
+  SS and hold -42.8 ps at FF, and top-r10's final layout was built on that
+  (`runs/images/top_r10_final.png`). The repeater stations' supply pins were on no net before
   d4e5f03 (RF-15). The top's last routed sign-off is release-1's
   (SIGNOFF FAIL).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
