@@ -336,7 +336,9 @@ run has not reached the stage that judges it says so.
      - The top's ``gatesim``, ``equiv`` and ``rtl`` failed on gated SRAM
        clocks.
      - SRAM clocks from ungated leaves (868239c).
-     - Not yet in a routed top.
+     - top-r10's final layout: sign-off's gatesim and equiv pass; its rtl
+       check still finds 1,666 registers' next states that differ
+       (``runs/top_r10.rst``). Open.
    * - RF-10
      - ``[[allow]]`` and ``[[crossing]]`` entries without reasons.
      - Each entry states why it holds (``signoff/leman_vps.toml``).

@@ -322,6 +322,38 @@ The worst hop is 113.1 ps and the worst slew at a hop's end 202 ps, both
 on the residual buses. The hops are between stations of one bus; the first
 hop, from the bus's register to its first station, is not in the table.
 
+Sign-off of top-r10's final layout
+----------------------------------
+
+``signoff run signoff/leman_vps.toml`` (8 jobs) on the final layout. The
+groups that had reported when this record was written:
+
+- pass: size, placement, grid, structure, crossings, design, parasitics,
+  corners, bench, coverage, macros, exceptions, constrained, sdc, lvs, and
+  now equiv, gatesim and power, whose pending rows (open since release-1's
+  gated SRAM clocks) are removed, as sign-off asks. LVS passing includes
+  the stations' supply pins (RF-15).
+- slack: setup -37.3 ps at SS (62 of 21,214 endpoints, worst
+  ``u_vis_dist.west_vis_data[4]`` to ``u_axil_slave.s_axil_rdata[0]/SI``),
+  hold -42.8 ps at FF (17 endpoints, ``u_link_back`` to
+  ``u_regs.ack_rdata[25]``) and -17.6 ps at TT: the clk/axil_clk and
+  strip/centre crossings of RF-5.
+- ir: static drop 3.07% on VDD (at u_tile_4_clock_2, (287.4, 114.2) um)
+  and 3.29% on VSS (at (401.3, 57.8) um, just below the hung columns),
+  against 2.5%; SRAM power is the kit model's, so these are estimates.
+- routing: the 2 seam faults and 5 shorts of VSS rails on M2 to the SRAMs'
+  obstructions at their lower edges (y = 58.325 um): the rows ran up to the
+  hung columns, and the rail at the top of the last row lies half under the
+  SRAM. c21390b cuts the rows 2.16 um below each SRAM too; not yet in a
+  routed top.
+- clocks: the port registers' skew, ``u_regs.irq`` 127.6 ps from the mean
+  at SS (2 of 440 over 47 ps).
+- electrical: 1 pin over 320 ps of slew at SS (325.9 ps).
+- rtl: 1,666 of 9,598 registers' next states still differ from the RTL.
+
+The rest of the run (DRC among them) had not reported when the session
+stopped; the verdict is not recorded.
+
 top-r11: the stack gap, judged at global route
 ----------------------------------------------
 
@@ -339,6 +371,9 @@ was not checked.
 Open
 ----
 
-- The ECO, final stage and sign-off of the top.
+- A final top without the seam faults and rail shorts (c21390b's floorplan),
+  an ECO that repairs again after its full route, and sign-off to its
+  verdict with ``--record``.
+- IR at the top: 3.07% and 3.29% against 2.5%.
 - The clock chains: axil_clk arrives 200 to 230 ps after clk on the
   extracted wires (RF-5).

@@ -71,7 +71,11 @@ top-r9 (`runs/top_r8.rst`, at 4b33bab), and top-r10 and top-r11
   nets stood at 481 violations; run again routing every net (4e9bfef), it
   left only the 2 seam faults, but on the new wires setup was -37.3 ps at
   SS and hold -42.8 ps at FF, and top-r10's final layout was built on that
-  (`runs/images/top_r10_final.png`). The repeater stations' supply pins were on no net before
+  (`runs/images/top_r10_final.png`). Sign-off on it, read before its end:
+  equiv, gatesim, power and LVS pass; setup -37.3 ps (SS), hold -42.8 ps
+  (FF), IR 3.07% / 3.29% against 2.5%, the 2 seam faults and 5 rail shorts
+  at the hung SRAMs' lower edges (cut away in c21390b, not yet routed) are
+  open; the verdict was not reached in the session. The repeater stations' supply pins were on no net before
   d4e5f03 (RF-15). The top's last routed sign-off is release-1's
   (SIGNOFF FAIL).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
