@@ -351,8 +351,15 @@ groups that had reported when this record was written:
 - electrical: 1 pin over 320 ps of slew at SS (325.9 ps).
 - rtl: 1,666 of 9,598 registers' next states still differ from the RTL.
 
-The rest of the run (DRC among them) had not reported when the session
-stopped; the verdict is not recorded.
+The run ended ``SIGNOFF FAIL leman_vps (not signed off): 17 passed;
+failed: gatesim, equiv, power, drc, levels, goals, record; open: rtl,
+routing, ir, slack, clocks, electrical``. gatesim, equiv, power, drc,
+levels and goals failed only because their pending rows had nothing left
+under them; those rows are removed. The deck ran on 228 of the die's 1,140
+windows and found nothing there (93,076 markers in 16 rules that stock
+blocks break too are not judged); the rest of the die is not drawn. record
+fails because the figures differ from release-1's in ``runs/signoff.csv``;
+they are recorded with ``--record`` only on a pass.
 
 top-r11: the stack gap, judged at global route
 ----------------------------------------------

@@ -75,7 +75,8 @@ top-r9 (`runs/top_r8.rst`, at 4b33bab), and top-r10 and top-r11
   equiv, gatesim, power and LVS pass; setup -37.3 ps (SS), hold -42.8 ps
   (FF), IR 3.07% / 3.29% against 2.5%, the 2 seam faults and 5 rail shorts
   at the hung SRAMs' lower edges (cut away in c21390b, not yet routed) are
-  open; the verdict was not reached in the session. The repeater stations' supply pins were on no net before
+  open; DRC found nothing in the 228 of 1,140 windows it drew. Verdict:
+  SIGNOFF FAIL (`runs/top_r10.rst`). The repeater stations' supply pins were on no net before
   d4e5f03 (RF-15). The top's last routed sign-off is release-1's
   (SIGNOFF FAIL).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
