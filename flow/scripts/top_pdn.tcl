@@ -61,11 +61,21 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
 # M6 runs the whole core, and the tiles' grid cuts it over each tile.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh: M8 straps of 0.8 um with VDD and VSS 5 um apart on a 10 um pitch, and
-# M9 straps of 1.6 um with VDD and VSS 10 um apart on a 20 um pitch. The M8
-# pitch halves the run along the thin M5 straps to the nearest stack, which
+# Mesh: M8 straps of 0.8 um with VDD and VSS 5.4 um apart on a 10.8 um pitch,
+# and M9 straps of 1.6 um with VDD and VSS 10 um apart on a 20 um pitch. The
+# M8 pitch halves the run along the thin M5 straps to the nearest stack, which
 # sets most of the drop, and makes up for the stacks' fewer cuts.
-add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 4.2 -pitch 10.0 -offset 4.0
+# The M8 straps lie midway between the M6 pairs (5.4 um pitch), so that each
+# of them takes its M5-to-M8 stacks. On the 10 um pitch of top-r10 to top-r12
+# pdngen left out the stacks of every M8 strap within about 0.2 um of an M6
+# pair: 4 of the 14 straps of each net in the centre, in bands 25 um tall at
+# y 36 to 61 and 101 to 126 um, where the M5 straps fed the rows over up to
+# 12 um. The flow's own static analysis of top-r12's routed database put the
+# worst drop of both nets in the lower band, at (309, 54) um beside
+# u_res_stage, and top-r10's sign-off at (401.3, 57.8) and (287.4, 114.2) um,
+# one in each band. On this pitch every M8 strap in the centre has its stacks
+# (322 a net in the centre, 235 before).
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 3.405
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
