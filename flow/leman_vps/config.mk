@@ -145,5 +145,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # REPORTS
-# The platform gives M8 and M9 no resistance, which stops the drop analysis.
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (upper_layer_rc.tcl); the ports' pin shapes are drawn as metal up to the die
+# edge (pin_metal.tcl).
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_final.tcl
