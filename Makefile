@@ -620,7 +620,19 @@ ECO_HOLD_MARGIN ?= 6
 TOP_ECO_THREADS ?= 8
 TOP_ECO_ROUTE_ALL ?= 1
 TOP_ECO_ALLOWED_VIOLATIONS ?= 10
-ECO_RUN = HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_ROUNDS ?= 2
+# One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,
+# and 5_4_eco_next when the next round is to run. $(1) is the level's flow,
+# $(2) its results folder, $(3) more variables.
+ECO_RUN = HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+define eco_rounds
+	rm -f $(2)/5_4_eco_next $(2)/5_4_eco.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		$(1) $(3) ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_r$$round || exit 1; \
+		[ -f $(2)/5_4_eco_next ] || break; \
+	done; \
+	[ -f $(2)/5_4_eco.odb ] && [ ! -f $(2)/5_4_eco_next ] || { echo "eco: no result, or more rounds wanted than ECO_ROUNDS=$(ECO_ROUNDS)"; exit 1; }
+endef
 ECO_FORCE = $(if $(filter eco,$(FROM)),rm -f $(1)/5_4_eco.odb)
 
 # The final targets run the ECO first. FROM cleans the stages there, ahead of
@@ -642,9 +654,8 @@ top-eco:
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
 
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(TILE_FLOW) NUM_CORES=$(ECO_THREADS) $(ECO_RUN)
+	$(call eco_rounds,$(TILE_FLOW),$(TILE_RESULTS),NUM_CORES=$(ECO_THREADS))
 	cp $@ $(TILE_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(TOP_FLOW) NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) \
-		ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS) $(ECO_RUN)
+	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS))
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -3,9 +3,24 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # DESIGN
 # The flow keeps its routed database as 5_3_fillcell.odb. The result goes to
 # 5_4_eco.odb, which make copies over 5_route.odb for the final stage.
+# Each round runs in a session of its own (ECO_ROUND, default 1), on
+# 5_3_fillcell.odb in round 1 and on the database of the round before it
+# after that: in top-r12 the second round, run in the session of the first,
+# crashed (signal 11 in the router's pin access, inside global_route
+# -end_incremental) after the first round's detailed route, and the stage
+# ended without a result.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::eco_round == 1} {
+  set ::eco_input $::env(RESULTS_DIR)/5_3_fillcell.odb
+  set ::eco_input_name 5_4_eco_before
+} else {
+  set ::eco_input $::env(RESULTS_DIR)/5_4_eco_r[expr {$::eco_round - 1}].odb
+  set ::eco_input_name 5_4_eco_r[expr {$::eco_round - 1}]
+}
+file delete $::env(RESULTS_DIR)/5_4_eco_next
+log_cmd read_db $::eco_input
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -45,7 +60,7 @@ proc eco_slack {label} {
   return $lines
 }
 
-eco_extract $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_before
+eco_extract $::eco_input $::eco_input_name
 
 # CONSTRAINTS
 # The flow's own SDC, read once the SPEF is in, so that its port budgets
@@ -55,8 +70,9 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-set figures [eco_slack before]
-set ::clock_arrivals_label "eco before"
+set input_label [expr {$::eco_round == 1 ? "before" : "r[expr {$::eco_round - 1}]"}]
+set figures [eco_slack $input_label]
+set ::clock_arrivals_label "eco $input_label"
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 # The worst paths as the routed wires give them, with the clock paths
 # expanded, so that a miss that the global route's estimate did not show
@@ -359,37 +375,41 @@ proc eco_round {round route_all drt_end} {
 # stage, so that sign-off reads the layout; its default is 0, and sign-off's
 # own DRC still counts every fault. Later rounds route few nets and stop after
 # ECO_LATER_ITERATIONS passes (default 10) rather than the flow's 30.
+# A round that leaves timing, slew or capacitance to repair, below the cap of
+# ECO_ROUNDS (default 2), writes 5_4_eco_next, and make runs the next round
+# in a new session.
 set ::eco_scripts [file dirname [info script]]
 set allowed [expr {[info exists ::env(ECO_ALLOWED_VIOLATIONS)] ? $::env(ECO_ALLOWED_VIOLATIONS) : 0}]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set later_iterations [expr {[info exists ::env(ECO_LATER_ITERATIONS)] ? $::env(ECO_LATER_ITERATIONS) : 10}]
+set round $::eco_round
 set result ""
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {$round > 1 && [eco_clean]} {
-    puts "eco: round [expr {$round - 1}] left no violation of timing, slew or capacitance"
-    break
-  }
+set more 0
+if {$round > 1 && [eco_clean]} {
+  puts "eco: round [expr {$round - 1}] left no violation of timing, slew or capacitance"
+  set result $::eco_input
+} else {
   set route_all [expr {$round == 1 && [env_var_equals ECO_ROUTE_ALL 1]}]
   set drt_end [expr {$round == 1 ? $::env(DETAILED_ROUTE_END_ITERATION) : min($::env(DETAILED_ROUTE_END_ITERATION), $later_iterations)}]
   set violations [eco_round $round $route_all $drt_end]
   if {$violations < 0} {
     puts "eco: round $round changed nothing"
-    if {$result eq ""} {
-      set result $::env(RESULTS_DIR)/5_4_eco_r${round}.odb
-    }
-    break
-  }
-  if {$violations > $allowed} {
+    set result [expr {$round == 1 ? "$::env(RESULTS_DIR)/5_4_eco_r${round}.odb" : $::eco_input}]
+  } elseif {$violations > $allowed} {
     puts "eco: round $round left $violations routing violations (allowed $allowed) and is dropped"
-    break
+    if {$round > 1} {
+      set result $::eco_input
+    }
+  } else {
+    if {$violations > 0} {
+      puts "eco: round $round: $violations routing violations left and allowed by ECO_ALLOWED_VIOLATIONS=$allowed"
+    }
+    set result $::env(RESULTS_DIR)/5_4_eco_r${round}.odb
+    eco_extract $result 5_4_eco_r${round}
+    set figures [eco_slack "r$round"]
+    ::clock_arrivals "eco r$round"
+    set more [expr {$round < $rounds && ![eco_clean]}]
   }
-  if {$violations > 0} {
-    puts "eco: round $round: $violations routing violations left and allowed by ECO_ALLOWED_VIOLATIONS=$allowed"
-  }
-  set result $::env(RESULTS_DIR)/5_4_eco_r${round}.odb
-  eco_extract $result 5_4_eco_r${round}
-  set figures [eco_slack "r$round"]
-  ::clock_arrivals "eco r$round"
 }
 if {$result eq ""} {
   error "eco: no round ended within ECO_ALLOWED_VIOLATIONS=$allowed, see the rounds' reports"
@@ -403,3 +423,7 @@ foreach line $figures {
   puts [regsub {^eco: (\S+)} $line {eco: after (\1)}]
 }
 file copy -force $result $::env(RESULTS_DIR)/5_4_eco.odb
+if {$more} {
+  puts "eco: round $round left violations; round [expr {$round + 1}] runs next"
+  close [open $::env(RESULTS_DIR)/5_4_eco_next w]
+}
