@@ -622,13 +622,19 @@ TOP_ECO_ROUTE_ALL ?= 1
 TOP_ECO_ALLOWED_VIOLATIONS ?= 10
 ECO_ROUNDS ?= 2
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,
-# and 5_4_eco_next when the next round is to run. $(1) is the level's flow,
-# $(2) its results folder, $(3) more variables.
+# and 5_4_eco_next when the next round is to run. A later round that fails
+# (a crash, as in top-r12) is dropped like one that leaves too many routing
+# faults, and the round before it stays the result. $(1) is the level's
+# flow, $(2) its results folder, $(3) more variables.
 ECO_RUN = HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 define eco_rounds
 	rm -f $(2)/5_4_eco_next $(2)/5_4_eco.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		$(1) $(3) ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_r$$round || exit 1; \
+		rm -f $(2)/5_4_eco_next; \
+		if ! $(1) $(3) ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_r$$round; then \
+			[ $$round -gt 1 ] || exit 1; \
+			echo "eco: round $$round failed and is dropped; the result is round $$((round - 1))'s"; break; \
+		fi; \
 		[ -f $(2)/5_4_eco_next ] || break; \
 	done; \
 	[ -f $(2)/5_4_eco.odb ] && [ ! -f $(2)/5_4_eco_next ] || { echo "eco: no result, or more rounds wanted than ECO_ROUNDS=$(ECO_ROUNDS)"; exit 1; }

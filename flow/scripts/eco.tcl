@@ -113,6 +113,94 @@ proc eco_pins {master} {
   return $pins
 }
 
+# Signal nets that keep a wire or via on M1 or M2 (the cells' pins and their
+# access) within 0.5 um of a new or resized cell, other than those in skip;
+# clock nets are only counted. On top-r12's first round result, 273 buffers
+# had 4,284 such signal nets (5 s).
+proc eco_neighbours {changed skip} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grow [expr {int(0.5 * $units)}]
+  set bin [expr {2 * $units}]
+  set grid [dict create]
+  set boxes {}
+  dict for {name inst} $changed {
+    set b [$inst getBBox]
+    set box [list [expr {[$b xMin] - $grow}] [expr {[$b yMin] - $grow}] [expr {[$b xMax] + $grow}] [expr {[$b yMax] + $grow}]]
+    set id [llength $boxes]
+    lappend boxes $box
+    for {set x [expr {[lindex $box 0] / $bin}]} {$x <= [lindex $box 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $box 1] / $bin}]} {$y <= [lindex $box 3] / $bin} {incr y} {
+        dict lappend grid "$x,$y" $id
+      }
+    }
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  set clocks 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $iterator begin $wire
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > 2} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set x [expr {$x0 / $bin}]} {!$hit && $x <= $x1 / $bin} {incr x} {
+          for {set y [expr {$y0 / $bin}]} {!$hit && $y <= $y1 / $bin} {incr y} {
+            if {![dict exists $grid "$x,$y"]} {
+              continue
+            }
+            foreach id [dict get $grid "$x,$y"] {
+              lassign [lindex $boxes $id] bx0 by0 bx1 by1
+              if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clocks
+      } else {
+        lappend found $net
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  puts "eco: [llength $found] signal nets and $clocks clock nets have wires on M1 or M2 beside the [dict size $changed] new or resized cells"
+  return $found
+}
+
 proc eco_unroute {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -271,6 +359,21 @@ proc eco_round {round route_all drt_end} {
       dict set reroute [$net getName] $net
     }
     puts "eco: round $round: ECO_ROUTE_ALL=1, every signal net is routed again; $kept clock nets keep their wires"
+  }
+  # NEIGHBOURS
+  # A route of the changed nets alone stalled on shorts between them and kept
+  # wires that ran over the new cells' pins: in top-r12's first ECO the route
+  # of 746 nets stood at 187 violations, 112 of them shorts between a kept net
+  # and a rerouted one, from its third pass on. In a round that does not route
+  # every net, the signal nets with wires on M1 or M2 beside a new or resized
+  # cell are routed again too (eco_neighbours).
+  if {!$route_all && [dict size $changed]} {
+    set neighbours 0
+    foreach net [eco_neighbours $changed $reroute] {
+      dict set reroute [$net getName] $net
+      incr neighbours
+    }
+    puts "eco: round $round: $neighbours nets beside new or resized cells are routed again"
   }
   dict for {name net} $reroute {
     eco_unroute $net
