@@ -70,18 +70,29 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
-   * - `top-r12 <top_r12.rst>`_
+   * - `top-r13 <top_r13.rst>`_
+     - leman_vps
+     - 3a5f8ec (M8 between the M6 pairs) on e6a7017, worktree
+     - detailed route (0 violations); ECO round 1
+     - +18.96 after the tree; +0.01 after the global-route repair;
+       +0.91 routed and extracted
+     - 0 routed
+     - -7.95 after the tree; +10.03 after the global-route repair;
+       -95.5 (FF) routed
+     - 0
+     - 0 after its eighth pass (73 min)
+     - 753.8 x 145.8 um
+   * - `top-r12 <top_r13.rst>`_
      - leman_vps
      - c21390b's floorplan; link chain of 6b92bb0 from the tree stage;
-       ECO of d39f7d1
-     - detailed route (0 violations); ECO stopped in its repair (GRT-0703)
-     - +16.35 after the tree; +0.04 after the global-route repair;
-       -274.8 routed and extracted
-     - -7,243 routed
-     - -6.58 after the tree; -17.36 after the global-route repair;
-       -139.4 (FF) routed
+       ECO of b1d4f95 (round 1 kept by hand), final of f142e09
+     - final, sign-off (FAIL: rtl, ir, slack, clocks, electrical open)
+     - -274.8 routed and extracted; -8.18 after the ECO's round 1;
+       -4.3 (sign-off, SS)
+     - -7,243 routed; -6.4 (sign-off)
+     - -139.4 (FF) routed; -110.7 (sign-off, FF)
      - 3 gcells in the first pass
-     - 0 after its sixth pass (61 min)
+     - 0 (route and the ECO's route); sign-off routing and DRC pass
      - 753.8 x 145.8 um
    * - `top-r12c <top_r12.rst>`_
      - leman_vps
