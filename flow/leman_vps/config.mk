@@ -42,6 +42,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_canonicalize.tcl
 
 # FLOORPLAN
 # Control strip 8 um, nine channels of 3.456 um (eight site widths of 0.432),
