@@ -170,6 +170,10 @@ every RTL flop from being merged:
 
 Thirteen of the kept flops drive nothing: ``g_pair[4].g_angle.angle_reg[3:0]``
 and ``g_pair[5].x_reg[1:0]`` of each feeder and
-``u_vis_dist.west_vis_data[47]``. It is not yet in a placed or routed top;
-the check on a final netlist built from it, and equiv, structure and size
-on it, are still to run.
+``u_vis_dist.west_vis_data[47]``. With the script committed (0989f29), the
+synthesis of the top read as the final netlist (scratch configuration,
+``--only rtl,structure,size``): rtl passes (3 of 31,093 points on random
+cycles), size passes (54,900 cells), and structure lists only what the
+layout adds (scan_out driven by the chains, the tiles' supply pins), no
+unloaded register. ``signoff --early`` on it passes. top-r14 builds the top
+from it; the check on a routed top's final netlist is still to run.
