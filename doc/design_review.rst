@@ -323,7 +323,11 @@ run has not reached the stage that judges it says so.
        together, 70 to 85 ps before the tree's mean; the ECO moves chain
        loads to the taps that the extraction gives them
        (``clock_retap.tcl``); still chains, not a trunk
-       (``runs/top_r12.rst``).
+       (``runs/top_r12.rst``). top-r12's final layout: the re-tap hung 41
+       link registers directly on a chain stage, whose clock slew (415 ps
+       at TT) and hold misses (-110.7 ps at FF) are what sign-off left
+       open. top-r13 routed and extracted: the chains' registers 135 to
+       165 ps after the tree's mean of 766 ps at SS (``runs/top_r13.rst``).
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).
@@ -411,3 +415,31 @@ run has not reached the stage that judges it says so.
        ``u_regs``; ddbcfdc on top-r12's placement (tree stage only): 127
        registers at 810.9 ps against the tree's 761.2
        (``runs/top_r12.rst``).
+   * - RF-17
+     - The top's static drop was 3.07% to 3.29% against 2.5%, worst in two
+       bands of the centre 25 um tall. pdngen had left out the M5-to-M8
+       stacks of every M8 strap within about 0.2 um of an M6 pair (M8 on a
+       10 um pitch, M6 pairs on 5.4 um): 4 of the 14 straps of each net in
+       the centre had none, and the M5 straps fed those rows over up to
+       12 um. Found by listing the M7-to-M8 vias by strap after the flow's
+       own analysis of top-r12 put its worst drop there.
+     - M8 on a 10.8 um pitch midway between the M6 pairs (3a5f8ec): every
+       strap stacked, 322 stacks a net in the centre against 235.
+     - top-r12 final (sign-off): 3.147% / 3.230%. top-r13, flow's own
+       analysis at five times the workload's power: worst drop 63.1 and
+       42.2 mV against top-r12's 109.0 and 82.5 mV; sign-off on top-r13
+       in ``runs/top_r13.rst``.
+   * - RF-18
+     - Sign-off's rtl check found 1,663 of 9,598 registers' next states
+       different from the RTL on top-r12's final netlist, all but 4 in the
+       feeders. Synthesis had joined equal registers of different names
+       (``opt_merge``: the feeders' ``stage`` with ``u_phase.step``),
+       folded output registers into memory read ports (``memory_dff``) and
+       used the phasors' X table entries (``opt_expr``, ``opt_dff``), so
+       the check could not pair the registers behind them. Found from the
+       check's ``points.txt`` and a verbose Yosys replay.
+     - ``top_canonicalize.tcl`` (0989f29): X to 0, arrays mapped to
+       registers before the memory pass, every RTL flop kept from merging;
+       625 more cells (1.2%).
+     - The rtl check passes on the top's synthesis with it (3 of 31,093
+       points on random cycles); top-r14 is built from it, not yet routed.
