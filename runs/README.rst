@@ -70,17 +70,28 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
+   * - `top-r14 <top_r13.rst>`_
+     - leman_vps
+     - 0989f29 (top_canonicalize.tcl), worktree
+     - global route; detailed route running at the session's end
+     - +11.78 after the tree; +0.04 after the global-route repair
+     - 0
+     - -11.01 after the tree; +10.03 after the global-route repair
+     - 0
+     - 3,311 after its second pass
+     - 753.8 x 145.8 um
    * - `top-r13 <top_r13.rst>`_
      - leman_vps
-     - 3a5f8ec (M8 between the M6 pairs) on e6a7017, worktree
-     - detailed route (0 violations); ECO round 1
+     - 3a5f8ec (M8 between the M6 pairs) on e6a7017, ECO of 72f4b08,
+       worktree
+     - final, sign-off (TOP13_VERDICT)
      - +18.96 after the tree; +0.01 after the global-route repair;
-       +0.91 routed and extracted
-     - 0 routed
-     - -7.95 after the tree; +10.03 after the global-route repair;
-       -95.5 (FF) routed
+       +0.91 routed; +1.19 after the ECO (SS)
      - 0
-     - 0 after its eighth pass (73 min)
+     - -7.95 after the tree; +10.03 after the global-route repair;
+       -95.5 (FF) routed; -36.6 (FF) after the ECO
+     - 0
+     - 0 after its eighth pass (73 min); the ECO's route 0
      - 753.8 x 145.8 um
    * - `top-r12 <top_r13.rst>`_
      - leman_vps

@@ -177,3 +177,56 @@ cycles), size passes (54,900 cells), and structure lists only what the
 layout adds (scan_out driven by the chains, the tiles' supply pins), no
 unloaded register. ``signoff --early`` on it passes. top-r14 builds the top
 from it; the check on a routed top's final netlist is still to run.
+
+top-r13: route, ECO and sign-off
+--------------------------------
+
+top-r13 is the top from synthesis at 3a5f8ec with the ECO of 72f4b08
+(worktree of its own, 8 threads). Its placement and tree repeat top-r12c's
+(+18.96 ps setup, -7.95 ps hold after the tree); global route 0 overflow
+(top-r12c: 2 gcells), +0.01 ps setup and +10.03 ps hold after its repair.
+The detailed route went 23,536, 3,369, 2,471, 206, 16, 12, 12 and 0
+violations (73 minutes of routing; 81 in all with an 8-minute pause while
+top-r12's ECO held the memory).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-r13
+     - setup SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - slew pins
+   * - routed, extracted, before the ECO
+     - +0.91
+     - -9.56
+     - -95.49
+     - 37
+   * - ECO round 1 (re-tap, 148 cells, every net routed, 0 violations)
+     - +1.19
+     - +13.79
+     - -36.63
+     - 10
+
+On the extraction before the ECO the chains' registers arrived late
+together (axil_clk 903.0 ps, channel 2 929.6 ps, strip 900.5 ps against the
+tree's 766.4 ps at SS). The re-tap brought them to 764.9, 798.2 and
+780.0 ps against 762.8 ps after round 1's route. Round 2 repaired hold with
+679 new or resized cells and routed 3,141 nets (1,988 of them beside the new
+cells); its route stood at 856 violations from its fourth pass to its
+tenth (520 shorts on M2 to M7, 241 end-of-line keep-out, most between x 250
+and 350 um), so it was dropped and round 1 is the result. The final stage
+drew the 395 pin shapes as metal.
+
+``make flat-timing`` on it: func SS setup +1.2 ps and hold +13.8 ps, FF
+hold -36.6 ps (121 endpoints), tile to top hold -9.4 ps at FF.
+
+top-r14: the rtl fix in a routed top
+------------------------------------
+
+top-r14 is the top from synthesis at 0989f29 (``top_canonicalize.tcl``)
+with top-r13's scripts otherwise. After the tree +11.78 ps setup and
+-11.01 ps hold; global route 0 overflow, +0.04 ps setup and +10.03 ps hold
+after its repair. Its detailed route (8 threads) stood at 3,311 violations
+after its second pass when the session ended; the global-route database is
+kept for the next session.
