@@ -327,7 +327,10 @@ run has not reached the stage that judges it says so.
        link registers directly on a chain stage, whose clock slew (415 ps
        at TT) and hold misses (-110.7 ps at FF) are what sign-off left
        open. top-r13 routed and extracted: the chains' registers 135 to
-       165 ps after the tree's mean of 766 ps at SS (``runs/top_r13.rst``).
+       165 ps after the tree's mean of 766 ps at SS; the ECO's re-tap
+       brought them within 2 to 35 ps of it, and sign-off's clocks check
+       passes on top-r13's final layout (``runs/top_r13.rst``). Still
+       chains, not a trunk.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).
@@ -427,8 +430,9 @@ run has not reached the stage that judges it says so.
        strap stacked, 322 stacks a net in the centre against 235.
      - top-r12 final (sign-off): 3.147% / 3.230%. top-r13, flow's own
        analysis at five times the workload's power: worst drop 63.1 and
-       42.2 mV against top-r12's 109.0 and 82.5 mV; sign-off on top-r13
-       in ``runs/top_r13.rst``.
+       42.2 mV against top-r12's 109.0 and 82.5 mV. top-r13's sign-off:
+       VDD 2.28% passes, VSS 2.523% at a gain SRAM's pin, over the column
+       whose stacks ``top_pdn_post.tcl`` removes (open).
    * - RF-18
      - Sign-off's rtl check found 1,663 of 9,598 registers' next states
        different from the RTL on top-r12's final netlist, all but 4 in the

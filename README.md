@@ -14,10 +14,18 @@ visibilities, residuals and tables, and AXI4-Lite control.
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
 The macro is **not signed off**. The tile `vps_tile` says **SIGNOFF PASS**
-at its new outline (tile-r4, 94f7aa3, and again rebuilt as tile-r5 and
-tile-r6 on later machines); the top's last routed sign-off (top-r10's final
-layout) is SIGNOFF FAIL, and top-r12, the first top whose detailed route
-ended with no violations, has not passed its ECO stage yet.
+at its outline (tile-r4, 94f7aa3, rebuilt as tile-r5 and tile-r6 on later
+machines). The top's last sign-off, on top-r12's final layout, is SIGNOFF
+FAIL: routing, DRC in the windows drawn, LVS, equivalence, the gate-level
+bench and power pass, while slack, clock slew, electrical, IR and rtl stay
+open (`runs/top_r13.rst`). top-r13 (the M8 grid of 3a5f8ec, the
+ECO of 72f4b08) is the best top so far. On its sign-off setup passes at
+SS, clock slew and port-register skew pass, and so do routing, LVS,
+equivalence, the gate-level bench and power; VDD's drop is 2.28%. Open are
+hold at FF (-36.6 ps on 88 scan endpoints) and TT (-1.4 ps), 10 scan pins
+over the slew limit (341 ps against 320), VSS's drop (2.523% against 2.5%,
+at a gain SRAM) and rtl (102 registers, which 0989f29 fixes in synthesis
+for top-r14). TOP13_VERDICT_LINE
 
 ## Status
 
@@ -29,7 +37,9 @@ tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
 top-r9 (`runs/top_r8.rst`, at 4b33bab), and top-r10 and top-r11
 (`runs/top_r10.rst`, at d4e5f03 and c21390b), and tile-r6, top-r12 and
 top-r12c (`runs/top_r12.rst`, at c25b3c7 for the tile and 439ca69 to
-d39f7d1 for the top).
+d39f7d1 for the top), and top-r12's final layout and sign-off, top-r13 and
+top-r14 (`runs/top_r13.rst`: top-r12's ECO of b1d4f95 and final of
+f142e09; top-r13 at 3a5f8ec with the ECO of 72f4b08; top-r14 at 0989f29).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -42,110 +52,84 @@ d39f7d1 for the top).
   `runs/signoff.csv`): setup +30.5 ps at SS, hold +11.3 ps at FF, 9,290 um2,
   0 DRC, IR 0.36%. Rebuilt from the committed files as tile-r5, it passes
   again with the same figures.
-- **Top.** Repeater stations on every tile bus (2,532 BUFx4f, placed before
-  global placement), the link registers fixed in two channels, the tree
-  builder's clusters set from six experiments, and a power grid whose via
-  stacks keep the DRC rules. After the tree and the Vt step (top-r5)
-  setup is +20.01 ps at SS and hold -15.17 ps at FF. At global route the
-  overflow is 0 once M6 keeps all its tracks (13a4672, 66 gcells before),
-  and after the flow's repair there setup is +0.06 ps and hold +10.03 ps.
-  top-r5's detailed route stalled at 93 violations on the landings of the
-  SRAM grid's via stacks over the gain column. 4b33bab runs the centre's
-  straps over the SRAMs, takes the stacks off them and cuts the rows beside
-  the SRAMs' pins (top-r8, `runs/top_r8.rst`): overflow 0, setup -3.45 ps
-  and hold +10.00 ps after the global-route repair, but the detailed route
-  still stalled (264 violations at pass 13), now on signal nets over and
-  beside the gain column, which about 990 nets with cells on both sides
-  must cross on M6. Taken further (top-r8b, 362 violations) the ECO stage
-  read -97.4 ps setup and -115.1 ps hold at FF on the extracted routes and
-  stopped on 720 routing violations. A column order with both
-  baseline-table banks facing one channel (top-r9, not committed) moved the
-  congestion map's M6 hot spot to the south edge (one bin at 1.24) and was
-  not routed. d4e5f03 hangs the SRAM columns from the centre's north edge,
-  so that the south band where all tiles' residual and visibility buses
-  come in is free of SRAMs (top-r10, `runs/top_r10.rst`): 348 to 464 nets
-  must cross a column (top-r8: 725 to 971), setup +0.16 ps and hold
-  +4.28 ps after the global-route repair, and the detailed route went from
-  21,979 to 2 violations in 61 minutes, both M4 spacing faults where two
-  stacked SRAMs touch (c21390b sets them 2.16 um apart). On the extracted
-  routes the axil_clk registers are clocked 200 to 230 ps after clk's
-  through the balance chain (RF-5): setup -146.5 ps at SS and hold
-  -143.8 ps at FF before the ECO's repair. The ECO's route of the changed
-  nets stood at 481 violations; run again routing every net (4e9bfef), it
-  left only the 2 seam faults, but on the new wires setup was -37.3 ps at
-  SS and hold -42.8 ps at FF, and top-r10's final layout was built on that
-  (`runs/images/top_r10_final.png`). Sign-off on it, read before its end:
-  equiv, gatesim, power and LVS pass; setup -37.3 ps (SS), hold -42.8 ps
-  (FF), IR 3.07% / 3.29% against 2.5%, the 2 seam faults and 5 rail shorts
-  at the hung SRAMs' lower edges (cut away in c21390b, not yet routed) are
-  open; DRC found nothing in the 228 of 1,140 windows it drew. Verdict:
-  SIGNOFF FAIL (`runs/top_r10.rst`). The repeater stations' supply pins were on no net before
-  d4e5f03 (RF-15). The top's last routed sign-off is top-r10's (SIGNOFF
-  FAIL).
-- **top-r12** (`runs/top_r12.rst`). The flow now prints the registers'
-  clock arrivals by branch after the tree, after global route and on each
-  extraction (`clock_arrivals.tcl`). The balance chains' stages are 55 to
-  66 ps on the placement estimate that grows them, 41 to 48 ps on the global
-  route's estimate and 64 to 66 ps extracted, so the strip, axil_clk and
-  link registers, each on a 13-stage chain, arrive 160 to 180 ps after the
-  centre's tree on the routed wires (RF-5). The link stages in the channel
-  between tiles 1 and 2 had been clocked from the centre's tree over a net
-  with 727 ps of slew on the global route's estimate (hold -232 ps there in
-  top-r11); they now get a chain of their own (6b92bb0), and ddbcfdc puts
-  every register of those channels on channel chains with leaves of 16
-  (RF-16). top-r12's detailed route ended with 0 violations after six
-  passes (61 minutes), the first clean route of the top; on its extraction
-  setup is -274.8 ps (SS) and hold -139.4 ps (FF), all on the chains'
-  crossings. The ECO's re-tap (`clock_retap.tcl`), which moves chain loads
-  to the taps that the extraction gives them, moved the axil_clk, link and
-  strip loads three taps earlier, but the repair after it stopped (GRT-0703,
-  RSZ-0074: the resizer builds trees from the routed database's global
-  routes). With a global route of the routed database first (3d682a3) the
-  re-tap and the repairs reach +0.79 ps setup and +6.01 ps hold in a
-  scratch session, and the ECO repaired 379 cells, but its route of the 746
-  changed nets stalled at 187 violations (shorts against kept wires, as
-  top-r10's at 481), so the ECO stage stopped; the Makefile routes every
-  signal net again by default now, not yet run on top-r12. top-r12c (ddbcfdc on top-r12's placement,
-  scratch folder) reached +0.15 ps setup and +10.03 ps hold after its
-  global-route repair.
+- **Top floorplan and route.** Repeater stations on every tile bus (2,532
+  BUFx4f, placed before global placement), the SRAM columns hung from the
+  centre's north edge (d4e5f03), stacked SRAMs 2.16 um apart (c21390b) and
+  a grid whose via stacks keep the DRC rules. Since top-r12 the detailed
+  route ends with no violations (61 to 81 minutes at 8 threads) and the
+  ECO's route of every signal net does too. The history of the floorplan
+  (top-r2 to top-r11) is in `runs/top_r2.rst` to `runs/top_r10.rst`.
+- **Top clock (RF-5, RF-16).** The centre's register tree has 745 to 770 ps
+  of insertion at SS. The control strip, axil_clk, the registers in the
+  channels between tiles 0 and 3 (ddbcfdc) and each tile's clock pin hang on
+  chains of BUFx12f stages that the tree stage grows to that arrival. On the
+  routed wires the chains' registers arrive 135 to 165 ps late (top-r13),
+  since a stage is slower extracted than estimated, so the ECO moves their
+  loads to the taps that the extraction gives (`clock_retap.tcl`) before it
+  repairs. In top-r12 the re-tap hung 41 link registers directly on a chain
+  stage, and their clock slew (415 ps) and the hold misses into them
+  (-110.7 ps at FF) are what its sign-off left in slack, clocks and
+  electrical. A tree balanced by its structure (a matched trunk from the
+  centre) is not built.
+- **Top IR drop (RF-17).** top-r12's sign-off read 3.147% on VDD and 3.230%
+  on VSS against 2.5%, in two bands of the centre where pdngen had left
+  the M8 straps beside an M6 pair without M5-to-M8 stacks. 3a5f8ec puts M8
+  midway between the M6 pairs, and the flow's own analysis of top-r13
+  nearly halves the worst drop on the same activity.
+- **rtl check (RF-18).** Synthesis joined equal registers of different
+  names, folded registers into memory read ports and used X table
+  entries, so sign-off's rtl check could not pair 1,663 registers of the
+  feeders. `flow/scripts/top_canonicalize.tcl` (0989f29) stops all three,
+  and the check passes on the top's synthesis with it (1.2% more cells).
+  top-r14 is built from it and is not yet routed.
+- **ECO** (`flow/scripts/eco.tcl`). One session a round, since top-r12's
+  second round crashed in the session of its first (417fe94). A later
+  round routes the nets beside its new cells again as well as the changed
+  ones, and a later round that fails is dropped (72f4b08).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) are written and ran on release-1's layout: the
   Liberty agrees with flat timing of the routed block (1,192 figures a
   corner, 0.0 ps apart), four blocks in a trial floorplan meet timing at SS
   and FF, and the acceptance fails on the layout itself (366 pins whose
-  metal stops short of the die edge). Integration notes in
+  metal stops short of the die edge). Since f142e09 the top's final stage
+  draws every port's pin shape as metal of its net (395 shapes); the
+  acceptance has not yet run on a layout with it. Integration notes in
   `doc/integration.rst` are provisional until a routed top at the new
   outline.
 
-Open work, each with its row in `signoff/pending`: the ECO on top-r12's
-clean route with every signal net routed again, its final stage and
-sign-off; the same from ddbcfdc's tree (top-r12c, routed only to global
-route); a clock tree balanced by structure (a matched trunk from a root in
-the centre) in place of the delay chains, whose stage delay differs by a
-third between the estimates and the extraction (RF-5); the IR drop of the
-top (3.07% / 3.29% in top-r10 against 2.5%); pin metal to the die edge;
-DRC coverage of the whole die (sign-off draws a fifth of the windows).
+Open work, each with its row in `signoff/pending`: top-r13's hold at FF on the scan
+paths, whose repair in the ECO's second round (679 cells) left 856 routing
+violations and was dropped, so the next round must spread or route those
+buffers; VSS's drop over the gain SRAM column, whose stacks
+``top_pdn_post.tcl`` removes; the scan nets over the slew limit; top-r14
+(the rtl fix) from its global route; a clock tree balanced by structure in
+place of the delay chains (RF-5); and issue 10's release. Sign-off's DRC
+draws 228 of the top's 1,140 windows (a fifth, as `signoff help decks`
+states, `--seed` draws others); the flow's own KLayout deck on the whole
+tile's GDS ran for over 55 minutes and 20 GB without ending, so no
+whole-die DRC of the top stands beside it yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
-| core clock, top | 943 ps | routed, sign-off: -252.8 ps setup (SS), -109.4 ps hold; at the new outline after the global-route repair: +0.06 ps setup, +10.03 ps hold at FF (flow) | release-1, fc7f67a; top-r5, 13a4672 |
+| core clock, top | 943 ps | sign-off: setup passes at SS; hold -36.6 ps at FF (88 scan endpoints), -1.4 ps at TT | top-r13, 3a5f8ec with the ECO of 72f4b08 |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424 | release-1 |
-| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 as planned, not routed | tile-r4; 7eeeb5f |
+| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r4; top-r13 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | not measured: the workload failed on release-1's final netlist | release-1 |
+| top IR drop | 2.5% | VDD 2.28%, VSS 2.523% (sign-off, workload at TT) | top-r13 |
 | SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.78% after the Vt step (516 of 66,559) | tile-r4, top-r10 (d4e5f03) |
-| global route overflow, top | none | 0 after the repairs' incremental routes (1 gcell in the first pass) | top-r10, d4e5f03 |
-| detailed route, top | no violations | 0 after six passes (61 min), before the ECO; the ECO's own route not yet clean | top-r12, c21390b's floorplan with 6b92bb0's tree |
+| global route overflow, top | none | 0 in the first pass | top-r13, top-r14 |
+| detailed route, top | no violations | 0 after eight passes (73 min) and 0 after the ECO's route of every net; sign-off routing passes | top-r13 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
+| top power on the workload | | 157.25 mW (TT, sign-off) | top-r12 final |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
