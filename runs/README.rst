@@ -84,7 +84,7 @@ the RTL and scripts the run was made from.
      - leman_vps
      - 3a5f8ec (M8 between the M6 pairs) on e6a7017, ECO of 72f4b08,
        worktree
-     - final, sign-off (TOP13_VERDICT)
+     - final, sign-off (FAIL: slack, electrical, ir, rtl open)
      - +18.96 after the tree; +0.01 after the global-route repair;
        +0.91 routed; +1.19 after the ECO (SS)
      - 0

@@ -230,3 +230,18 @@ with top-r13's scripts otherwise. After the tree +11.78 ps setup and
 after its repair. Its detailed route (8 threads) stood at 3,311 violations
 after its second pass when the session ended; the global-route database is
 kept for the next session.
+
+Sign-off of top-r13's final layout (``signoff run signoff/leman_vps.toml
+--out build/signoff_top -j 6`` in the worktree, 47 minutes): 23 checks pass,
+among them routing, drc (228 of 1,140 windows drawn, as by design), lvs,
+equiv, gatesim, bench, power (72.6 mW at TT, against 157.25 mW read on
+top-r12's final layout, a difference not yet explained), mutants and
+clocks. Open: slack (hold -36.6 ps at FF on 88 scan endpoints, -1.4 ps at
+TT), electrical (10 scan pins at up to 341 ps of slew against 320), ir (VDD
+2.28% passes, VSS 2.523% at ``u_gain_tab_1``'s pin) and rtl (102 of 9,668
+registers, the phasors' ``x_7`` and ``y_7`` behind the X table entries;
+why this final netlist pairs the other groups that top-r12's did not, from
+the same synthesis, is not known). Failed: clocks (its pending row had
+nothing left under it, removed), levels (the worktree had no tile sign-off
+folder; the tile's run is in the main checkout) and record (not recorded).
+Verdict ``SIGNOFF FAIL``.

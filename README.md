@@ -25,7 +25,10 @@ equivalence, the gate-level bench and power; VDD's drop is 2.28%. Open are
 hold at FF (-36.6 ps on 88 scan endpoints) and TT (-1.4 ps), 10 scan pins
 over the slew limit (341 ps against 320), VSS's drop (2.523% against 2.5%,
 at a gain SRAM) and rtl (102 registers, which 0989f29 fixes in synthesis
-for top-r14). TOP13_VERDICT_LINE
+for top-r14).
+Its verdict is SIGNOFF FAIL: clocks fails only because its pending row has
+nothing left under it (removed since), and levels because the run was made in
+a worktree without the tile's sign-off folder.
 
 ## Status
 
@@ -129,7 +132,7 @@ whole-die DRC of the top stands beside it yet.
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 157.25 mW (TT, sign-off) | top-r12 final |
+| top power on the workload | | 72.6 mW (TT, sign-off); top-r12's final layout read 157.25 mW, a difference not yet explained | top-r13 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
