@@ -615,10 +615,13 @@ signoff-step-top_vt:
 # (TOP_ECO_ROUTE_ALL, 64 minutes in top-r10): a route of the changed nets
 # alone stalled on shorts against kept wires, at 481 violations in top-r10
 # and at 187 (112 shorts) in top-r12, whose own route had been clean.
+# TOP_ECO_ROUTE_ALL is the number of rounds that route every signal net: 2,
+# since top-r13's round 2, routing its 679 hold cells' nets and their
+# neighbours alone, stood at 856 violations from its fourth pass on.
 ECO_THREADS ?= 4
 ECO_HOLD_MARGIN ?= 6
 TOP_ECO_THREADS ?= 8
-TOP_ECO_ROUTE_ALL ?= 1
+TOP_ECO_ROUTE_ALL ?= 2
 TOP_ECO_ALLOWED_VIOLATIONS ?= 10
 ECO_ROUNDS ?= 2
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,

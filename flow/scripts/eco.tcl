@@ -338,7 +338,8 @@ proc eco_round {round route_all drt_end} {
       close $file
     }
   }
-  # ECO_ROUTE_ALL=1 takes the wires off every signal net in the first round,
+  # ECO_ROUTE_ALL takes the wires off every signal net (in round 1 and, at
+  # the top, round 2 too),
   # so that the route starts from the guides as the flow's own route does. In
   # top-r10 the route of the changed nets alone stood at 481 violations from
   # its fourth pass to its last, 315 of them shorts between a kept net and a
@@ -358,7 +359,7 @@ proc eco_round {round route_all drt_end} {
       }
       dict set reroute [$net getName] $net
     }
-    puts "eco: round $round: ECO_ROUTE_ALL=1, every signal net is routed again; $kept clock nets keep their wires"
+    puts "eco: round $round: ECO_ROUTE_ALL=$::env(ECO_ROUTE_ALL), every signal net is routed again; $kept clock nets keep their wires"
   }
   # NEIGHBOURS
   # A route of the changed nets alone stalled on shorts between them and kept
@@ -492,8 +493,17 @@ if {$round > 1 && [eco_clean]} {
   puts "eco: round [expr {$round - 1}] left no violation of timing, slew or capacitance"
   set result $::eco_input
 } else {
-  set route_all [expr {$round == 1 && [env_var_equals ECO_ROUTE_ALL 1]}]
-  set drt_end [expr {$round == 1 ? $::env(DETAILED_ROUTE_END_ITERATION) : min($::env(DETAILED_ROUTE_END_ITERATION), $later_iterations)}]
+  # ECO_ROUTE_ALL=N routes every signal net again in rounds 1 to N (0 or
+  # unset: none). In top-r13 round 2 routed its 679 hold cells' 3,141 nets
+  # (1,988 of them neighbours) alone, and the route stood at 856 violations
+  # (520 shorts) from its fourth pass to its tenth, where round 1's route of
+  # every net had ended with none; the top routes every net in both rounds.
+  set route_all_rounds [expr {[info exists ::env(ECO_ROUTE_ALL)] ? $::env(ECO_ROUTE_ALL) : 0}]
+  if {![string is integer -strict $route_all_rounds]} {
+    error "eco: ECO_ROUTE_ALL must be a number of rounds, not '$route_all_rounds'"
+  }
+  set route_all [expr {$round <= $route_all_rounds}]
+  set drt_end [expr {$route_all ? $::env(DETAILED_ROUTE_END_ITERATION) : min($::env(DETAILED_ROUTE_END_ITERATION), $later_iterations)}]
   set violations [eco_round $round $route_all $drt_end]
   if {$violations < 0} {
     puts "eco: round $round changed nothing"
