@@ -251,7 +251,17 @@ proc eco_round {round route_all drt_end} {
   # At the top the delay chains' loads then move to the taps that the
   # extracted wires give them (clock_retap.tcl). The changed tap nets are
   # routed and the incremental state opened again before the repair.
-  if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  # Only rounds up to ECO_RETAP_ROUNDS (default 1) re-tap: in top-r14 round
+  # 1 moved channel 2's leaves two stages and its route gave back all but
+  # 18 ps of the 125, while round 2 moved them two more, took 171 ps off
+  # and left them 47 ps before the tree. A tap's delay rests on a wire that
+  # only the route decides, so later rounds repair against the chains as
+  # they stand.
+  set retap_rounds [expr {[info exists ::env(ECO_RETAP_ROUNDS)] ? $::env(ECO_RETAP_ROUNDS) : 1}]
+  if {![string is integer -strict $retap_rounds]} {
+    error "eco: ECO_RETAP_ROUNDS must be a number of rounds, not '$retap_rounds'"
+  }
+  if {[info exists ::env(CLOCK_BALANCE_TCL)] && $round <= $retap_rounds} {
     source [file join $::eco_scripts clock_retap.tcl]
     if {[llength [::clock_retap "eco r$round"]]} {
       log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
