@@ -246,6 +246,23 @@ proc eco_round {round route_all drt_end} {
   if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
     source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
     log_cmd global_route -allow_congestion {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+    log_cmd estimate_parasitics -global_routing
+  } else {
+    log_cmd estimate_parasitics -placement
+  }
+  # NEW NETS
+  # The repair estimates the wires of the nets it makes or changes, and the
+  # extraction stands for every other net. With the SPEF alone the resizer
+  # had no estimate (EST-0027) and counted new nets' wires as zero: top-r14's
+  # round 2 added 657 hold buffers, and the route gave five of them on one
+  # path about 270 ps, setup -47.5 ps at SS in sign-off. The estimate first
+  # and the SPEF read again over it: on top-r14's round 1 database the
+  # figures stayed those of the extraction (+7.71 ps setup at SS, -106.67 ps
+  # hold at FF), and the hold repair then resized 31 cells and added 17
+  # buffers for +2.83 ps setup and +6.05 ps hold (scratch session, not
+  # routed). The tile's branch (placement estimate) has not run.
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::eco_spef
   }
   log_cmd global_route -start_incremental
   # At the top the delay chains' loads then move to the taps that the
