@@ -329,8 +329,12 @@ run has not reached the stage that judges it says so.
        open. top-r13 routed and extracted: the chains' registers 135 to
        165 ps after the tree's mean of 766 ps at SS; the ECO's re-tap
        brought them within 2 to 35 ps of it, and sign-off's clocks check
-       passes on top-r13's final layout (``runs/top_r13.rst``). Still
-       chains, not a trunk.
+       passes on top-r13's final layout (``runs/top_r13.rst``). top-r14's
+       ECO: round 1 moved channel 2's leaves two stages and its route gave
+       back all but 18 of the 125 ps; round 2 moved them two more and they
+       came out 47 ps before the tree, since a tap's delay rests on a wire
+       that only the route decides. Since e588a8e only round 1 re-taps
+       (``runs/top_r14.rst``). Still chains, not a trunk.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).
@@ -360,7 +364,9 @@ run has not reached the stage that judges it says so.
    * - RF-11
      - No IR analysis at the top with workload activity.
      - Sign-off's IR with each tile's own current.
-     - Open until a routed top.
+     - Run on top-r12's and top-r14's final layouts with the tile's run in
+       place (worst 3.230% and 2.535%), and on top-r13's without it in its
+       worktree (2.523%); not yet passing (RF-17).
    * - RF-12
      - The feeder's issue-rate assertion had been removed.
      - ``make feeder-rate`` (``tb/vps_feeder_rate_check.sv``) with its bad
@@ -432,7 +438,11 @@ run has not reached the stage that judges it says so.
        analysis at five times the workload's power: worst drop 63.1 and
        42.2 mV against top-r12's 109.0 and 82.5 mV. top-r13's sign-off:
        VDD 2.28% passes, VSS 2.523% at a gain SRAM's pin, over the column
-       whose stacks ``top_pdn_post.tcl`` removes (open).
+       whose stacks ``top_pdn_post.tcl`` removes; top-r14's: VSS 2.535% at
+       the same pin. 06788a7 puts two M7 pairs over each SRAM, joined to
+       the M6 and M8 straps without M6 landings; the flow's own analysis
+       at the tree stage reads 3.77 mV at that pin against 16.69 mV
+       (top-r15, ``runs/top_r14.rst``). Open until top-r15's sign-off.
    * - RF-18
      - Sign-off's rtl check found 1,663 of 9,598 registers' next states
        different from the RTL on top-r12's final netlist, all but 4 in the
@@ -446,4 +456,5 @@ run has not reached the stage that judges it says so.
        registers before the memory pass, every RTL flop kept from merging;
        625 more cells (1.2%).
      - The rtl check passes on the top's synthesis with it (3 of 31,093
-       points on random cycles); top-r14 is built from it, not yet routed.
+       points on random cycles), and on top-r14's final layout (sign-off,
+       ``runs/top_r14.rst``).

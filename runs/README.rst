@@ -70,15 +70,30 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
-   * - `top-r14 <top_r13.rst>`_
+   * - `top-r15 <top_r14.rst>`_
      - leman_vps
-     - 0989f29 (top_canonicalize.tcl), worktree
+     - 06788a7 (M7 straps over the SRAMs) on 8f6b502, worktree
      - global route; detailed route running at the session's end
      - +11.78 after the tree; +0.04 after the global-route repair
      - 0
-     - -11.01 after the tree; +10.03 after the global-route repair
+     - -11.01 after the tree; +10.02 after the global-route repair
      - 0
-     - 3,311 after its second pass
+     - running
+     - 753.8 x 145.8 um
+   * - `top-r14 <top_r14.rst>`_
+     - leman_vps
+     - 0989f29 (top_canonicalize.tcl), ECO of 8f6b502 (two rounds, every
+       net routed in each), worktree
+     - final, sign-off (FAIL: slack, electrical, ir open)
+     - +11.78 after the tree; +0.04 after the global-route repair;
+       -34.14 routed; +7.71 after round 1; -47.5 after round 2 (sign-off,
+       SS)
+     - -104.6 after round 2 (ECO's extraction)
+     - -11.01 after the tree; +10.03 after the global-route repair;
+       -137.2 routed; -106.7 after round 1; -6.7 after round 2 (sign-off,
+       FF)
+     - 0
+     - 0 after eight passes (1 h 51 min); the ECO's routes 0 and 0
      - 753.8 x 145.8 um
    * - `top-r13 <top_r13.rst>`_
      - leman_vps

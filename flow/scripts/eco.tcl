@@ -255,7 +255,7 @@ proc eco_round {round route_all drt_end} {
   # extraction stands for every other net. With the SPEF alone the resizer
   # had no estimate (EST-0027) and counted new nets' wires as zero: top-r14's
   # round 2 added 657 hold buffers, and the route gave five of them on one
-  # path about 270 ps, setup -47.5 ps at SS in sign-off. The estimate first
+  # path about 265 ps, setup -47.5 ps at SS in sign-off. The estimate first
   # and the SPEF read again over it: on top-r14's round 1 database the
   # figures stayed those of the extraction (+7.71 ps setup at SS, -106.67 ps
   # hold at FF), and the hold repair then resized 31 cells and added 17

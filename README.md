@@ -40,9 +40,11 @@ tile-r4 (94f7aa3, signed off) and tile-r3, top-r2 and top-r3
 top-r9 (`runs/top_r8.rst`, at 4b33bab), and top-r10 and top-r11
 (`runs/top_r10.rst`, at d4e5f03 and c21390b), and tile-r6, top-r12 and
 top-r12c (`runs/top_r12.rst`, at c25b3c7 for the tile and 439ca69 to
-d39f7d1 for the top), and top-r12's final layout and sign-off, top-r13 and
-top-r14 (`runs/top_r13.rst`: top-r12's ECO of b1d4f95 and final of
-f142e09; top-r13 at 3a5f8ec with the ECO of 72f4b08; top-r14 at 0989f29).
+d39f7d1 for the top), and top-r12's final layout and sign-off and top-r13
+(`runs/top_r13.rst`: top-r12's ECO of b1d4f95 and final of f142e09;
+top-r13 at 3a5f8ec with the ECO of 72f4b08), and top-r14 and top-r15
+(`runs/top_r14.rst`: top-r14 at 0989f29 with the ECO of 8f6b502, final
+and sign-off; top-r15 at 06788a7 to global route).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -69,7 +71,9 @@ f142e09; top-r13 at 3a5f8ec with the ECO of 72f4b08; top-r14 at 0989f29).
   routed wires the chains' registers arrive 135 to 165 ps late (top-r13),
   since a stage is slower extracted than estimated, so the ECO moves their
   loads to the taps that the extraction gives (`clock_retap.tcl`) before it
-  repairs. In top-r12 the re-tap hung 41 link registers directly on a chain
+  repairs; only in its first round since e588a8e, because in top-r14 the
+  same leaves moved two stages per round came out 18 ps earlier after one
+  route and 171 ps after the next. In top-r12 the re-tap hung 41 link registers directly on a chain
   stage, and their clock slew (415 ps) and the hold misses into them
   (-110.7 ps at FF) are what its sign-off left in slack, clocks and
   electrical. A tree balanced by its structure (a matched trunk from the
@@ -78,17 +82,26 @@ f142e09; top-r13 at 3a5f8ec with the ECO of 72f4b08; top-r14 at 0989f29).
   on VSS against 2.5%, in two bands of the centre where pdngen had left
   the M8 straps beside an M6 pair without M5-to-M8 stacks. 3a5f8ec puts M8
   midway between the M6 pairs, and the flow's own analysis of top-r13
-  nearly halves the worst drop on the same activity.
+  nearly halves the worst drop on the same activity. top-r13's and
+  top-r14's sign-offs then read VDD within 2.5% and VSS at 2.523% and
+  2.535% at `u_gain_tab_1`'s pin, which lay up to 17 um from the nearest
+  stack. 06788a7 puts two M7 strap pairs over each SRAM, joined to the M6
+  and M8 straps with no M6 landing; the flow's own analysis at the tree
+  stage reads 3.77 mV there against 16.69 mV (top-r15, not yet routed).
 - **rtl check (RF-18).** Synthesis joined equal registers of different
   names, folded registers into memory read ports and used X table
   entries, so sign-off's rtl check could not pair 1,663 registers of the
   feeders. `flow/scripts/top_canonicalize.tcl` (0989f29) stops all three,
-  and the check passes on the top's synthesis with it (1.2% more cells).
-  top-r14 is built from it and is not yet routed.
+  and the check passes on the top's synthesis with it (1.2% more cells) and
+  on top-r14's final layout (sign-off).
 - **ECO** (`flow/scripts/eco.tcl`). One session a round, since top-r12's
   second round crashed in the session of its first (417fe94). A later
-  round routes the nets beside its new cells again as well as the changed
-  ones, and a later round that fails is dropped (72f4b08).
+  round that fails is dropped (72f4b08). At the top both rounds route every
+  signal net again (8f6b502; both of top-r14's ended with no violation),
+  and since 343ba96 the repair estimates its new nets' wires under the
+  extraction: without it top-r14's round 2 added 657 hold buffers and its
+  route left setup -47.5 ps at SS; with it, in a scratch session on the
+  same database, hold repair took 48 cells (not yet routed).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) are written and ran on release-1's layout: the
   Liberty agrees with flat timing of the routed block (1,192 figures a
@@ -100,15 +113,14 @@ f142e09; top-r13 at 3a5f8ec with the ECO of 72f4b08; top-r14 at 0989f29).
   `doc/integration.rst` are provisional until a routed top at the new
   outline.
 
-Open work, each with its row in `signoff/pending`: top-r13's hold at FF on the scan
-paths, whose repair in the ECO's second round (679 cells) left 856 routing
-violations and was dropped, so the next round must spread or route those
-buffers; VSS's drop over the gain SRAM column, whose stacks
-``top_pdn_post.tcl`` removes; the scan nets over the slew limit; top-r14
-(the rtl fix) from its global route; a clock tree balanced by structure in
-place of the delay chains (RF-5); and issue 10's release. Sign-off's DRC
-draws 228 of the top's 1,140 windows (a fifth, as `signoff help decks`
-states, `--seed` draws others); the flow's own KLayout deck on the whole
+Open work, each with its row in `signoff/pending`: top-r14's setup at SS
+(-47.5 ps through round 2's hold buffers) and hold at FF (-6.7 ps), and two
+hold buffers over the slew limit, for the ECO of 343ba96 and e588a8e on
+top-r15; VSS's drop at the SRAMs, for top-r15's sign-off; a clock tree
+balanced by structure in place of the delay chains (RF-5); and issue 10's
+release. top-r15's detailed route ran at the end of the session that built
+it. Sign-off's DRC draws a fifth of the top's windows (`signoff help
+decks`; `--seed` draws others); the flow's own KLayout deck on the whole
 tile's GDS ran for over 55 minutes and 20 GB without ending, so no
 whole-die DRC of the top stands beside it yet.
 
@@ -117,22 +129,22 @@ whole-die DRC of the top stands beside it yet.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
-| core clock, top | 943 ps | sign-off: setup passes at SS; hold -36.6 ps at FF (88 scan endpoints), -1.4 ps at TT | top-r13, 3a5f8ec with the ECO of 72f4b08 |
+| core clock, top | 943 ps | sign-off: setup -47.5 ps at SS (3 endpoints), hold -6.7 ps at FF (23 endpoints); top-r13: setup passes, hold -36.6 ps at FF | top-r14, 0989f29 with the ECO of 8f6b502 |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
-| top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424 | release-1 |
-| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r4; top-r13 |
+| top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
+| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r4; top-r14 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | VDD 2.28%, VSS 2.523% (sign-off, workload at TT) | top-r13 |
+| top IR drop | 2.5% | VSS 2.535%, VDD within 2.5% (sign-off, workload at TT) | top-r14 |
 | SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.78% after the Vt step (516 of 66,559) | tile-r4, top-r10 (d4e5f03) |
-| global route overflow, top | none | 0 in the first pass | top-r13, top-r14 |
-| detailed route, top | no violations | 0 after eight passes (73 min) and 0 after the ECO's route of every net; sign-off routing passes | top-r13 |
+| global route overflow, top | none | 0 in the first pass | top-r13, top-r14, top-r15 |
+| detailed route, top | no violations | 0 after eight passes and 0 after each of the ECO's two routes of every net; sign-off routing and drc pass | top-r14 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 72.6 mW (TT, sign-off); top-r12's final layout read 157.25 mW, a difference not yet explained | top-r13 |
+| top power on the workload | | 157.46 mW (TT, sign-off), 119.13 mW of it the tiles and SRAMs; top-r13's 72.6 mW left out the tiles' share, as its worktree had no tile sign-off run | top-r14 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
