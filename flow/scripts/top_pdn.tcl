@@ -100,13 +100,21 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_ro
 # SRAMS
 # The centre's M5 and M6 straps run on over the SRAMs, and each SRAM's M4
 # supply pins take vias from the M5 straps above them. Over an SRAM, M6 is the
-# only layer on which nets cross the column east-west. The M5-to-M8 stacks
-# that the core grid puts there are taken out after the grid is built
-# (top_pdn_post.tcl): in top-r5 their M6 landings (54 x 600 nm at every SRAM
+# only layer on which nets cross the column east-west, so no M5-to-M8 stack
+# of the core grid may stand there: with the SRAM grid below pdngen puts none,
+# and top_pdn_post.tcl takes out any that it did (240 before the M7 straps).
+# In top-r5 their M6 landings (54 x 600 nm at every SRAM
 # M5 strap under every M8 strap) broke a band of M6 every 5 um, the global
 # route did not count them, and the detailed route stalled at 93 faults
-# against them over the gain column. The SRAMs draw their supply over the M6
-# straps from the stacks beside each column, at most 11 um away, and along the
-# M5 straps from the stacks north of it.
+# against them over the gain column. Two M7 pairs over each SRAM join the M8
+# straps to the M6 straps where they cross them, by vias between straps that
+# need no M6 landing. Without them the SRAMs drew their supply over the M6
+# straps from the stacks beside each column, up to 17 um away across the
+# joined u_bl_tab_1 and u_gain_tab columns, and top-r13's sign-off put the
+# worst VSS drop (2.523% against 2.5%) at u_gain_tab_1's pin (399.8, 121.1)
+# um, in the middle of that pair of columns.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.576 -pitch 8.36 -offset 3.6
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8} -cut_pitch 0.078
