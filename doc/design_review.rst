@@ -439,7 +439,7 @@ run has not reached the stage that judges it says so.
        42.2 mV against top-r12's 109.0 and 82.5 mV. top-r13's sign-off:
        VDD 2.28% passes, VSS 2.523% at a gain SRAM's pin, over the column
        whose stacks ``top_pdn_post.tcl`` removes; top-r14's: VSS 2.535% at
-       the same pin. 06788a7 puts two M7 pairs over each SRAM, joined to
+       the same pin. 1348aa2 puts two M7 pairs over each SRAM, joined to
        the M6 and M8 straps without M6 landings; the flow's own analysis
        at the tree stage reads 3.77 mV at that pin against 16.69 mV
        (top-r15, ``runs/top_r14.rst``). Open until top-r15's sign-off.

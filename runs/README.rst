@@ -72,7 +72,7 @@ the RTL and scripts the run was made from.
      - 65.7 x 141.5 um
    * - `top-r15 <top_r14.rst>`_
      - leman_vps
-     - 06788a7 (M7 straps over the SRAMs) on 8f6b502, worktree
+     - 1348aa2 (M7 straps over the SRAMs) on 8f6b502, worktree
      - global route; detailed route running at the session's end
      - +11.78 after the tree; +0.04 after the global-route repair
      - 0

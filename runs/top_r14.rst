@@ -5,9 +5,11 @@ top-r14's ECO and sign-off, the power figure, and top-r15's SRAM straps
 (``top_canonicalize.tcl``) with top-r13's scripts otherwise, in a worktree
 of its own; its ECO ran the eco.tcl of 8f6b502.
 
+top-r15 is the SRAM straps of 1348aa2 on 8f6b502 (the same change, made
+on a branch of its own), in another worktree.
+
 .. image:: images/top_r14_final.png
-   :alt: top-r14's final layout top-r15 is 06788a7 (SRAM
-straps) on 8f6b502, in another worktree.
+   :alt: top-r14's final layout
 
 top-r14: route and ECO
 ----------------------
@@ -165,7 +167,7 @@ top-r13's sign-off put the worst VSS drop (2.523%) at ``u_gain_tab_1``'s pin
 (``top_pdn_post.tcl`` removes them, for M6 routing), and ``u_bl_tab_1`` and
 ``u_gain_tab_*`` stand 0.56 um apart, so the pins in the middle of that
 pair of columns drew their supply along the M6 straps over up to 17 um.
-06788a7 gives the SRAM grid two M7 pairs over each SRAM (0.544 um, 8.36 um
+1348aa2 gives the SRAM grid two M7 pairs over each SRAM (0.544 um, 8.36 um
 pitch) with vias to the M6 straps below and the M8 straps above, which need
 no M6 landing. pdngen then puts no core stack over the SRAMs at all (the
 post script removed 0, against 240 in top-r14), and keeps 300 M6-M7 and 160

@@ -44,7 +44,7 @@ d39f7d1 for the top), and top-r12's final layout and sign-off and top-r13
 (`runs/top_r13.rst`: top-r12's ECO of b1d4f95 and final of f142e09;
 top-r13 at 3a5f8ec with the ECO of 72f4b08), and top-r14 and top-r15
 (`runs/top_r14.rst`: top-r14 at 0989f29 with the ECO of 8f6b502, final
-and sign-off; top-r15 at 06788a7 to global route).
+and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -85,7 +85,7 @@ and sign-off; top-r15 at 06788a7 to global route).
   nearly halves the worst drop on the same activity. top-r13's and
   top-r14's sign-offs then read VDD within 2.5% and VSS at 2.523% and
   2.535% at `u_gain_tab_1`'s pin, which lay up to 17 um from the nearest
-  stack. 06788a7 puts two M7 strap pairs over each SRAM, joined to the M6
+  stack. 1348aa2 puts two M7 strap pairs over each SRAM, joined to the M6
   and M8 straps with no M6 landing; the flow's own analysis at the tree
   stage reads 3.77 mV there against 16.69 mV (top-r15, not yet routed).
 - **rtl check (RF-18).** Synthesis joined equal registers of different
