@@ -1,23 +1,25 @@
 Integration notes
 =================
 
-Leman-VPS is delivered as a hard macro of 761.6 x 151.7 um, one for each
+Leman-VPS is delivered as a hard macro of 753.84 x 145.8 um, one for each
 polarization product, so the processor places four. The corner-turn buffer
 sits to the north, the gain solver to the south, and clocks, resets,
 AXI4-Lite and scan enter on the west edge. These notes give what the chip
 must provide around it. Ports and registers are in the interface
 specification, and resets and clocking in the specification.
 
-Figures below come from release-1 (fc7f67a) and are provisional. The views
-were written from release-1's routed databases by ``make handoff-views``,
-which the block does not yet sign off (see the README). Figures that cross an
+Figures below come from top-r14 (0989f29, the ECO of 8f6b502, its final
+stage again with the pin metal of ef53a7f) where they name it, and from
+release-1 (fc7f67a) where they name that; all are provisional. The views
+were written from top-r14's routed databases by ``make handoff-views``, and
+the block does not yet sign off (see the README). Figures that cross an
 SRAM rest on its typical-only model and are estimates.
 
 Hand-off views
 --------------
 
-``make handoff-views`` writes them into ``build/handoff`` in four and a half
-minutes.
+``make handoff-views`` writes them into ``build/handoff`` in five and a half
+minutes (top-r14, 335 s).
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +77,7 @@ Pins
 
 Every signal pin is on M4 at the west edge or on M5 at the north and south
 edges, 0.288 um deep. The table was written by
-``scripts/abstract_accept_layout.py`` from release-1's ``leman_vps.lef``.
+``scripts/abstract_accept_layout.py`` from top-r14's ``leman_vps.lef``.
 Positions are y on the west edge and x on the others, from the block's lower
 left corner.
 
@@ -83,45 +85,45 @@ left corner.
 edge          layer  port                dir     pins  from (um)  to (um)
 ============  =====  ==================  ======  ====  =========  =======
 west          M4     ``scan_en``         input   1     2.7        2.7
-west          M4     ``scan_in``         input   8     3.9        12.0
-west          M4     ``scan_out``        output  8     13.1       21.2
-west          M4     ``irq``             output  1     22.3       22.3
-west          M4     ``rst_n``           input   1     23.5       23.5
-west          M4     ``s_axil_aresetn``  input   1     24.6       24.6
-west          M4     ``s_axil_araddr``   input   12    25.8       38.5
-west          M4     ``s_axil_arvalid``  input   1     39.6       39.6
-west          M4     ``s_axil_arready``  output  1     40.8       40.8
-west          M4     ``s_axil_rdata``    output  32    41.9       77.6
-west          M4     ``s_axil_rresp``    output  2     78.7       79.9
-west          M4     ``s_axil_rvalid``   output  1     81.0       81.0
-west          M4     ``s_axil_rready``   input   1     82.2       82.2
-west          M4     ``clk``             input   1     83.3       83.3
-west          M4     ``s_axil_aclk``     input   1     84.5       84.5
-west          M4     ``s_axil_awaddr``   input   12    85.6       98.3
-west          M4     ``s_axil_awvalid``  input   1     99.5       99.5
-west          M4     ``s_axil_awready``  output  1     100.6      100.6
-west          M4     ``s_axil_wdata``    input   32    101.8      137.5
-west          M4     ``s_axil_wstrb``    input   4     138.6      142.1
-west          M4     ``s_axil_wvalid``   input   1     143.2      143.2
-west          M4     ``s_axil_wready``   output  1     144.4      144.4
-west          M4     ``s_axil_bresp``    output  2     145.5      146.7
-west          M4     ``s_axil_bvalid``   output  1     147.9      147.9
-west          M4     ``s_axil_bready``   input   1     149.0      149.0
-north         M5     ``s_vis_tdata``     input   64    285.2      477.6
-north         M5     ``s_vis_tvalid``    input   1     480.7      480.7
-north         M5     ``s_vis_tlast``     input   1     483.8      483.8
-north         M5     ``s_vis_tready``    output  1     486.8      486.8
-south         M5     ``m_res_tdata``     output  64    284.4      380.7
-south         M5     ``m_res_tvalid``    output  1     382.2      382.2
-south         M5     ``m_res_tlast``     output  1     383.7      383.7
-south         M5     ``m_res_tready``    input   1     385.2      385.2
-south         M5     ``s_tab_tdata``     input   128   386.4      484.1
-south         M5     ``s_tab_tdest``     input   2     484.9      485.6
-south         M5     ``s_tab_tvalid``    input   1     486.4      486.4
-south         M5     ``s_tab_tlast``     input   1     487.2      487.2
-south         M5     ``s_tab_tready``    output  1     487.9      487.9
+west          M4     ``scan_in``         input   8     3.8        11.5
+west          M4     ``scan_out``        output  8     12.7       20.4
+west          M4     ``irq``             output  1     21.5       21.5
+west          M4     ``rst_n``           input   1     22.6       22.6
+west          M4     ``s_axil_aresetn``  input   1     23.7       23.7
+west          M4     ``s_axil_araddr``   input   12    24.8       37.0
+west          M4     ``s_axil_arvalid``  input   1     38.1       38.1
+west          M4     ``s_axil_arready``  output  1     39.2       39.2
+west          M4     ``s_axil_rdata``    output  32    40.3       74.6
+west          M4     ``s_axil_rresp``    output  2     75.7       76.8
+west          M4     ``s_axil_rvalid``   output  1     77.9       77.9
+west          M4     ``s_axil_rready``   input   1     79.0       79.0
+west          M4     ``clk``             input   1     80.1       80.1
+west          M4     ``s_axil_aclk``     input   1     81.2       81.2
+west          M4     ``s_axil_awaddr``   input   12    82.3       94.5
+west          M4     ``s_axil_awvalid``  input   1     95.6       95.6
+west          M4     ``s_axil_awready``  output  1     96.7       96.7
+west          M4     ``s_axil_wdata``    input   32    97.8       132.0
+west          M4     ``s_axil_wstrb``    input   4     133.1      136.5
+west          M4     ``s_axil_wvalid``   input   1     137.6      137.6
+west          M4     ``s_axil_wready``   output  1     138.7      138.7
+west          M4     ``s_axil_bresp``    output  2     139.8      140.9
+west          M4     ``s_axil_bvalid``   output  1     142.0      142.0
+west          M4     ``s_axil_bready``   input   1     143.1      143.1
+north         M5     ``s_vis_tdata``     input   64    291.7      465.6
+north         M5     ``s_vis_tvalid``    input   1     468.3      468.3
+north         M5     ``s_vis_tlast``     input   1     471.1      471.1
+north         M5     ``s_vis_tready``    output  1     473.8      473.8
+south         M5     ``m_res_tdata``     output  64    291.0      377.9
+south         M5     ``m_res_tvalid``    output  1     379.3      379.3
+south         M5     ``m_res_tlast``     output  1     380.7      380.7
+south         M5     ``m_res_tready``    input   1     382.0      382.0
+south         M5     ``s_tab_tdata``     input   128   383.1      471.4
+south         M5     ``s_tab_tdest``     input   2     472.1      472.8
+south         M5     ``s_tab_tvalid``    input   1     473.5      473.5
+south         M5     ``s_tab_tlast``     input   1     474.2      474.2
+south         M5     ``s_tab_tready``    output  1     474.9      474.9
 top (supply)  M9     ``VSS``             inout   38    6.2        746.2
-top (supply)  M9     ``VDD``             inout   38    16.2       756.2
+top (supply)  M9     ``VDD``             inout   37    16.2       736.2
 ============  =====  ==================  ======  ====  =========  =======
 
 The stream pins sit over the centre, where the feeders, staging SRAMs and
@@ -145,10 +147,10 @@ Routing and keep-outs
   M6.
   Chip wires keep the layer's spacing from the outline, which the obstruction
   at the edge already enforces.
-- In release-1 each pin is drawn metal only at its inner end: the first 0.24
-  to 0.27 um from the edge carry the pin shape (datatype 251) and no metal.
-  Until the flow draws the pins to the edge, a chip wire must overlap the
-  whole depth of the pin, 0.288 um.
+- Each pin is drawn metal over its whole shape, up to the edge: the top's
+  final stage adds the shape as a path of the port's routed wire
+  (``flow/scripts/pin_metal.tcl``, ef53a7f). In release-1 and up to
+  top-r14's first final stage only the inner end was metal.
 - Leave at least 20 um beside the west edge for the clock leaves and the 128
   west pins, as in the trial floorplan below.
 
@@ -253,27 +255,32 @@ Power
   straps, bumps and package included, comes on top and is for the chip to
   budget. We have not analysed it.
 - In release-1 the tile's drop was 0.29% on ``VDD`` and 0.36% on ``VSS``.
-  The top's drop was not measured (no activity, below).
+  In top-r14 (sign-off, workload at TT) the top's drop was within 2.5% on
+  ``VDD`` and 2.535% on ``VSS``, over its 2.5% share (README).
 
-Power on the sustained workload at TT (256 baselines, 32 sources), release-1
-(fc7f67a), from the sign-off records:
+Power on the sustained workload at TT (256 baselines, 32 sources), from
+sign-off's run on top-r14's first final layout (0989f29, ECO of 8f6b502);
+SRAM figures rest on the typical-only model and are estimates:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - part
      - power (mW)
      - note
-   * - tile
-     - 10.6
-     - each of eight, 84.7 in all
-   * - top's own logic
-     - not measured
-     - the workload failed on release-1's final netlist (SRAM clocks joined
-       to gated leaves), so there is no activity
+   * - whole block
+     - 157.46
+     - sign-off's clock power in it: 17.49
+   * - tiles and SRAMs
+     - 119.13
+     - each tile copy counted with its own sign-off run (tile-r4: 10.52 mW
+       alone)
    * - SRAMs
-     - 14
-     - seven at the 2 mW a macro that the requirements estimate
+     - 20.99
+     - seven, from the instance table
+   * - top's own cells
+     - 38.33
+     - the rest
 
 Scan
 ----
@@ -282,7 +289,7 @@ Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
 enable. Shift runs both clocks at 5 ns (200 MHz) with ``scan_en`` high, and
 the port budgets are 2,000 ps. In func, ``scan_en`` must be held low. The
 chains, from ``leman_vps_scan.txt`` (written by
-``scripts/scan_description.py`` from release-1's netlists, with the tracing of
+``scripts/scan_description.py`` from top-r14's netlists, with the tracing of
 ``scripts/scan_flush.py``):
 
 .. list-table::
@@ -293,21 +300,21 @@ chains, from ``leman_vps_scan.txt`` (written by
      - length
      - top's own flops
      - inverted
-   * - 0, 1
-     - ``u_tile_0`` to ``u_tile_3`` (0, 1)
-     - 7,070
-     - 1,142
+   * - 0 to 3
+     - ``u_tile_0`` to ``u_tile_3`` (0 to 3)
+     - 7,123
+     - 1,195
+     - yes
+   * - 4 to 6
+     - ``u_tile_4`` to ``u_tile_7`` (0 to 2)
+     - 7,123
+     - 1,195
+     - yes
+   * - 7
+     - ``u_tile_4`` to ``u_tile_7`` (3)
+     - 7,122
+     - 1,194
      - no
-   * - 2, 3
-     - ``u_tile_0`` to ``u_tile_3`` (2, 3)
-     - 7,069
-     - 1,141
-     - yes
-   * - 4 to 7
-     - ``u_tile_4`` to ``u_tile_7`` (0 to 3)
-     - 7,069
-     - 1,141
-     - yes
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Each tile chain has
 1,482 flops and does not invert; the top's share ends near the west pins. An
@@ -362,9 +369,12 @@ A bad input of each kind is in ``tests/cases``: a setup arc of
 ``s_vis_tdata[5]`` set to 500 ps in the SS view, and the LEF pin
 ``s_tab_tdata[7]`` moved along the south edge to x = 1.0 um. ``make
 abstract-accept-cases`` applies each to a copy of the hand-off and expects the
-acceptance to fail on it. It takes 23 s once the flat figures are kept.
+acceptance to fail on it. It takes 23 s once the flat figures are kept;
+both failed as they should on top-r14's hand-off.
 
-Results on release-1's databases, with the views written by this hand-off:
+Results on top-r14's databases after the final stage with the pin metal
+of ef53a7f (``make handoff-views``, then ``make abstract-accept``, 16 s with
+the flat figures written):
 
 .. list-table::
    :header-rows: 1
@@ -372,25 +382,25 @@ Results on release-1's databases, with the views written by this hand-off:
    * - part
      - result
    * - LEF against GDS
-     - FAIL. 366 pins are drawn metal only at their inner end (82 to 94% of
-       the pin bare), and the 29 unread inputs have no drawn metal at all.
-       On M5 two wires of other nets lie in the windows of ``s_tab_tdata[0]``
-       and ``s_tab_tdata[96]``, on the next track within the pin's depth.
+     - pass: 397 pins (395 signal), 470 pin shapes, 0 faults. Before the
+       pin metal was drawn as wire (the first final stage, pin metal as
+       special wires that the DEF left out), 366 pins were drawn only in
+       part and the 29 unread inputs had no metal at all, as in release-1.
    * - Liberty against flat, SS and FF
      - pass, 1,192 figures at each corner, largest difference 0.0 ps
    * - trial pins
      - pass: 395 signal pins on their edges, clear of the obstructions, and
        the router reaches all of them
    * - trial clocks
-     - pass: ``clk`` and ``s_axil_aclk`` 1.5 ps apart at SS, 2.8 ps at FF
+     - pass: ``clk`` and ``s_axil_aclk`` 7.8 ps apart at SS, 0.9 ps at FF
    * - trial timing, func
      - pass, windows below
    * - trial timing, shift
-     - pass; at FF the west window narrows to 420 to 510 ps (``scan_out``
-       hold)
+     - pass; the west window opens at 477 ps at SS (``scan_in[0]`` hold)
+       and closes at 582 ps at FF (``scan_out[7]`` hold)
 
 Windows of the neighbours' clock edge after the block's clock pin in func
-(ps), alike for the four blocks:
+(ps), alike for the four blocks (top-r14):
 
 .. list-table::
    :header-rows: 1
@@ -402,31 +412,29 @@ Windows of the neighbours' clock edge after the block's clock pin in func
      - bound by (low, high)
    * - north, corner-turn buffer
      - ``clk``
-     - 571 to 884
-     - 389 to 555
+     - 565 to 922
+     - 417 to 623
      - SS: ``s_vis_tdata`` hold, ``s_vis_tdata`` setup; FF: ``s_vis_tdata``
        hold, ``s_vis_tready`` hold
    * - south, gain solver
      - ``clk``
-     - 676 to 767
-     - 484 to 523
-     - SS: ``m_res_tdata`` setup, ``m_res_tready`` setup; FF: ``s_tab_tdata``
+     - 562 to 802
+     - 415 to 508
+     - SS: ``m_res_tready`` hold, ``m_res_tdata`` hold; FF: ``s_tab_tdata``
        hold, ``m_res_tdata`` hold
    * - west, control
      - ``clk``
-     - 740 to 834
-     - 420 to 704
-     - SS: ``irq`` setup, ``rst_n`` setup; FF: ``rst_n`` hold, ``rst_n``
-       setup
+     - 447 to 855
+     - 404 to 583
+     - ``rst_n`` hold, ``irq`` hold
    * - west, AXI4-Lite master
      - ``axil_clk``
-     - 609 to 888
-     - 375 to 492
-     - ``s_axil_bready`` hold, ``s_axil_rdata`` hold
+     - 508 to 820
+     - 423 to 551
+     - ``s_axil_wdata`` hold, ``s_axil_rdata`` hold
 
-The windows at FF are about 0.7 times those at SS, as the block's own
-insertion is, so one chip tree balanced to the block's registers can land in
-both. The gain solver's window is the narrowest, 40 ps at FF.
+The gain solver's window is the narrowest, 94 ps at FF (40 ps in
+release-1), against 240 ps at SS.
 
 Release-1's own hand-off views, written from the top's database with the
 tiles' Liberty, fail the same acceptance: ``max_clock_tree_path`` of ``clk``

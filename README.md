@@ -103,15 +103,17 @@ and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route).
   route left setup -47.5 ps at SS; with it, in a scratch session on the
   same database, hold repair took 48 cells (not yet routed).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
-  (`make abstract-accept`) are written and ran on release-1's layout: the
-  Liberty agrees with flat timing of the routed block (1,192 figures a
-  corner, 0.0 ps apart), four blocks in a trial floorplan meet timing at SS
-  and FF, and the acceptance fails on the layout itself (366 pins whose
-  metal stops short of the die edge). Since f142e09 the top's final stage
-  draws every port's pin shape as metal of its net (395 shapes); the
-  acceptance has not yet run on a layout with it. Integration notes in
-  `doc/integration.rst` are provisional until a routed top at the new
-  outline.
+  (`make abstract-accept`) pass on top-r14's layout, with its final stage
+  run again with the pin metal of ef53a7f: the LEF against the GDS (397
+  pins, 0 faults), the Liberty against flat timing (1,192 figures a corner,
+  0.0 ps apart), and four blocks in a trial floorplan at SS and FF in both
+  modes; the two bad inputs fail as they should. The first final stage drew
+  the pin metal as special wires of the signal nets (f142e09), which the
+  DEF writer left out, and the acceptance then still found 366 pins drawn
+  in part, as on release-1. Integration notes in `doc/integration.rst` give
+  top-r14's pins, windows and acceptance; the rest of their figures are
+  release-1's and say so. top-r14 is not signed off, so the hand-off is not
+  a release.
 
 Open work, each with its row in `signoff/pending`: top-r14's setup at SS
 (-47.5 ps through round 2's hold buffers) and hold at FF (-6.7 ps), and two
