@@ -147,6 +147,29 @@ extraction's (+7.71 ps setup at SS, -72.69 / -106.67 ps hold at SS / FF;
 with 31 resized cells and 17 buffers. eco.tcl does this since 343ba96; not
 yet routed.
 
+Pin metal, hand-off views and abstract acceptance
+-------------------------------------------------
+
+``make handoff-views`` and ``make abstract-accept`` on top-r14's final
+layout: the Liberty agreed with flat timing (1,192 figures a corner, 0.0 ps
+apart) and the trial floorplan passed at SS and FF in both modes, but the
+LEF against the GDS failed as on release-1: 366 pins drawn metal only in
+part and 29 with none. The final stage had drawn the pin shapes as special
+wires of the signal nets (f142e09); the DEF that the GDS is streamed from
+lists only VDD and VSS under SPECIALNETS, so they never reached the GDS.
+ef53a7f draws each shape as a path of the port's routed wire (a new wire
+for the 29 unread inputs). The final stage ran again on the same routed
+database (``make top-final FROM=finish``, 395 shapes), then the views (335
+s) and the acceptance: PASS, 397 pins, 0 faults; both bad inputs of
+``make abstract-accept-cases`` fail as they should. The windows and pins
+are in ``doc/integration.rst``.
+
+Sign-off ran again on that layout (``--out build/signoff_top_pm -j 6``, 53
+minutes): the same verdict and figures, 24 checks passing, among them
+routing, drc and lvs with the new pin metal; slack, electrical and ir open as
+above, rtl and clocks failing only on their stale pending rows in the
+worktree, record not written.
+
 The power figure
 ----------------
 
@@ -203,5 +226,8 @@ supply pins:
 The whole die's worst point in this analysis is the same in both, east of
 ``u_src_list`` below the SRAMs at (440.2, 45.6) um. top-r15's placement and
 tree repeat top-r14's; global route 0 overflow, +0.04 ps setup and
-+10.02 ps hold after its repair. Its detailed route runs at the end of this
-record's session.
++10.02 ps hold after its repair. Its detailed route (8 threads) went
+23,816, 3,398, 2,592 and 188 violations and was killed by the kernel for
+memory in its fifth pass, at 23 GB, while sign-off's second run on top-r14
+(``-j 6``), the hand-off views and a local CI run shared the machine; the
+global-route database is kept, and the route starts again from it.
