@@ -73,12 +73,12 @@ the RTL and scripts the run was made from.
    * - `top-r15 <top_r14.rst>`_
      - leman_vps
      - 1348aa2 (M7 straps over the SRAMs) on 8f6b502, worktree
-     - global route; detailed route running at the session's end
+     - global route; detailed route killed for memory in its fifth pass
      - +11.78 after the tree; +0.04 after the global-route repair
      - 0
      - -11.01 after the tree; +10.02 after the global-route repair
      - 0
-     - running
+     - 188 after four passes, 126 when killed
      - 753.8 x 145.8 um
    * - `top-r14 <top_r14.rst>`_
      - leman_vps

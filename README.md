@@ -120,8 +120,9 @@ Open work, each with its row in `signoff/pending`: top-r14's setup at SS
 hold buffers over the slew limit, for the ECO of 343ba96 and e588a8e on
 top-r15; VSS's drop at the SRAMs, for top-r15's sign-off; a clock tree
 balanced by structure in place of the delay chains (RF-5); and issue 10's
-release. top-r15's detailed route ran at the end of the session that built
-it. Sign-off's DRC draws a fifth of the top's windows (`signoff help
+release. top-r15's detailed route was killed for memory in its fifth pass
+(126 violations left) when other runs shared the machine; its global-route
+database is kept. Sign-off's DRC draws a fifth of the top's windows (`signoff help
 decks`; `--seed` draws others); the flow's own KLayout deck on the whole
 tile's GDS ran for over 55 minutes and 20 GB without ending, so no
 whole-die DRC of the top stands beside it yet.
