@@ -246,9 +246,30 @@ proc eco_round {round route_all drt_end} {
   if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
     source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
     log_cmd global_route -allow_congestion {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
-    log_cmd estimate_parasitics -global_routing
-  } else {
-    log_cmd estimate_parasitics -placement
+  }
+  # RE-TAP
+  # At the top the delay chains' loads then move to the taps that the
+  # extracted wires give them (clock_retap.tcl), and the changed tap nets
+  # get global routes.
+  # Only rounds up to ECO_RETAP_ROUNDS (default 1) re-tap: in top-r14 round
+  # 1 moved channel 2's leaves two stages and its route gave back all but
+  # 18 ps of the 125, while round 2 moved them two more, took 171 ps off
+  # and left them 47 ps before the tree. A tap's delay rests on a wire that
+  # only the route decides, so later rounds repair against the chains as
+  # they stand.
+  # The re-tap runs before any estimate: made after one, its edits (the
+  # chain stages that it takes out with their nets) left nets marked stale
+  # that a new estimate did not clear, and repair_design stopped on EST-0104
+  # (inconsistent parasitics state) in top-r15's round 1, twice.
+  set retap_rounds [expr {[info exists ::env(ECO_RETAP_ROUNDS)] ? $::env(ECO_RETAP_ROUNDS) : 1}]
+  if {![string is integer -strict $retap_rounds]} {
+    error "eco: ECO_RETAP_ROUNDS must be a number of rounds, not '$retap_rounds'"
+  }
+  if {[info exists ::env(CLOCK_BALANCE_TCL)] && $round <= $retap_rounds} {
+    log_cmd global_route -start_incremental
+    source [file join $::eco_scripts clock_retap.tcl]
+    ::clock_retap "eco r$round"
+    log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
   }
   # NEW NETS
   # The repair estimates the wires of the nets it makes or changes, and the
@@ -260,31 +281,17 @@ proc eco_round {round route_all drt_end} {
   # figures stayed those of the extraction (+7.71 ps setup at SS, -106.67 ps
   # hold at FF), and the hold repair then resized 31 cells and added 17
   # buffers for +2.83 ps setup and +6.05 ps hold (scratch session, not
-  # routed). The tile's branch (placement estimate) has not run.
+  # routed). The re-tap's changed tap nets keep the extraction's figures for
+  # the pins that they kept, as before 343ba96. The tile's branch
+  # (placement estimate) ran in tile-r7, where the repair found nothing to do.
+  # The estimate is the placement's (Steiner trees) at both levels: with the
+  # global route's, top-r15's round 1 stopped in repair_design on RSZ-0074
+  # (a net's global route reached 1 of its 3 pins).
+  log_cmd estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     log_cmd read_spef -corner $corner $::eco_spef
   }
   log_cmd global_route -start_incremental
-  # At the top the delay chains' loads then move to the taps that the
-  # extracted wires give them (clock_retap.tcl). The changed tap nets are
-  # routed and the incremental state opened again before the repair.
-  # Only rounds up to ECO_RETAP_ROUNDS (default 1) re-tap: in top-r14 round
-  # 1 moved channel 2's leaves two stages and its route gave back all but
-  # 18 ps of the 125, while round 2 moved them two more, took 171 ps off
-  # and left them 47 ps before the tree. A tap's delay rests on a wire that
-  # only the route decides, so later rounds repair against the chains as
-  # they stand.
-  set retap_rounds [expr {[info exists ::env(ECO_RETAP_ROUNDS)] ? $::env(ECO_RETAP_ROUNDS) : 1}]
-  if {![string is integer -strict $retap_rounds]} {
-    error "eco: ECO_RETAP_ROUNDS must be a number of rounds, not '$retap_rounds'"
-  }
-  if {[info exists ::env(CLOCK_BALANCE_TCL)] && $round <= $retap_rounds} {
-    source [file join $::eco_scripts clock_retap.tcl]
-    if {[llength [::clock_retap "eco r$round"]]} {
-      log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
-      log_cmd global_route -start_incremental
-    }
-  }
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     repair_design_helper
   }
