@@ -334,7 +334,13 @@ run has not reached the stage that judges it says so.
        back all but 18 of the 125 ps; round 2 moved them two more and they
        came out 47 ps before the tree, since a tap's delay rests on a wire
        that only the route decides. Since e588a8e only round 1 re-taps
-       (``runs/top_r14.rst``). Still chains, not a trunk.
+       (``runs/top_r14.rst``). top-r15's ECO: round 1 moved channel 2's
+       leaves one or two stages earlier, and after its route they read
+       903.5 ps against the tree's 750.4 (870.3 and 785.7 before); round 2
+       strung 1,178 hold buffers into channel 2's link registers across the
+       tiles, setup at SS fell to -233.3 ps, and sign-off's port skew
+       failed on ``strip_stage_rst_n`` (82 to 93 ps from the mean,
+       ``runs/top_r15.rst``). Still chains, not a trunk.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).
@@ -442,7 +448,10 @@ run has not reached the stage that judges it says so.
        the same pin. 1348aa2 puts two M7 pairs over each SRAM, joined to
        the M6 and M8 straps without M6 landings; the flow's own analysis
        at the tree stage reads 3.77 mV at that pin against 16.69 mV
-       (top-r15, ``runs/top_r14.rst``). Open until top-r15's sign-off.
+       (top-r15, ``runs/top_r14.rst``). top-r15's sign-off: IR passes,
+       VDD 2.47% and VSS 2.38%, the worst drop at the west edge by the
+       tiles' clock delay chains, not at the SRAMs (``runs/top_r15.rst``).
+       VDD stands 0.03 points inside the limit.
    * - RF-18
      - Sign-off's rtl check found 1,663 of 9,598 registers' next states
        different from the RTL on top-r12's final netlist, all but 4 in the

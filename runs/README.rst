@@ -70,15 +70,29 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
-   * - `top-r15 <top_r14.rst>`_
+   * - `tile-r7 <top_r15.rst>`_
+     - vps_tile
+     - 735546a, fresh clone, 4 threads
+     - final, views, sign-off (PASS)
+     - +30.5 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 65.7 x 141.5 um
+   * - `top-r15 <top_r15.rst>`_
      - leman_vps
-     - 1348aa2 (M7 straps over the SRAMs) on 8f6b502, worktree
-     - global route; detailed route killed for memory in its fifth pass
-     - +11.78 after the tree; +0.04 after the global-route repair
+     - 1348aa2 (M7 straps over the SRAMs) on 8f6b502, worktree; ECO of
+       81ce19d, pin metal of ef53a7f
+     - final, sign-off (FAIL: clocks, slack, electrical; IR passes)
+     - +0.04 after the global-route repair; -16.79 routed; +8.21 after ECO
+       round 1; -233.3 after round 2 (sign-off, SS)
+     - -1,131 (flow, round 2)
+     - +10.02 after the global-route repair; -121.40 routed; -129.94 after
+       round 1; -12.9 after round 2 (sign-off, FF)
      - 0
-     - -11.01 after the tree; +10.02 after the global-route repair
-     - 0
-     - 188 after four passes, 126 when killed
+     - 0 after 8 passes (the first route killed for memory in its fifth);
+       0 after each ECO route; sign-off routing and drc pass
      - 753.8 x 145.8 um
    * - `top-r14 <top_r14.rst>`_
      - leman_vps

@@ -15,7 +15,13 @@ visibilities, residuals and tables, and AXI4-Lite control.
 
 The macro is **not signed off**. The tile `vps_tile` says **SIGNOFF PASS**
 at its outline (tile-r4, 94f7aa3, rebuilt as tile-r5 and tile-r6 on later
-machines). The top's last sign-off, on top-r12's final layout, is SIGNOFF
+machines, and as tile-r7 from a fresh clone of 735546a at 4 threads, byte
+for byte the same netlist and views). The top's latest sign-off, on
+top-r15's final layout (`runs/top_r15.rst`), is SIGNOFF FAIL with 25
+checks passing, IR among them for the first time (VDD 2.47%, VSS 2.38%);
+open are slack (setup -233.3 ps at SS, hold -12.9 ps at FF), electrical
+(25 slew pins) and clocks (port skew at the strip), all from the delay
+chains' clock and the hold buffers that the ECO strings against it. The top's last sign-off, on top-r12's final layout, is SIGNOFF
 FAIL: routing, DRC in the windows drawn, LVS, equivalence, the gate-level
 bench and power pass, while slack, clock slew, electrical, IR and rtl stay
 open (`runs/top_r13.rst`). top-r13 (the M8 grid of 3a5f8ec, the
@@ -44,7 +50,9 @@ d39f7d1 for the top), and top-r12's final layout and sign-off and top-r13
 (`runs/top_r13.rst`: top-r12's ECO of b1d4f95 and final of f142e09;
 top-r13 at 3a5f8ec with the ECO of 72f4b08), and top-r14 and top-r15
 (`runs/top_r14.rst`: top-r14 at 0989f29 with the ECO of 8f6b502, final
-and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route).
+and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route), and
+tile-r7 and top-r15's route, ECO (81ce19d), final and sign-off
+(`runs/top_r15.rst`).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -87,7 +95,9 @@ and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route).
   2.535% at `u_gain_tab_1`'s pin, which lay up to 17 um from the nearest
   stack. 1348aa2 puts two M7 strap pairs over each SRAM, joined to the M6
   and M8 straps with no M6 landing; the flow's own analysis at the tree
-  stage reads 3.77 mV there against 16.69 mV (top-r15, not yet routed).
+  stage reads 3.77 mV there against 16.69 mV, and top-r15's sign-off
+  passes IR: VSS 2.38%, VDD 2.47%, the worst drop now at the west edge by
+  the tiles' clock delay chains.
 - **rtl check (RF-18).** Synthesis joined equal registers of different
   names, folded registers into memory read ports and used X table
   entries, so sign-off's rtl check could not pair 1,663 registers of the
@@ -100,8 +110,12 @@ and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route).
   signal net again (8f6b502; both of top-r14's ended with no violation),
   and since 343ba96 the repair estimates its new nets' wires under the
   extraction: without it top-r14's round 2 added 657 hold buffers and its
-  route left setup -47.5 ps at SS; with it, in a scratch session on the
-  same database, hold repair took 48 cells (not yet routed).
+  route left setup -47.5 ps at SS. 343ba96's order stopped top-r15's
+  round 1 on EST-0104 and RSZ-0074; since 81ce19d the re-tap comes first
+  and the estimate is the placement's. In top-r15 round 1 then took 287
+  cells, round 2 1,181 (hold buffers into channel 2's registers, 60 to
+  150 ps after the tree), and those buffers, legalized into the channels
+  67 to 70 um apart, left setup -233.3 ps at SS (sign-off).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) pass on top-r14's layout, with its final stage
   run again with the pin metal of ef53a7f: the LEF against the GDS (397
@@ -115,14 +129,12 @@ and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route).
   release-1's and say so. top-r14 is not signed off, so the hand-off is not
   a release.
 
-Open work, each with its row in `signoff/pending`: top-r14's setup at SS
-(-47.5 ps through round 2's hold buffers) and hold at FF (-6.7 ps), and two
-hold buffers over the slew limit, for the ECO of 343ba96 and e588a8e on
-top-r15; VSS's drop at the SRAMs, for top-r15's sign-off; a clock tree
-balanced by structure in place of the delay chains (RF-5); and issue 10's
-release. top-r15's detailed route was killed for memory in its fifth pass
-(126 violations left) when other runs shared the machine; its global-route
-database is kept. Sign-off's DRC draws a fifth of the top's windows (`signoff help
+Open work, each with its row in `signoff/pending`: the top's slack
+(top-r15: setup -233.3 ps at SS, hold -12.9 ps at FF; top-r14: -47.5 and
+-6.7 ps), electrical (top-r15: 25 slew pins) and clocks (top-r15: port
+skew 81.8 ps at the strip), whose common cause is a clock that rests on
+delay-chain taps: a tree balanced by structure in place of the chains
+(RF-5) is the next change; and the release of 1.0. Sign-off's DRC draws a fifth of the top's windows (`signoff help
 decks`; `--seed` draws others); the flow's own KLayout deck on the whole
 tile's GDS ran for over 55 minutes and 20 GB without ending, so no
 whole-die DRC of the top stands beside it yet.
@@ -132,14 +144,14 @@ whole-die DRC of the top stands beside it yet.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
-| core clock, top | 943 ps | sign-off: setup -47.5 ps at SS (3 endpoints), hold -6.7 ps at FF (23 endpoints); top-r13: setup passes, hold -36.6 ps at FF | top-r14, 0989f29 with the ECO of 8f6b502 |
+| core clock, top | 943 ps | sign-off: setup -47.5 ps at SS (3 endpoints), hold -6.7 ps at FF (23 endpoints); top-r15: setup -233.3 ps, hold -12.9 ps; top-r13: setup passes, hold -36.6 ps at FF | top-r14, 0989f29 with the ECO of 8f6b502; top-r15, 1348aa2 with the ECO of 81ce19d |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r4; top-r14 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | VSS 2.535%, VDD within 2.5% (sign-off, workload at TT) | top-r14 |
+| top IR drop | 2.5% | VDD 2.47%, VSS 2.38% (sign-off, workload at TT; estimate, SRAMs typical-only); top-r14: VSS 2.535% | top-r15 |
 | SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.78% after the Vt step (516 of 66,559) | tile-r4, top-r10 (d4e5f03) |
 | global route overflow, top | none | 0 in the first pass | top-r13, top-r14, top-r15 |
 | detailed route, top | no violations | 0 after eight passes and 0 after each of the ECO's two routes of every net; sign-off routing and drc pass | top-r14 |
@@ -147,7 +159,7 @@ whole-die DRC of the top stands beside it yet.
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 157.46 mW (TT, sign-off), 119.13 mW of it the tiles and SRAMs; top-r13's 72.6 mW left out the tiles' share, as its worktree had no tile sign-off run | top-r14 |
+| top power on the workload | | 157.46 mW (TT, sign-off), 119.13 mW of it the tiles and SRAMs; top-r15: 157.65 mW; top-r13's 72.6 mW left out the tiles' share, as its worktree had no tile sign-off run | top-r14, top-r15 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
