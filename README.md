@@ -21,20 +21,11 @@ top-r15's final layout (`runs/top_r15.rst`), is SIGNOFF FAIL with 25
 checks passing, IR among them for the first time (VDD 2.47%, VSS 2.38%);
 open are slack (setup -233.3 ps at SS, hold -12.9 ps at FF), electrical
 (25 slew pins) and clocks (port skew at the strip), all from the delay
-chains' clock and the hold buffers that the ECO strings against it. The top's last sign-off, on top-r12's final layout, is SIGNOFF
-FAIL: routing, DRC in the windows drawn, LVS, equivalence, the gate-level
-bench and power pass, while slack, clock slew, electrical, IR and rtl stay
-open (`runs/top_r13.rst`). top-r13 (the M8 grid of 3a5f8ec, the
-ECO of 72f4b08) is the best top so far. On its sign-off setup passes at
-SS, clock slew and port-register skew pass, and so do routing, LVS,
-equivalence, the gate-level bench and power; VDD's drop is 2.28%. Open are
-hold at FF (-36.6 ps on 88 scan endpoints) and TT (-1.4 ps), 10 scan pins
-over the slew limit (341 ps against 320), VSS's drop (2.523% against 2.5%,
-at a gain SRAM) and rtl (102 registers, which 0989f29 fixes in synthesis
-for top-r14).
-Its verdict is SIGNOFF FAIL: clocks fails only because its pending row has
-nothing left under it (removed since), and levels because the run was made in
-a worktree without the tile's sign-off folder.
+chains' clock and the hold buffers that the ECO strings against it.
+For timing the best top is still top-r14 (0989f29, the ECO of 8f6b502,
+`runs/top_r14.rst`): its sign-off read setup -47.5 ps at SS and hold
+-6.7 ps at FF, 2 slew pins and VSS's drop 2.535%, with clocks, rtl,
+routing, drc and lvs passing. Earlier tops are in the records below.
 
 ## Status
 
