@@ -114,12 +114,32 @@ proc ::clock_balance_chains {chains} {
     ::clock_balance_prune $old_nets
     dict set chain taps [list $net]
     dict set chain load_xy [::clock_balance_centre [dict get $chain loads]]
+    lappend built $chain
+  }
+  # A chain marked tap_tree takes its source from the register tree (see
+  # ::clock_balance_tap), chosen once every chain's loads have left their
+  # old nets, so that no tap is a net that the pruning removed.
+  set chains $built
+  set built {}
+  set tapped 0
+  foreach chain $chains {
+    if {[dict exists $chain tap_tree] && [dict get $chain tap_tree]} {
+      if {!$tapped} {
+        estimate_parasitics -placement
+        set tapped 1
+      }
+      set chain [::clock_balance_tap $chain]
+    }
     lassign [dict get $chain load_xy] load_x load_y
     lassign [dict get $chain source_xy] source_x source_y
     set distance [expr {hypot($source_x - $load_x, $source_y - $load_y)}]
-    dict set chain previous ""
+    # A tapped chain's first round measures its stages from the tap's arrival
+    # (with the delay below its loads, if given), as a chain on the root does
+    # from its second round.
+    set downstream [expr {[dict exists $chain downstream] ? [dict get $chain downstream] : 0.0}]
+    dict set chain previous [expr {[dict exists $chain source_arrival] ? [dict get $chain source_arrival] + $downstream : ""}]
     dict set chain stage_delay 0
-    dict set chain add [expr {1 + int(ceil($distance / $::chain_step))}]
+    dict set chain add [expr {[dict exists $chain first_add] ? [dict get $chain first_add] : 1 + int(ceil($distance / $::chain_step))}]
     dict set chain active 1
     lappend built $chain
   }
@@ -186,6 +206,83 @@ proc ::clock_balance_stages {name} {
     incr count
   }
   return $count
+}
+
+# TAPS ON THE REGISTER TREE (design review RF-5)
+# A chain grown from the clk root shares nothing with the register tree: in
+# top-r15 the strip's 13 stages and channel 2's 13, balanced on the placement
+# estimate, read 950 and 870 ps on the extracted wires against the tree's
+# 786 (783 and 812 against 771 on the estimate), and each route moved them
+# again. A chain marked tap_tree starts instead on the latest net of the
+# register tree from which it can still reach its loads on time: a net driven
+# by one of the tree builder's buffers (clkbuf*), on clk, with no clock gate
+# above it, whose arrival leaves room for a stage every chain_step of the
+# Manhattan distance to the loads, one more, and a margin. The tree's shared
+# part (the root, the register tree's delay chain and the tree's upper
+# levels) then moves with the registers' own clock, and only the chain's
+# stages are the branch's own. With no such net the chain stays on the root.
+# A tile's delay chain, whose loads are the first stage of the tile's branch,
+# may also start on a stage of the register tree's delay chain (tree_clock),
+# and counts the branch's delay below its loads (downstream) in the reach.
+set ::chain_tap_stage 60.0
+set ::chain_tap_margin 30.0
+proc ::clock_balance_port {inst} {
+  set input [$inst findITerm A]
+  for {set step 0} {$step < 200 && $input ne "NULL"} {incr step} {
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]
+    }
+    if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+  }
+  return ""
+}
+proc ::clock_balance_tap {chain} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [dict get $chain load_xy] load_x load_y
+  set target [dict get $chain target]
+  set downstream [expr {[dict exists $chain downstream] ? [dict get $chain downstream] : 0.0}]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {!([string match clkbuf* [$inst getName]] || [regexp {^tree_clock_[0-9]+$} [$inst getName]])
+        || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [::clock_balance_port $inst] ne "clk"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    lassign [::clock_balance_centre [list $output]] x y
+    set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+    set need [expr {$downstream + (1 + ceil(double($distance) / $::chain_step)) * $::chain_tap_stage + $::chain_tap_margin}]
+    if {$target - $arrival >= $need && ($best eq "" || $arrival > [lindex $best 1])} {
+      set best [list $inst $arrival $x $y $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "clock_balance: %s has no tap on the register tree within reach of %.1f ps, stays on the root" \
+      [dict get $chain name] $target]
+    return $chain
+  }
+  lassign $best inst arrival x y distance
+  puts [format "clock_balance: %s taps %s at %.1f ps, %.1f um from its loads, for %.1f ps" [dict get $chain name] \
+    [$inst getName] $arrival [expr {double($distance) / $units}] $target]
+  dict set chain source [[$inst findITerm Y] getNet]
+  dict set chain source_xy [list $x $y]
+  dict set chain source_arrival $arrival
+  return $chain
 }
 
 # One more stage at the source end of CHAIN.
@@ -313,13 +410,16 @@ foreach detached $::detached_tile_pins {
 }
 
 # REGISTER TREE
-set chains {}
+# Delayed first and alone, so that the chains below can tap it.
 if {$latest > $target + 10} {
   puts [format "clock_balance: the register tree is delayed to %.1f ps" $latest]
-  set target $latest
-  lappend chains [dict create name tree_clock source $clk_net source_xy [list $clk_x $clk_y] \
-    loads $tree_loads groups [lrepeat [llength $tree_loads] $other_pins] target $target]
+  ::clock_balance_chains [list [dict create name tree_clock source $clk_net source_xy [list $clk_x $clk_y] \
+    loads $tree_loads groups [lrepeat [llength $tree_loads] $other_pins] target $latest]]
+  estimate_parasitics -placement
+  set target [::clock_balance_mean $other_pins]
+  puts [format "clock_balance: the register tree's registers at %.1f ps" $target]
 }
+set chains {}
 
 # CONTROL STRIP
 set strip_pins [concat {*}[dict values $strip_groups]]
@@ -331,7 +431,7 @@ if {[dict size $strip_groups] && abs($strip_mean - $target) > 15} {
     lappend loads [$leaf findITerm A]
   }
   lappend chains [dict create name strip_clock source $clk_net source_xy [list $clk_x $clk_y] \
-    loads $loads groups [dict values $strip_groups] target $target]
+    loads $loads groups [dict values $strip_groups] target $target tap_tree 1]
 }
 
 # REGISTERS IN THE WEST CHANNELS
@@ -387,11 +487,100 @@ if {[info exists ::detached_channel_pins] && [dict size $::detached_channel_pins
     }
     puts "clock_balance: [llength $iterms] registers in channel $channel get a chain of their own, on [llength $leaf_loads] leaves"
     lappend chains [dict create name channel_${channel}_clock source $clk_net source_xy [list $clk_x $clk_y] \
-      loads $leaf_loads groups $leaf_groups target $target]
+      loads $leaf_loads groups $leaf_groups target $target tap_tree 1]
   }
 }
 
+::clock_balance_chains $chains
+
 # AXI4-LITE CLOCK
+# The axil_clk registers exchange the register-access handshake with the
+# strip's clk registers (architecture, Clocks), so their clock follows the
+# strip's by structure: a replica of the strip's clock path, from the clk
+# root buffer down to the chain stage that drives the strip's leaves, each
+# stage of the same cell at the same place, so that its wires run beside the
+# strip's and part from the estimate as they do. It drives the axil_clk
+# tree's leaves in place of that tree's root buffer, as the strip's stage
+# drives the strip's leaves. In top-r15 the two clocks, grown as chains of
+# their own, read 884 (axil_clk) and 950 ps (strip) on the extracted wires
+# against 660 and 662 on the global route's estimate. What the replica's
+# estimate leaves against the target is mended at the port end: stages of
+# the delay chain, one a round, if it is early (on top-r15's placement the
+# replica's lighter loads put it 42 ps early), stages of the replica's top
+# removed if late.
+proc ::clock_balance_strip_path {} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+      continue
+    }
+    if {![string match strip_clock_* [[[$input getFirstOutput] getInst] getName]]} {
+      continue
+    }
+    set count [llength [[[$inst findITerm Y] getNet] getITerms]]
+    if {$count > $best_count} {
+      set best $inst
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  set path {}
+  set net [[$best findITerm A] getNet]
+  for {set step 0} {$step < 200} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      error "clock_balance: the strip's clock path passes [$inst getName], not a buffer"
+    }
+    set path [linsert $path 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+    error "clock_balance: the strip's clock path does not start at the clk port"
+  }
+  return $path
+}
+proc ::clock_balance_replica {name source loads path} {
+  set block [ord::get_db_block]
+  set count [llength $path]
+  set input $source
+  set index [expr {$count - 1}]
+  foreach inst $path {
+    set stage [odb::dbInst_create $block [$inst getMaster] ${name}_$index]
+    lassign [$inst getLocation] x y
+    $stage setLocation $x $y
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$stage findITerm A] connect $input
+    [$stage findITerm Y] connect $net
+    set input $net
+    incr index -1
+  }
+  set old_nets {}
+  foreach load $loads {
+    set old [$load getNet]
+    if {$old ne "NULL" && [lsearch -exact $old_nets $old] < 0} {
+      lappend old_nets $old
+    }
+    $load disconnect
+    $load connect $input
+  }
+  ::clock_balance_prune $old_nets
+  puts "clock_balance: $name replicates the strip's clock path of $count stages: [join [lmap inst $path {$inst getName}] { }]"
+}
+
 set axil_port [$block findBTerm s_axil_aclk]
 set axil_net [$axil_port getNet]
 set axil_box [[lindex [$axil_port getBPins] 0] getBBox]
@@ -400,7 +589,49 @@ set axil_y [expr {([$axil_box yMin] + [$axil_box yMax]) / 2}]
 set axil_pins [::clock_balance_flops axil_clk]
 set axil_mean [::clock_balance_mean $axil_pins]
 puts [format "clock_balance: axil_clk registers at %.1f ps" $axil_mean]
-if {$axil_mean < $target - 15} {
+set strip_path [::clock_balance_strip_path]
+set chains {}
+if {$axil_mean < $target - 15 && [llength $strip_path]} {
+  # the axil_clk tree's leaves: the loads of the buffers on the port's net
+  set leaves {}
+  foreach iterm [$axil_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set root [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$root getMaster] getName]]} {
+      error "clock_balance: the axil_clk port drives [$root getName], not a buffer"
+    }
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend leaves $load
+      }
+    }
+  }
+  ::clock_balance_replica axil_clock $axil_net $leaves $strip_path
+  estimate_parasitics -placement
+  set axil_mean [::clock_balance_mean $axil_pins]
+  set top [expr {[llength $strip_path] - 1}]
+  set stage_delay [expr {$axil_mean / [llength $strip_path]}]
+  puts [format "clock_balance: axil_clk registers at %.1f ps on the replica against %.1f" $axil_mean $target]
+  while {$axil_mean > $target + $stage_delay / 2 && $top > 0} {
+    set first [$block findInst axil_clock_$top]
+    set next [$block findInst axil_clock_[expr {$top - 1}]]
+    set net [[$first findITerm Y] getNet]
+    [$next findITerm A] disconnect
+    [$next findITerm A] connect $axil_net
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $net
+    incr top -1
+    estimate_parasitics -placement
+    set axil_mean [::clock_balance_mean $axil_pins]
+    puts [format "clock_balance: axil_clock_[expr {$top + 1}] removed, axil_clk registers at %.1f ps" $axil_mean]
+  }
+  if {$axil_mean < $target - 15} {
+    lappend chains [dict create name axil_delay source $axil_net source_xy [list $axil_x $axil_y] \
+      loads [list [[$block findInst axil_clock_$top] findITerm A]] groups [list $axil_pins] target $target first_add 1]
+  }
+} elseif {$axil_mean < $target - 15} {
   set roots {}
   foreach iterm [$axil_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -413,15 +644,18 @@ if {$axil_mean < $target - 15} {
 ::clock_balance_chains $chains
 
 # TILES AGAIN
-# Each tile's branch is delayed at its root to its own target.
+# Each tile's branch is delayed at its root to its own target, from a tap
+# on the register tree's delay chain where one is within reach.
 set chains {}
 foreach detached $::detached_tile_pins {
   set tile [[[lindex $detached 0] getInst] getName]
   set arrival [get_property [get_pins $tile/clk] arrival_max_rise]
   if {$arrival < $target - $tile_insertion - 15} {
     set first [$block findInst ${tile}_clock_[expr {[::clock_balance_stages ${tile}_clock] - 1}]]
+    set downstream [expr {$arrival - [get_property [get_pins [$first getName]/A] arrival_max_rise]}]
     lappend chains [dict create name ${tile}_delay source $clk_net source_xy [list $clk_x $clk_y] \
-      loads [list [$first findITerm A]] groups [list [get_pins $tile/clk]] target [expr {$target - $tile_insertion}]]
+      loads [list [$first findITerm A]] groups [list [get_pins $tile/clk]] target [expr {$target - $tile_insertion}] \
+      tap_tree 1 downstream $downstream]
   }
 }
 ::clock_balance_chains $chains

@@ -91,6 +91,18 @@ proc ::clock_retap_arrival {iterm insertion} {
 }
 
 source [file join [file dirname [info script]] clock_prune.tcl]
+set ::clock_retap_reach 40.0
+# Manhattan distance in um between a load pin and a chain stage (a stage
+# that no longer exists counts as out of reach).
+proc ::clock_retap_distance {iterm inst} {
+  if {$inst eq "NULL"} {
+    return 1e9
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set a [[$iterm getInst] getBBox]
+  set b [$inst getBBox]
+  return [expr {(abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2.0 / $units}]
+}
 
 proc ::clock_retap {label} {
   set block [ord::get_db_block]
@@ -158,6 +170,15 @@ proc ::clock_retap {label} {
         }
         set shift [expr {int(round(($arrival - $target) / $stage))}]
         set new [expr {min($high, max($low, $index + $shift))}]
+        # A tap whose stage stands far from the load would hang it on that
+        # stage's whole wire: in top-r12 the re-tap put 41 link registers on
+        # a chain stage with 415 ps of clock slew at TT. Since the chains of
+        # the strip and the channels start on the register tree (RF-5), their
+        # stages span 120 um each, so a load moves only to a tap whose stage
+        # stands within clock_retap_reach of it.
+        while {$new != $index && [::clock_retap_distance $iterm [$block findInst ${chain}_$new]] > $::clock_retap_reach} {
+          incr new [expr {$new > $index ? -1 : 1}]
+        }
         puts [format "clock_retap: %s: %s %s/%s at %.1f ps against %.1f, tap %d of %d..%d -> %d (%.1f ps a stage)" \
           $label $chain [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $target $index $low $high $new $stage]
         if {$new != $index} {
