@@ -2,11 +2,16 @@
 # The tree builder gives the tiles no clock (pre_cts.tcl took their pins off),
 # hangs the control strip's leaves, which sit beside the clk pin, at the far
 # end of the centre's tree, and builds the axil_clk tree with two levels only.
-# Each of these is fed from its pin by a chain of buffers instead, laid along
-# the line from the pin and grown until it arrives on time: a tile's clock pin
-# ahead of the registers' mean arrival by the tile's own insertion delay, so
-# that its registers see the same arrival, and the strip and the axil_clk
-# registers at the mean.
+# Each of these is fed by a chain of buffers instead, laid along the line from
+# its source and grown until it arrives on time: a tile's clock pin ahead of
+# the registers' mean arrival by the tile's own insertion delay, so that its
+# registers see the same arrival, and the strip and the axil_clk registers at
+# the mean. The register tree itself is delayed by a chain from the root until
+# the farthest tile can be reached on time. The strip's and the west
+# channels' chains then start on the register tree, and the tiles' delay
+# chains on the tree's own delay chain where they can, so that the trunk they
+# share moves with the registers' clock; axil_clk's clock is a replica of the
+# strip's path (RF-5).
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::chain_wire_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
