@@ -340,7 +340,14 @@ run has not reached the stage that judges it says so.
        strung 1,178 hold buffers into channel 2's link registers across the
        tiles, setup at SS fell to -233.3 ps, and sign-off's port skew
        failed on ``strip_stage_rst_n`` (82 to 93 ps from the mean,
-       ``runs/top_r15.rst``). Still chains, not a trunk.
+       ``runs/top_r15.rst``). Since 7fba04d the strip's and the west
+       channels' chains start on a stage of the register tree and
+       ``axil_clk``'s clock replicates the strip's path; top-r16 (on
+       top-r15's placement) held the strip and channels within 30 ps of
+       the tree on the global route's estimate, with ``axil_clk`` 46 ps
+       early; the machine stopped during its detailed route, so the
+       extracted arrivals were not seen (``runs/top_r16.rst``). Shared
+       upper stages, but still chains below the taps, not a trunk.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).

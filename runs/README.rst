@@ -80,6 +80,17 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
+   * - `top-r16 <top_r16.rst>`_
+     - leman_vps
+     - 7fba04d (the chains on the register tree, axil_clk replica) on
+       top-r15's placement, worktree
+     - detailed route, third pass (the machine stopped)
+     - +0.21 after the tree; +0.047 after the global-route repair
+     - not recorded
+     - +4.25 after the tree; +10.0 after the global-route repair
+     - 3 gcells of 1 on M6 after the repair (2 in the first pass)
+     - 1,952 after the third pass, not finished
+     - 753.8 x 145.8 um
    * - `top-r15 <top_r15.rst>`_
      - leman_vps
      - 1348aa2 (M7 straps over the SRAMs) on 8f6b502, worktree; ECO of
