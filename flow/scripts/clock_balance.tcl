@@ -468,6 +468,8 @@ if {[info exists ::detached_channel_pins] && [dict size $::detached_channel_pins
     # registers' centre; the chain drives the leaves. One chain stage driving
     # all 127 registers of the channel between tiles 1 and 2 put them 80 ps
     # after the tree's mean (scratch run of top-r12's placement).
+    # group 0 is the control strip (pre_cts.tcl)
+    set group [expr {$channel == 0 ? "strip" : "channel_${channel}"}]
     set pins [dict get $channel_loads $channel]
     set stas [dict get $channel_groups $channel]
     set order [lsort -integer -indices [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]]
@@ -478,10 +480,10 @@ if {[info exists ::detached_channel_pins] && [dict size $::detached_channel_pins
       set cluster [lmap index $members {lindex $pins $index}]
       lassign [::clock_balance_centre $cluster] leaf_x leaf_y
       set count [llength $leaf_loads]
-      set leaf [odb::dbInst_create $block $::chain_leaf_master channel_${channel}_leaf_$count]
+      set leaf [odb::dbInst_create $block $::chain_leaf_master ${group}_leaf_$count]
       $leaf setLocation $leaf_x $leaf_y
       $leaf setPlacementStatus PLACED
-      set leaf_net [odb::dbNet_create $block channel_${channel}_leaf_net_$count]
+      set leaf_net [odb::dbNet_create $block ${group}_leaf_net_$count]
       $leaf_net setSigType CLOCK
       [$leaf findITerm Y] connect $leaf_net
       foreach pin $cluster {
@@ -490,8 +492,8 @@ if {[info exists ::detached_channel_pins] && [dict size $::detached_channel_pins
       lappend leaf_loads [$leaf findITerm A]
       lappend leaf_groups [concat {*}[lmap index $members {lindex $stas $index}]]
     }
-    puts "clock_balance: [llength $iterms] registers in channel $channel get a chain of their own, on [llength $leaf_loads] leaves"
-    lappend chains [dict create name channel_${channel}_clock source $clk_net source_xy [list $clk_x $clk_y] \
+    puts "clock_balance: [llength $iterms] registers in [expr {$channel == 0 ? "the control strip" : "channel $channel"}] get a chain of their own, on [llength $leaf_loads] leaves"
+    lappend chains [dict create name ${group}_clock source $clk_net source_xy [list $clk_x $clk_y] \
       loads $leaf_loads groups $leaf_groups target $target tap_tree 1]
   }
 }
@@ -518,7 +520,7 @@ proc ::clock_balance_strip_path {} {
   set best ""
   set best_count 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match clkbuf* [$inst getName]] && ![string match strip_leaf_* [$inst getName]]} {
       continue
     }
     set input [[$inst findITerm A] getNet]

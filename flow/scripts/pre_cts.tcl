@@ -42,11 +42,22 @@ source [file join [file dirname [info script]] legalize_reach.tcl]
 # strip registers that feed them (top-r12, hold -127.6 ps before repair).
 # The clock pins of every register on the clk net in these channels leave
 # the net here, grouped by channel, and clock_balance.tcl grows a chain for
-# each group from the root, to the tree's mean arrival like the strip's.
+# each group, to the tree's mean arrival.
+#
+# THE CONTROL STRIP
+# The strip's registers, west of tile 0 beside the clk port, leave the net
+# too (group 0). Left on it, they stretched the sinks' extent from the
+# centre (x 280 to 480 um) to the die's west edge: the tree builder put its
+# root at x 219 and both first-level buffers at x 287, the centre's west
+# edge, so that the east half of the centre hung on branches 150 um longer
+# than the west half's. On top-r17's tree (placement estimate, SS) the
+# register tree's arrivals rose from 759 ps at x 300 to 810 at x 440 and
+# spread from 720 to 851 ps, and 3,681 endpoints took 6,375 hold buffers.
+# The strip's registers get leaves and a chain of their own like the
+# channels', named strip_clock as before.
 source [file join [file dirname [info script]] top_plan.tcl]
 set pre_cts_plan [top_plan]
 set pre_cts_units [[ord::get_db_tech] getDbUnitsPerMicron]
-set pre_cts_west [expr {[dict get $pre_cts_plan tile_0] * $pre_cts_units}]
 set pre_cts_east [expr {([dict get $pre_cts_plan tile_3] + [dict get $pre_cts_plan tile_width]) * $pre_cts_units}]
 set pre_cts_clk [[[ord::get_db_block] findBTerm clk] getNet]
 set ::detached_channel_pins [dict create]
@@ -57,14 +68,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$x < $pre_cts_west || $x > $pre_cts_east} {
+  if {$x > $pre_cts_east} {
     continue
   }
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL" || [$pin getNet] ne $pre_cts_clk} {
     continue
   }
-  # channel 1 lies east of tile 0, channel 2 east of tile 1, channel 3 east of tile 2
+  # the control strip (group 0) lies west of tile 0, channel 1 east of tile 0,
+  # channel 2 east of tile 1, channel 3 east of tile 2
   set channel 0
   foreach index {0 1 2} {
     if {$x > [dict get $pre_cts_plan tile_$index] * $pre_cts_units} {
@@ -76,6 +88,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr pre_cts_count
 }
 foreach channel [lsort [dict keys $::detached_channel_pins]] {
-  puts "pre_cts: [llength [dict get $::detached_channel_pins $channel]] register clock pins in channel $channel detached"
+  set where [expr {$channel == 0 ? "the control strip" : "channel $channel"}]
+  puts "pre_cts: [llength [dict get $::detached_channel_pins $channel]] register clock pins in $where detached"
 }
-puts "pre_cts: $pre_cts_count register clock pins in the west channels detached"
+puts "pre_cts: $pre_cts_count register clock pins in the strip and the west channels detached"
