@@ -1,8 +1,8 @@
 # CLOCK BRANCHES AFTER THE TREE
-# The tree builder gives the tiles no clock (pre_cts.tcl took their pins off),
-# hangs the control strip's leaves, which sit beside the clk pin, at the far
-# end of the centre's tree, and builds the axil_clk tree with two levels only.
-# Each of these is fed by a chain of buffers instead, laid along the line from
+# The tree builder gives the tiles, the control strip's registers and the
+# west channels' registers no clock (pre_cts.tcl took their pins off), and
+# builds the axil_clk tree with two levels only. Each of these is fed by a
+# chain of buffers instead, laid along the line from
 # its source and grown until it arrives on time: a tile's clock pin ahead of
 # the registers' mean arrival by the tile's own insertion delay, so that its
 # registers see the same arrival, and the strip and the axil_clk registers at
