@@ -289,6 +289,11 @@ run has not reached the stage that judges it says so.
        overflow or with setup at global route worse than a few ps.
      - top-r5: overflow 0, setup +0.06 ps and hold +10.03 ps after the
        global-route repair (flow). Its detailed route stalled (RF-14).
+       top-r16 and top-r17 started their detailed routes with 3 gcells
+       (0.57 um, 5 wires on 4 M6 tracks) over tile 3 after the repairs: the
+       rule was not met there. top-r18 (1f5cbe2, the strip off the tree):
+       no overflow in the first pass or after the repairs, setup +0.073 ps
+       and hold +10.01 ps (``runs/top_r17.rst``); not yet routed.
    * - RF-2
      - No planned repeaters on the tile buses: 834 ps of slew at the
        visibility sinks and 1,758 pins over the limit.
@@ -346,8 +351,15 @@ run has not reached the stage that judges it says so.
        top-r15's placement) held the strip and channels within 30 ps of
        the tree on the global route's estimate, with ``axil_clk`` 46 ps
        early; the machine stopped during its detailed route, so the
-       extracted arrivals were not seen (``runs/top_r16.rst``). Shared
-       upper stages, but still chains below the taps, not a trunk.
+       extracted arrivals were not seen (``runs/top_r16.rst``). top-r17,
+       the same flow rebuilt from synthesis: on the extracted wires the
+       strip and channels stand 24 to 36 ps after the tree (top-r15: 85 to
+       178), ``axil_clk`` 22 ps before the strip, and hold before the ECO
+       was -19.4 ps at FF (top-r15: -121.4). top-r18 takes the strip's
+       registers off the tree builder's net, which had pulled the tree's
+       root 140 um west: the tree's spread at the tree stage fell from
+       720-851 to 727-781 ps (``runs/top_r17.rst``). Shared upper stages,
+       but still chains below the taps, not a trunk.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).
@@ -357,8 +369,13 @@ run has not reached the stage that judges it says so.
        ``scan_in[0]``.
      - SRAM clock buffers (868239c), the tile's scan-input buffer, and the
        ECO stage on the routed database.
-     - Tile signed off (tile-r4, tile-r5). Top: +10.03 ps at FF after the
-       global-route repair; ECO stage not yet run there.
+     - Tile signed off (tile-r4 to tile-r8). Top: the ECO stage runs on
+       the routed database since top-r10. The register tree's own skew
+       made most of the hold repair at the tree stage: its root stood 140
+       um west of the centre's registers while the strip's registers were
+       on its net, and 3,681 endpoints took 6,375 buffers (top-r17); with
+       the strip's registers taken off before the tree (1f5cbe2), 1,843
+       endpoints took 3,094 (top-r18, ``runs/top_r17.rst``).
    * - RF-8
      - Flat timing failed at SS and FF.
      - ``make flat-timing`` on the final netlists.

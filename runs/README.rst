@@ -80,6 +80,40 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
+   * - `tile-r8 <top_r17.rst>`_
+     - vps_tile
+     - b2dabe1, new machine, empty build folder
+     - final, views, sign-off (PASS, recorded)
+     - +30.5 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 65.7 x 141.5 um
+   * - `top-r18 <top_r17.rst>`_
+     - leman_vps
+     - 1f5cbe2 (the strip's registers off the tree's net) on top-r17's
+       placement, worktree, 4 threads
+     - global route
+     - +20.08 after the tree; -18.08 before and +0.073 after the
+       global-route repair
+     - not recorded
+     - +2.31 after the tree; +10.01 after the global-route repair
+     - 0 (first pass and after the repairs)
+     - not routed
+     - 753.8 x 145.8 um
+   * - `top-r17 <top_r17.rst>`_
+     - leman_vps
+     - b2dabe1, from synthesis, empty build folder
+     - ECO, final, sign-off (see the record)
+     - +0.21 after the tree; +0.047 after the global-route repair; +0.54
+       routed (ECO's extraction)
+     - 0 routed
+     - +4.25 after the tree; +10.0 after the global-route repair; -19.39
+       routed
+     - 3 gcells of 1 on M6 after the repair (2 in the first pass)
+     - 0 after 8 passes (65 min)
+     - 753.8 x 145.8 um
    * - `top-r16 <top_r16.rst>`_
      - leman_vps
      - 7fba04d (the chains on the register tree, axil_clk replica) on

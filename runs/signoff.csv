@@ -20,7 +20,7 @@ vps_tile,core_area_um2,8847.38
 vps_tile,die_area_um2,9290.14
 vps_tile,excepted_endpoints,0
 vps_tile,exceptions,2
-vps_tile,hold_slack_ns,0.011264
+vps_tile,hold_slack_ns,0.011297
 vps_tile,period_ns,0.943
 vps_tile,power_mw,10.5177
 vps_tile,setup_slack_ns,0.030481
