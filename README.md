@@ -43,7 +43,10 @@ top-r13 at 3a5f8ec with the ECO of 72f4b08), and top-r14 and top-r15
 (`runs/top_r14.rst`: top-r14 at 0989f29 with the ECO of 8f6b502, final
 and sign-off; top-r15, 1348aa2's grid on 8f6b502, to global route), and
 tile-r7 and top-r15's route, ECO (81ce19d), final and sign-off
-(`runs/top_r15.rst`).
+(`runs/top_r15.rst`), top-r16 (`runs/top_r16.rst`, 7fba04d on top-r15's
+placement, stopped in its detailed route by the machine), and tile-r8,
+top-r17 and top-r18 (`runs/top_r17.rst`: both levels rebuilt at b2dabe1
+on a new machine; top-r18 at 1f5cbe2 to global route).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -63,20 +66,26 @@ tile-r7 and top-r15's route, ECO (81ce19d), final and sign-off
   route ends with no violations (61 to 81 minutes at 8 threads) and the
   ECO's route of every signal net does too. The history of the floorplan
   (top-r2 to top-r11) is in `runs/top_r2.rst` to `runs/top_r10.rst`.
-- **Top clock (RF-5, RF-16).** The centre's register tree has 745 to 770 ps
+- **Top clock (RF-5, RF-16).** The centre's register tree has 745 to 785 ps
   of insertion at SS. The control strip, axil_clk, the registers in the
-  channels between tiles 0 and 3 (ddbcfdc) and each tile's clock pin hang on
-  chains of BUFx12f stages that the tree stage grows to that arrival. On the
-  routed wires the chains' registers arrive 135 to 165 ps late (top-r13),
-  since a stage is slower extracted than estimated, so the ECO moves their
-  loads to the taps that the extraction gives (`clock_retap.tcl`) before it
-  repairs; only in its first round since e588a8e, because in top-r14 the
-  same leaves moved two stages per round came out 18 ps earlier after one
-  route and 171 ps after the next. In top-r12 the re-tap hung 41 link registers directly on a chain
-  stage, and their clock slew (415 ps) and the hold misses into them
-  (-110.7 ps at FF) are what its sign-off left in slack, clocks and
-  electrical. A tree balanced by its structure (a matched trunk from the
-  centre) is not built.
+  channels between tiles 0 and 3 and each tile's clock pin hang on chains
+  of BUFx12f stages that the tree stage grows to that arrival. Until
+  top-r15 the chains started at the clock root, shared nothing with the
+  tree, and on the extracted wires arrived 85 to 178 ps after it. Since
+  7fba04d the strip's and the channels' chains start on a stage of the
+  register tree, the tiles' on the tree's delay chain, and axil_clk's clock
+  replicates the strip's path: on top-r17's extracted wires the strip and
+  channels stand 24 to 36 ps after the tree and axil_clk 22 ps before the
+  strip, and hold before the ECO read -19.4 ps at FF (top-r15: -121.4).
+  The ECO still moves chain loads to the taps that the extraction gives
+  (`clock_retap.tcl`), in its first round only and within 40 um. Since
+  1f5cbe2 the strip's registers leave the clk net before the tree like
+  the channels': on its net they had pulled the tree's root 140 um west of
+  the centre's registers, spreading the tree from 720 to 851 ps and
+  costing 6,375 hold buffers at the tree stage; without them the tree
+  spreads 727 to 781 ps and takes 3,094 (top-r18, to global route). A
+  tree balanced by its structure below the taps (a matched trunk) is not
+  built.
 - **Top IR drop (RF-17).** top-r12's sign-off read 3.147% on VDD and 3.230%
   on VSS against 2.5%, in two bands of the centre where pdngen had left
   the M8 straps beside an M6 pair without M5-to-M8 stacks. 3a5f8ec puts M8
@@ -143,8 +152,8 @@ whole-die DRC of the top stands beside it yet.
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
 | top IR drop | 2.5% | VDD 2.47%, VSS 2.38% (sign-off, workload at TT; estimate, SRAMs typical-only); top-r14: VSS 2.535% | top-r15 |
-| SLVT share | at most 25% | tile 0.02% (7 of 30,841 logic cells), top 0.78% after the Vt step (516 of 66,559) | tile-r4, top-r10 (d4e5f03) |
-| global route overflow, top | none | 0 in the first pass | top-r13, top-r14, top-r15 |
+| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r8: `make tile-vt-share`), top 1.01% after the Vt step (675 of 66,916; top-r18: 0.77%) | tile-r8; top-r17 (b2dabe1), top-r18 (1f5cbe2) |
+| global route overflow, top | none | 0 in the first pass and after the repairs (top-r18); top-r16 and top-r17: 2 gcells in the first pass, 3 after the repairs | top-r18, 1f5cbe2; top-r17, b2dabe1 |
 | detailed route, top | no violations | 0 after eight passes and 0 after each of the ECO's two routes of every net; sign-off routing and drc pass | top-r14 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
