@@ -379,7 +379,11 @@ run has not reached the stage that judges it says so.
    * - RF-8
      - Flat timing failed at SS and FF.
      - ``make flat-timing`` on the final netlists.
-     - Not run on the new outline.
+     - top-r17 (signed off): func SS setup -7.6 ps (``s_tab_tdata[76]``),
+       func and shift FF hold -5.6 ps (tile 4's ``res_data[20]`` into
+       ``u_res_bus``), and slew up to 1,270.7 ps at tile 4's scan-input
+       buffer, which the tile's view does not limit; shift SS passes
+       (``runs/top_r17.rst``). Open.
    * - RF-9
      - The top's ``gatesim``, ``equiv`` and ``rtl`` failed on gated SRAM
        clocks.

@@ -105,14 +105,15 @@ the RTL and scripts the run was made from.
    * - `top-r17 <top_r17.rst>`_
      - leman_vps
      - b2dabe1, from synthesis, empty build folder
-     - ECO, final, sign-off (see the record)
+     - final, sign-off (PASS, recorded); flat timing fails
      - +0.21 after the tree; +0.047 after the global-route repair; +0.54
-       routed (ECO's extraction)
-     - 0 routed
+       routed; -10.72 after ECO round 1; +5.1 after round 2 (sign-off, SS)
+     - 0 (sign-off)
      - +4.25 after the tree; +10.0 after the global-route repair; -19.39
-       routed
+       routed; +2.04 after round 1; +1.8 after round 2 (sign-off, FF)
      - 3 gcells of 1 on M6 after the repair (2 in the first pass)
-     - 0 after 8 passes (65 min)
+     - 0 after 8 passes (65 min) and after each ECO route; sign-off
+       routing and drc pass
      - 753.8 x 145.8 um
    * - `top-r16 <top_r16.rst>`_
      - leman_vps

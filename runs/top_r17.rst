@@ -1,5 +1,5 @@
-tile-r8, top-r17 and top-r18: a rebuild on a new machine, and the strip off the tree
-=====================================================================================
+tile-r8, top-r17 and top-r18: a rebuild on a new machine, the top's first sign-off pass, and the strip off the tree
+=================================================================================================================
 
 8 threads unless said. The machine of top-r16 was replaced and its build
 folder was not kept, so both levels were built again from the committed
@@ -70,6 +70,101 @@ With their chains on the register tree (7fba04d) the strip and the west
 channels stand 24 to 36 ps after the tree on the extracted wires, against
 85 to 178 ps in top-r15, and ``axil_clk`` 22 ps before the strip. The
 register tree itself spreads from 725.2 to 829.7 ps.
+
+top-r17: ECO and final
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final NUM_CORES=8`` (04:38 to 06:38 UTC, the final stage
+included), two rounds, each routing every signal net again:
+
+.. list-table:: The ECO's rounds (flow's extraction; setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - round
+     - repair
+     - route of every signal net
+     - after the round's extraction
+   * - 1
+     - the re-tap moved two tiles' delay-chain loads; 6 slew nets (8
+       buffers), 127 hold endpoints below the ECO's 6 ps margin (12
+       buffers); 65 new or resized cells
+     - 21,564, 2,231, 1,306, 83, 7, 7, 0 violations
+     - setup -10.72 ps (1 endpoint), hold +2.04 ps, no slew or
+       capacitance misses
+   * - 2
+     - 1 setup endpoint (1 Vt swap), 12 hold endpoints (2 buffers); 5
+       new or resized cells
+     - 22,140, 2,147, 1,292, 78, 9, 6, 6, 0 violations
+     - setup +5.16 ps, hold +1.77 ps, no slew or capacitance misses
+
+On round 1's extraction the strip read 798.7 ps, channel 2 802.0,
+channel 1 789.4 and ``axil_clk`` 789.6 against the tree's 765.6. The
+re-tap could not move the strip's and channels' leaves, which already
+hang on each chain's last stage (tap 0): the chains are late, not early,
+and the stage above lies beyond the re-tap's 40 um reach. The final
+database holds 182,536 instances, 6,862 of them hold buffers. Layout:
+``runs/images/top_r17_final.png``.
+
+top-r17: sign-off
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/leman_vps.toml -j 8 --record`` on the final layout
+(33 minutes, drc 31 of them), with tile-r8's sign-off folder in
+``build/signoff/vps_tile``. A first run read every check as passing but
+failed electrical, slack and clocks on their pending rows ("nothing fails
+under the pending row: remove the row"); it was stopped during drc, the
+three rows were removed from ``signoff/pending``, and the run was made
+again:
+
+::
+
+   PASS  electrical   13 of 13   slew/func/SS: 0 pins over; worst place14363/Y 0.3114 ns (at most 0.32)
+   PASS  slack        36 of 36
+   PASS  clocks       16 of 16   port_skew/func/SS/clk: 0.04432 ns (at most 0.04715), u_table_load.port_data[80]
+   PASS  ir           2 of 2     drop/VDD: 2.0566 % (at most 2.5), 14.4 mV at u_tile_7 (717.288, 72.9)
+                                 drop/VSS: 2.0144 % (at most 2.5), 14.1 mV at u_tile_3 (252.264, 72.9)
+   PASS  drc          3 of 3     deck: ran 258 rules
+   figures: synth_cells=54900 die_area_um2=1.0991e+05 core_area_um2=1.0604e+05 power_mw=156.92
+   period_ns=0.943 setup_slack_ns=0.005134 hold_slack_ns=0.001773 timed_endpoints=42776
+   exceptions=3 excepted_endpoints=32 fill_cycles=300
+   SIGNOFF PASS leman_vps: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first SIGNOFF PASS of the top: setup +5.1 ps at SS, hold +1.8 ps at
+FF, both on figures that cross the SRAMs' typical-only model and so
+estimates. With tile-r8 both levels pass from one rebuild, and
+``--record`` wrote both levels' figures to ``runs/signoff.csv``. The
+margins are thin: the flow's own extraction read the same +5.16 and
++1.77 ps. The drc check draws a part of the die's windows (``signoff help
+decks``), not the whole die.
+
+top-r17: the project's own checks on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make top-check STAGE=6_final``: passes; ``make top-vt-share
+  STAGE=6_final``: passes, SLVT 1.07%.
+- ``make flat-timing`` (both netlists flat, each corner and mode in its
+  own sta session) fails in three of four runs (RF-8 open):
+
+  ::
+
+     func ss FAIL setup_wns=-7.6 setup_violations=3 hold_wns=27.2 slew_violations=8
+     func ff FAIL setup_wns=226.6 hold_wns=-5.6 hold_violations=7 slew_violations=6
+     shift ss PASS setup_wns=1856.1 hold_wns=27.2 slew_violations=8
+     shift ff FAIL hold_wns=-5.6 hold_violations=7 slew_violations=6
+
+  The worst setup path at SS is ``s_tab_tdata[76]`` into
+  ``u_table_load.port_data[76]`` (-7.6 ps), the worst hold path at FF
+  ``u_tile_4/res_data[20]`` into ``u_res_bus.sink_data[212]`` (-5.6 ps),
+  tile to top. Flat timing also shows slew that sign-off's tile views do
+  not: 1,270.7 ps at ``u_tile_4/scan_in_0_buffer/A`` and 880 to 1,256 ps
+  at three more pins inside tile 4 on its scan inputs, and 342 to 495 ps
+  at ``hold3701/A`` inside tiles 4 to 7, against the 320 ps limit. Run
+  flat, the slew check sees the net from the top's driver through the
+  tile's pin to the tile's own input buffer, for which the tile's
+  Liberty pin carries no limit; the cause at the top's driver was not
+  read.
+- The flat run reports 32 unconstrained endpoints, the ``SI`` pins of four
+  registers in each tile (``check_setup.rpt``); not read further.
 
 top-r18: the control strip off the tree builder's net
 -----------------------------------------------------

@@ -9,23 +9,22 @@ from the measured visibility. It is a hard macro in ASAP7 at 943 ps
 level (`leman_vps`) with two feeders, seven SRAMs, AXI4-Stream ports for
 visibilities, residuals and tables, and AXI4-Lite control.
 
-![The routed top (release-1), 761.6 x 151.7 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_release1_final.png)
+![The signed-off top (top-r17), 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r17_final.png)
 
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
-The macro is **not signed off**. The tile `vps_tile` says **SIGNOFF PASS**
-at its outline (tile-r4, 94f7aa3, rebuilt as tile-r5 and tile-r6 on later
-machines, and as tile-r7 from a fresh clone of 735546a at 4 threads, byte
-for byte the same netlist and views). The top's latest sign-off, on
-top-r15's final layout (`runs/top_r15.rst`), is SIGNOFF FAIL with 25
-checks passing, IR among them for the first time (VDD 2.47%, VSS 2.38%);
-open are slack (setup -233.3 ps at SS, hold -12.9 ps at FF), electrical
-(25 slew pins) and clocks (port skew at the strip), all from the delay
-chains' clock and the hold buffers that the ECO strings against it.
-For timing the best top is still top-r14 (0989f29, the ECO of 8f6b502,
-`runs/top_r14.rst`): its sign-off read setup -47.5 ps at SS and hold
--6.7 ps at FF, 2 slew pins and VSS's drop 2.535%, with clocks, rtl,
-routing, drc and lvs passing. Earlier tops are in the records below.
+Both levels say **SIGNOFF PASS** from one rebuild of b2dabe1's flow on a
+new machine with an empty build folder, figures recorded in
+`runs/signoff.csv` (`runs/top_r17.rst`): the tile `vps_tile` as tile-r8
+(setup +30.5 ps at SS, hold +11.3 ps at FF, the figures of tile-r4 to
+tile-r7) and the top `leman_vps` as top-r17, for the first time (29
+checks passed: setup +5.1 ps at SS, hold +1.8 ps at FF, estimates since
+they cross the SRAMs' typical-only model; IR 2.06% VDD and 2.01% VSS;
+port skew 44.3 ps against 47.15). The macro is **not yet released**: the
+project's own flat timing of both netlists still fails (setup -7.6 ps at
+SS, hold -5.6 ps at FF, and slew up to 1,271 ps at tile 4's scan inputs
+that the tile's view does not limit), and the release of 1.0 (hand-off
+views, integration notes, acceptance) has not been made on this layout.
 
 ## Status
 
@@ -115,7 +114,9 @@ on a new machine; top-r18 at 1f5cbe2 to global route).
   and the estimate is the placement's. In top-r15 round 1 then took 287
   cells, round 2 1,181 (hold buffers into channel 2's registers, 60 to
   150 ps after the tree), and those buffers, legalized into the channels
-  67 to 70 um apart, left setup -233.3 ps at SS (sign-off).
+  67 to 70 um apart, left setup -233.3 ps at SS (sign-off). In top-r17,
+  with the chains on the register tree, round 1 took 65 cells and round 2
+  5, and sign-off passed on round 2's layout.
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
   (`make abstract-accept`) pass on top-r14's layout, with its final stage
   run again with the pin metal of ef53a7f: the LEF against the GDS (397
@@ -129,37 +130,38 @@ on a new machine; top-r18 at 1f5cbe2 to global route).
   release-1's and say so. top-r14 is not signed off, so the hand-off is not
   a release.
 
-Open work, each with its row in `signoff/pending`: the top's slack
-(top-r15: setup -233.3 ps at SS, hold -12.9 ps at FF; top-r14: -47.5 and
--6.7 ps), electrical (top-r15: 25 slew pins) and clocks (top-r15: port
-skew 81.8 ps at the strip), whose common cause is a clock that rests on
-delay-chain taps: a tree balanced by structure in place of the chains
-(RF-5) is the next change; and the release of 1.0. Sign-off's DRC draws a fifth of the top's windows (`signoff help
-decks`; `--seed` draws others); the flow's own KLayout deck on the whole
-tile's GDS ran for over 55 minutes and 20 GB without ending, so no
-whole-die DRC of the top stands beside it yet.
+Open work: flat timing (RF-8; top-r17: setup -7.6 ps at SS on
+`s_tab_tdata[76]`, hold -5.6 ps at FF from tile 4's `res_data[20]`, and
+slew at tile 4's scan inputs), top-r18's route, ECO and sign-off with the
+strip off the tree's net (1f5cbe2, half the hold buffers at the tree
+stage and no global-route overflow), and the release of 1.0.
+`signoff/pending` is empty: sign-off has no open item at either level.
+Sign-off's DRC draws a part of the top's windows (`signoff help decks`;
+`--seed` draws others); the flow's own KLayout deck on the whole tile's
+GDS ran for over 55 minutes and 20 GB without ending, so no whole-die DRC
+of the top stands beside it yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3 |
-| core clock, top | 943 ps | sign-off: setup -47.5 ps at SS (3 endpoints), hold -6.7 ps at FF (23 endpoints); top-r15: setup -233.3 ps, hold -12.9 ps; top-r13: setup passes, hold -36.6 ps at FF | top-r14, 0989f29 with the ECO of 8f6b502; top-r15, 1348aa2 with the ECO of 81ce19d |
+| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3; tile-r8, b2dabe1 |
+| core clock, top | 943 ps | sign-off PASS: setup +5.1 ps at SS, hold +1.8 ps at FF (estimates, SRAMs typical-only); flat timing of both netlists: setup -7.6 ps (SS), hold -5.6 ps (FF) | top-r17, b2dabe1 |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
-| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r4; top-r14 |
+| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r17 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
 | top utilization | 52% | 48.1% at the old outline | release-1 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | VDD 2.47%, VSS 2.38% (sign-off, workload at TT; estimate, SRAMs typical-only); top-r14: VSS 2.535% | top-r15 |
+| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r17 |
 | SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r8: `make tile-vt-share`), top 1.01% after the Vt step (675 of 66,916; top-r18: 0.77%) | tile-r8; top-r17 (b2dabe1), top-r18 (1f5cbe2) |
 | global route overflow, top | none | 0 in the first pass and after the repairs (top-r18); top-r16 and top-r17: 2 gcells in the first pass, 3 after the repairs | top-r18, 1f5cbe2; top-r17, b2dabe1 |
-| detailed route, top | no violations | 0 after eight passes and 0 after each of the ECO's two routes of every net; sign-off routing and drc pass | top-r14 |
+| detailed route, top | no violations | 0 after eight passes and 0 after each of the ECO's two routes of every net; sign-off routing, drc and lvs pass | top-r17 |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 157.46 mW (TT, sign-off), 119.13 mW of it the tiles and SRAMs; top-r15: 157.65 mW; top-r13's 72.6 mW left out the tiles' share, as its worktree had no tile sign-off run | top-r14, top-r15 |
+| top power on the workload | | 156.92 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r17 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
