@@ -48,7 +48,13 @@ tile-final:
 # VIEWS
 # The tile's LEF and one Liberty view a corner, each corner in a session of
 # its own. VIEW_STAGE=4_cts gives the top early views, whose clock latency
-# lies below the routed tile's.
+# lies below the routed tile's. The top reads one clock-to-output table for
+# setup and hold alike, so the SS and TT views take the latest arrival and
+# the FF view the earliest (VIEW_OUTPUT): written as write_timing_model gives
+# them, the FF view carried the late arrival, 223.6 ps from clk to
+# res_data[20] against 212.6 early, and the top's hold on
+# u_tile_4/res_data[20] -> u_res_bus read +13.0 ps where flat timing of the
+# same layout read -5.6 (top-r17).
 VIEW_STAGE ?= 6_final
 TILE_VIEWS_DIR ?= $(TILE_WORK)/views
 corner_libs = $$($(TILE_FLOW) -s --no-print-directory print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
@@ -57,11 +63,11 @@ VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_ODB=$(TILE_RESULTS)/$(VIEW
 	VIEW_SDC=flow/constraints/vps_tile.sdc VIEW_CELL=vps_tile openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/views.tcl
 tile-views:
 	mkdir -p $(TILE_VIEWS_DIR)
-	VIEW_LIB_FILES="$(call corner_libs,WC)" VIEW_NAME=vps_tile_ss VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ss.lib \
+	VIEW_LIB_FILES="$(call corner_libs,WC)" VIEW_NAME=vps_tile_ss VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ss.lib VIEW_OUTPUT=late \
 		VIEW_LEF=$(TILE_RESULTS)/vps_tile.lef $(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_ss.log
-	VIEW_LIB_FILES="$(call corner_libs,TC)" VIEW_NAME=vps_tile_tt VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_tt.lib \
+	VIEW_LIB_FILES="$(call corner_libs,TC)" VIEW_NAME=vps_tile_tt VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_tt.lib VIEW_OUTPUT=late \
 		$(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_tt.log
-	VIEW_LIB_FILES="$(call corner_libs,BC)" VIEW_NAME=vps_tile_ff VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ff.lib \
+	VIEW_LIB_FILES="$(call corner_libs,BC)" VIEW_NAME=vps_tile_ff VIEW_LIB=$(TILE_VIEWS_DIR)/vps_tile_ff.lib VIEW_OUTPUT=early \
 		$(VIEW) > $(TILE_VIEWS_DIR)/vps_tile_ff.log
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -383,7 +383,20 @@ run has not reached the stage that judges it says so.
        func and shift FF hold -5.6 ps (tile 4's ``res_data[20]`` into
        ``u_res_bus``), and slew up to 1,270.7 ps at tile 4's scan-input
        buffer, which the tile's view does not limit; shift SS passes
-       (``runs/top_r17.rst``). Open.
+       (``runs/top_r17.rst``). Causes read from the paths
+       (``runs/top_r18.rst``): the flat run took the budgets' reference
+       register among all registers, the tiles' too, 16.3 ps later than
+       sign-off's at the top (flat timing now leaves the tiles' registers
+       out as sign-off does: func SS +5.1 ps on top-r17, sign-off's figure);
+       the tile's FF view carried the late clock-to-output (223.6 ps against
+       212.6 early for ``res_data[20]``), so the top's hold read +13.0 ps
+       where flat timing read -5.6 (the views now take the early arrival at
+       FF and the late at SS and TT); and the view gave its inputs no
+       ``max_transition`` (now the cells' 320 ps). Read with the new views,
+       top-r17's own hierarchy shows the same misses (hold -9.48 ps on 17
+       ``u_res_bus`` endpoints, slew at tile 4's ``scan_in`` and tiles 4 to
+       7's ``scan_en``); flat timing now fails on slew as well. Open until a
+       layout passes.
    * - RF-9
      - The top's ``gatesim``, ``equiv`` and ``rtl`` failed on gated SRAM
        clocks.

@@ -151,6 +151,15 @@ if {$mode eq "shift"} {
   set_disable_timing -from CLK -to ENA $gates
   puts "flat_timing: [llength $gates] clock gates held transparent for shift"
 }
+# PORT REFERENCE
+# Sign-off takes the budgets' reference register at the top among the top's
+# own registers, the tiles being hardened blocks there. The tiles' instances
+# are named to the SDC so that their registers stay out of the mean here
+# too (leman_vps.sdc, PORT BUDGETS).
+set ::port_reference_outside [lmap tile [get_cells -quiet -filter "ref_name == vps_tile" *] {get_full_name $tile}]
+if {[llength $::port_reference_outside] != 8} {
+  error "flat_timing: [llength $::port_reference_outside] tile instances, not 8"
+}
 sta::redirect_string_begin
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -164,6 +173,9 @@ if {[info exists ::env(SDC_EXTRA)] && $::env(SDC_EXTRA) ne ""} {
   read_sdc $::env(SDC_EXTRA)
 }
 quiet_or_fail sdc [sta::redirect_string_end]
+foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+  puts "flat_timing: port budgets count from [join [split $chosen ,] { at }]"
+}
 
 # CHECKS
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
@@ -171,9 +183,39 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
 set channel [open $out/check_setup.rpt]
 set setup_text [read $channel]
 close $channel
-if {[string trim $setup_text] ne ""} {
+# In func mode the SDC makes every path through the tiles' scan inputs false
+# (CASE ANALYSIS in leman_vps.sdc; make scan-in-paths shows that with scan_en
+# at 0 no path passes them), so the first flop of each tile chain has an
+# unconstrained SI. Those endpoints, and only those, are taken; every other
+# line of check_setup stays a problem.
+set scan_in_ends {}
+if {$mode eq "func"} {
+  foreach pin [get_fanout -flat -endpoints_only -from [get_pins u_tile_*/scan_in*]] {
+    dict set scan_in_ends [get_full_name $pin] 1
+  }
+}
+set left {}
+set taken 0
+set section ""
+foreach line [split $setup_text "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (?:is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    set section unconstrained
+  } elseif {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name] && [dict exists $scan_in_ends $name]} {
+    incr taken
+  } else {
+    if {![regexp {^\s} $line]} {
+      set section ""
+    }
+    lappend left $line
+  }
+}
+if {[llength $left]} {
   lappend problems check_setup
 }
+puts "flat_timing: check_setup: $taken unconstrained endpoints reached from the tiles' scan inputs (false in func) taken, [llength $left] other lines"
 
 # SLACK
 set digits 1
@@ -182,6 +224,14 @@ set digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 set slew_count [sta::max_slew_violation_count]
 set capacitance_count [sta::max_capacitance_violation_count]
+# A slew or load over its limit fails too: on top-r17 tile 4's scan inputs
+# reached 1,270.7 ps against 320, which the tile's view did not limit then.
+if {$slew_count > 0} {
+  lappend problems slew
+}
+if {$capacitance_count > 0} {
+  lappend problems capacitance
+}
 
 # worst and total slack
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

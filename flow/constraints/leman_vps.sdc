@@ -82,6 +82,28 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
+# Sign-off reads the top with the tiles as hardened blocks, whose registers
+# stay out of the mean. Flat timing (scripts/flat_timing.tcl) reads the
+# tiles' netlists in their place and names their instances in
+# ::port_reference_outside, so that the budgets count from the same register
+# there: with the tiles' registers in the mean the reference of clk moved
+# from 759.2 to 775.5 ps at SS on top-r17 (a register inside tile 7).
+if {[info exists ::port_reference_outside]} {
+  catch {rename ::clock_arrival::latencies_all {}}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [latencies_all $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        if {![llength [lmap instance $::port_reference_outside {expr {[string match $instance/* $name] ? 1 : [continue]}}]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+}
 set reference(clk) [at_mean_arrival clk]
 set reference(axil_clk) [at_mean_arrival axil_clk]
 

@@ -241,6 +241,54 @@ if {[info exists model] && [info exists ::env(VIEW_OUTPUT)] && $::env(VIEW_OUTPU
   }
 }
 
+# INPUT SLEW LIMITS
+# write_timing_model gives the input pins no max_transition, so the level
+# above checks and repairs no slew at them: in flat timing of top-r17, tile
+# 4's scan_in[0] reached its input buffer at 1,270.7 ps at SS against the
+# buffer's limit of 320 ps, while the top's own runs saw no limit there.
+# Each input pin gets the limit of the cells that it drives
+# (VIEW_INPUT_SLEW_LIMIT, default 320 ps, the max_transition of every ASAP7
+# cell input at each corner) less the slew that the block's own wire adds
+# between the pin and those cells in this session.
+if {[info exists model]} {
+  set limit [expr {[info exists ::env(VIEW_INPUT_SLEW_LIMIT)] ? $::env(VIEW_INPUT_SLEW_LIMIT) : 320}]
+  sta::worst_slack_cmd max
+  set limited 0
+  set loaded 0
+  set widest 0.0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set span [pin_group $model $name]
+    if {![llength $span]} {
+      error "views: input $name has no pin group in the model"
+    }
+    set port_slew [get_property [sta::get_port_pin_error port $port] slew_max]
+    set net [get_nets -quiet $name]
+    set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == false"] : {}}]
+    set added 0.0
+    if {[llength $loads]} {
+      incr loaded
+    }
+    foreach load $loads {
+      set added [expr {max($added, [get_property $load slew_max] - $port_slew)}]
+    }
+    set widest [expr {max($widest, $added)}]
+    set pin [string range $model {*}$span]
+    if {[string match "*max_transition*" $pin] ||
+        ![regsub {(\n\s*)(direction : input;)} $pin "\\1\\2\\1max_transition : [format %.2f [expr {$limit - $added}]];" pin]} {
+      error "views: can't give $name a max_transition"
+    }
+    set model [string replace $model {*}$span $pin]
+    incr limited
+    incr changed
+  }
+  if {!$loaded} {
+    error "views: no input pin drives a cell in this session"
+  }
+  puts [format "views: %d input pins limited to %d ps less up to %.1f ps of the block's own wire (%d of them drive cells)" \
+    $limited $limit $widest $loaded]
+}
+
 if {[info exists model] && $changed} {
   set channel [open $::env(VIEW_LIB) w]
   puts -nonewline $channel $model

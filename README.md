@@ -184,13 +184,13 @@ only its SIGNOFF PASS signs a level off.
 | `make abstract-accept` | the chip owner's acceptance of the hand-off views: LEF against GDS, the Liberty's boundary arcs against flat timing of the routed block, and four blocks in a trial floorplan at SS and FF; `make abstract-accept-cases` is its bad inputs |
 | `make feeder-rate` | each feeder's issue rate at the tiles' operand pins in every bench run (`tb/vps_feeder_rate_check.sv`); `make feeder-rate-cases` is its bad inputs |
 | `make tile-final`, `make top-final` (and `-synth`, `-place`, `-cts`, `-grt`, `-route`) | one level up to a stage; `FROM=stage` redoes that stage and the later ones |
-| `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile |
+| `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile; clock-to-output at the session's latest arrival (SS, TT) or earliest (FF), and each input pin limited to the cells' 320 ps (`flow/scripts/views.tcl`) |
 | `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database; `make top-floorplan-cases` turns one SRAM of the placed top to R180 and the check must fail |
 | `make hop-table` | delay and slew of every repeater-station hop at SS on the routed top's netlist and SPEF (`scripts/hop_table.tcl`), a table by bus in `build/hop_table` |
 | `make scan-check` | scan shift simulation through every chain of the tile and of the top (`scripts/scan_flush.py`); `make scan-check-cases` runs it on the broken netlists of `tests/cases` |
 | `make scan-in-paths` | the proof for the func-mode false path through the tiles' `scan_in` pins (`scripts/scan_in_paths.tcl`); `make scan-in-paths-cases` is its bad input (scan_en at 1) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset (`scripts/xcheck.py`); `make xcheck-cases` is its bad input |
-| `make flat-timing` | both final netlists read flat in sta, each tile's SPEF by instance, func and shift at SS and FF (`scripts/flat_timing.tcl`) |
+| `make flat-timing` | both final netlists read flat in sta, each tile's SPEF by instance, func and shift at SS and FF (`scripts/flat_timing.tcl`); fails on setup, hold, slew or load over a limit, and any check_setup line but the 32 chain-first `SI` pins that the func-mode false path through the tiles' `scan_in` leaves unconstrained; port budgets count from the register that sign-off takes at the top (the tiles' registers out of the mean) |
 | `make tile-vt-share`, `make top-vt-share` (`STAGE=`) | cells by threshold flavour; fails at or above the 25% cap |
 | `make tile-image`, `make top-image` (`STAGE=`) | a layout picture in `build/images` |
 | `make top-grt-map` | the congestion map of the top's global route from its guides (`flow/scripts/grt_map.tcl`, `scripts/grt_map.py`): demand over tracks in 5 um bins, a PNG in `build/images` and the worst bins; `make grt-map-cases` is its bad inputs |
@@ -202,7 +202,9 @@ are each seen to fail on a bad input: `make scan-check-cases`,
 share and the Vt step on a netlist two fifths SLVT), and
 `make flat-timing FLAT_SDC_EXTRA=tests/cases/flat_timing_setup_uncertainty.sdc`
 (a whole-period setup uncertainty, run on the development netlists of
-ed68a80), and `make floorplan-cases` (the placed tile with one cell
+ed68a80) and `FLAT_SDC_EXTRA=tests/cases/flat_timing_false_endpoint.sdc`
+(an unconstrained endpoint that the tiles' scan inputs do not reach; on
+top-r17's final netlists it fails on check_setup), and `make floorplan-cases` (the placed tile with one cell
 unplaced), `make feeder-rate-cases`, `make abstract-accept-cases` and
 `make grt-map-cases` (a map with an unreadable line, one with no bins, and a
 database without route guides). All
