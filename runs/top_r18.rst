@@ -75,12 +75,20 @@ No slew limit at the tile's inputs (slew 1,270.7 ps)
 top's repair and sign-off saw no limit at a tile's pin, while flat timing
 sees the 320 ps of the tile's input buffer behind it. The views now give
 each input pin the cells' limit of 320 ps less the slew that the tile's own
-wire adds between the pin and the cells it drives (0.0 ps on tile-r8:
-every input buffer sits at its pin):
+wire adds between the pin and the cells it drives. On tile-r8 only ``clk``
+loses more than 0.02 ps, to its clock buffers (297.67 ps at SS); every
+data input's buffer sits at its pin:
 
 ::
 
-   views: 186 input pins limited to 320 ps less up to 0.0 ps of the block's own wire
+   views: 186 input pins limited to 320 ps less up to 24.4 ps of the block's own wire (186 of them drive cells)   (FF)
+   views: 186 input pins limited to 320 ps less up to 22.3 ps of the block's own wire (186 of them drive cells)   (SS)
+
+A first version of the script filtered the loads with ``is_hierarchical ==
+false``, which matches no pin in OpenSTA, and wrote 320 ps on every pin;
+CI's views of the placed tile stopped on its guard ("no input pin drives a
+cell"). Those first views fed top-r18's ECO round 1; the corrected ones
+(``clk`` alone differs) were in place for round 2 and sign-off.
 
 Flat timing now fails on a slew or load over its limit as well (it
 reported them before without failing).

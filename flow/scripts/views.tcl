@@ -264,7 +264,7 @@ if {[info exists model]} {
     }
     set port_slew [get_property [sta::get_port_pin_error port $port] slew_max]
     set net [get_nets -quiet $name]
-    set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == false"] : {}}]
+    set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"] : {}}]
     set added 0.0
     if {[llength $loads]} {
       incr loaded
