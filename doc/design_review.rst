@@ -85,8 +85,10 @@ First review
      - high
      - Feeds over 16 um pad footprints; 0.5% tile and 2.5% top.
      - sign-off ``ir``: tile 0.29% VDD, 0.36% VSS (release-1); the top's
-       run had no activity, since the workload failed on its final netlist
-       (gated SRAM clocks, fixed in 868239c), so it is open
+       run had no activity in release-1, since the workload failed on its
+       final netlist (gated SRAM clocks, fixed in 868239c). top-r17's
+       sign-off, on the workload with each tile's own current: VDD 2.06%,
+       VSS 2.01% (``runs/top_r17.rst``), within 2.5%
    * - DR-11
      - A tile view with a driving cell on ``clk`` hid a 12 ps hold miss.
      - high
@@ -164,7 +166,9 @@ Second review
        top.
      - sign-off ``ir`` at the top: ran in release-1 but had no activity, the
        workload failing on the final netlist (gated SRAM clocks, fixed in
-       868239c); open
+       868239c). top-r17's sign-off ran it with tile-r8's sign-off folder in
+       place (power 156.92 mW with the tiles' share; without that folder
+       top-r13's read 72.6 mW) and passed (``runs/top_r17.rst``)
    * - SR-3
      - After ``rst_n`` the rest of a cut packet was taken as a new one.
      - medium
@@ -223,7 +227,8 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
        only on its output, so it is pulled to the centre's near edge; the
        input wire from the pin is repaired. Setup at the register and at the
        tile pin is read in every run.
-     - top-r2 slack at SS (open)
+     - top-r2 slack at SS; top-r17's sign-off meets setup at SS on every
+       path, these among them (worst +5.1 ps, ``runs/top_r17.rst``)
    * - CR-3
      - A centre-rooted clock reaches the strip's registers about 290 ps
        after ``s_axil_aclk`` reaches the slave at FF, which breaks hold
@@ -234,8 +239,13 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
        clock's latency at the strip, with a stated limit; not built yet.
        The 20 ps pin skew is also added to the setup uncertainty between
        the clocks.
-     - open: the top's clock structure is still the chain-balanced tree of
-       release-1
+     - release-1's chains shared nothing with the tree. Since 7fba04d
+       ``axil_clk``'s clock replicates the strip's path from a stage of the
+       register tree, and the strip's chain starts on that tree; on
+       top-r17's extraction ``axil_clk`` stands 22 ps before the strip, and
+       its sign-off passes hold at FF (+1.8 ps) with the 20 ps pin skew in
+       the uncertainty (``runs/top_r17.rst``). A trunk matched by its
+       structure is not built (RF-5).
    * - CR-4
      - Utilization has no margin: the tile is 57.87% and the top 51.8% on
        release-1's area, and 299 um2 of stations take the top to 52.7%.
@@ -243,7 +253,9 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
      - The floorplan check states its formula (cells and SRAMs over the
        core less the tiles' footprints) and judges each stage within two
        points of the target after routing; 52.7% lies inside.
-     - floorplan check on top-r2 (open)
+     - floorplan check on top-r2; ``make top-check`` (utilization within
+       two points of the target after routing) passes on top-r17's final
+       layout (``runs/top_r17.rst``)
    * - CR-5
      - Tile 0 at 2.16 + 8 + 3.456 = 13.616 um is off the site and track
        grids.
@@ -403,7 +415,9 @@ run has not reached the stage that judges it says so.
      - SRAM clocks from ungated leaves (868239c).
      - top-r10's final layout: sign-off's gatesim and equiv pass; its rtl
        check still finds 1,666 registers' next states that differ
-       (``runs/top_r10.rst``). Open.
+       (``runs/top_r10.rst``). With ``top_canonicalize.tcl`` (RF-18) rtl
+       passes from top-r14 on; top-r17's sign-off passes rtl, gatesim and
+       equiv (``runs/top_r17.rst``).
    * - RF-10
      - ``[[allow]]`` and ``[[crossing]]`` entries without reasons.
      - Each entry states why it holds (``signoff/leman_vps.toml``).
