@@ -47,7 +47,7 @@ netlists read flat with their SPEF, and from the block's SDC without a driving
 cell on the clocks. Reading the tiles by their own views instead put the
 ``scan_in`` and ``scan_en`` arcs up to 150 ps off flat timing, because a
 tile's scalar setup and hold do not follow the slow edges of the long nets
-into it. Two of OpenSTA's shortcuts in ``write_timing_model`` are corrected
+into it. Three of OpenSTA's shortcuts in ``write_timing_model`` are corrected
 in ``flow/scripts/views.tcl``:
 
 - A clock-to-output table is built from the driving cell and a lumped load,
@@ -58,6 +58,12 @@ in ``flow/scripts/views.tcl``:
 - The insertion delay of a clock pin leaves out the latency inside a hardened
   block below it. Written from the top's database, ``max_clock_tree_path`` of
   ``clk`` read 589 ps at SS against 880 ps.
+- Input pins get no ``max_transition``. Each input pin of a view now carries
+  the 320 ps limit of the ASAP7 cells that it drives, less the slew that the
+  block's own wire adds on the way, so that the chip's tools check and
+  repair the slew of the nets into the block. The tile's views carry the
+  same (top-r17's flat timing found 1,271 ps at a tile's scan input that
+  the top's runs had not seen; ``runs/top_r18.rst``).
 
 One SPEF a level serves every corner. The kit has one set of extraction
 rules, and in release-1 sign-off's SS, TT and FF parasitics were one file,
