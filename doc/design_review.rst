@@ -407,8 +407,12 @@ run has not reached the stage that judges it says so.
        ``max_transition`` (now the cells' 320 ps). Read with the new views,
        top-r17's own hierarchy shows the same misses (hold -9.48 ps on 17
        ``u_res_bus`` endpoints, slew at tile 4's ``scan_in`` and tiles 4 to
-       7's ``scan_en``); flat timing now fails on slew as well. Open until a
-       layout passes.
+       7's ``scan_en``); flat timing now fails on slew as well. top-r18, whose
+       ECO and sign-off read the new views, passes flat timing in func and
+       shift at SS and FF (setup +7.9 ps, hold +1.5 ps, no slew or load
+       over a limit), equal to the ECO's own figures with the views, and
+       its sign-off passes (``runs/top_r18.rst``). Met on top-r18; a
+       rebuild from a clean checkout (release 1.0) has not yet shown it.
    * - RF-9
      - The top's ``gatesim``, ``equiv`` and ``rtl`` failed on gated SRAM
        clocks.

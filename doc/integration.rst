@@ -8,18 +8,21 @@ AXI4-Lite and scan enter on the west edge. These notes give what the chip
 must provide around it. Ports and registers are in the interface
 specification, and resets and clocking in the specification.
 
-Figures below come from top-r14 (0989f29, the ECO of 8f6b502, its final
-stage again with the pin metal of ef53a7f) where they name it, and from
-release-1 (fc7f67a) where they name that; all are provisional. The views
-were written from top-r14's routed databases by ``make handoff-views``, and
-the block does not yet sign off (see the README). Figures that cross an
-SRAM rest on its typical-only model and are estimates.
+Figures below come from top-r18 where they name it: the layout that
+signs off at both levels and passes flat timing (``runs/top_r18.rst``;
+top-r17's placement, the clock of 1f5cbe2, the tile's views of 6ad3352 from
+the ECO on). Its views were written by ``make handoff-views`` from its final
+databases with tile-r8. Figures that name top-r14 (0989f29, the ECO of
+8f6b502) or release-1 (fc7f67a) come from those runs. Release 1.0, which
+builds all of this from a clean checkout, is not yet made (see the README).
+Figures that cross an SRAM rest on its typical-only model and are
+estimates.
 
 Hand-off views
 --------------
 
 ``make handoff-views`` writes them into ``build/handoff`` in five and a half
-minutes (top-r14, 335 s).
+minutes (top-r18, 320 s on 2 threads a session).
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +86,8 @@ Pins
 
 Every signal pin is on M4 at the west edge or on M5 at the north and south
 edges, 0.288 um deep. The table was written by
-``scripts/abstract_accept_layout.py`` from top-r14's ``leman_vps.lef``.
+``scripts/abstract_accept_layout.py`` from top-r18's ``leman_vps.lef``
+(the same table as top-r14's).
 Positions are y on the west edge and x on the others, from the block's lower
 left corner.
 
@@ -295,7 +299,7 @@ Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
 enable. Shift runs both clocks at 5 ns (200 MHz) with ``scan_en`` high, and
 the port budgets are 2,000 ps. In func, ``scan_en`` must be held low. The
 chains, from ``leman_vps_scan.txt`` (written by
-``scripts/scan_description.py`` from top-r14's netlists, with the tracing of
+``scripts/scan_description.py`` from top-r18's netlists (as top-r14's), with the tracing of
 ``scripts/scan_flush.py``):
 
 .. list-table::
@@ -376,11 +380,11 @@ A bad input of each kind is in ``tests/cases``: a setup arc of
 ``s_tab_tdata[7]`` moved along the south edge to x = 1.0 um. ``make
 abstract-accept-cases`` applies each to a copy of the hand-off and expects the
 acceptance to fail on it. It takes 23 s once the flat figures are kept;
-both failed as they should on top-r14's hand-off.
+both failed as they should on top-r14's hand-off and again on top-r18's.
 
-Results on top-r14's databases after the final stage with the pin metal
-of ef53a7f (``make handoff-views``, then ``make abstract-accept``, 16 s with
-the flat figures written):
+Results on top-r18's final databases (``make handoff-views``, then ``make
+abstract-accept``, 14 s with the flat figures written); top-r14's were the
+same but where the table says:
 
 .. list-table::
    :header-rows: 1
@@ -398,15 +402,17 @@ the flat figures written):
      - pass: 395 signal pins on their edges, clear of the obstructions, and
        the router reaches all of them
    * - trial clocks
-     - pass: ``clk`` and ``s_axil_aclk`` 7.8 ps apart at SS, 0.9 ps at FF
+     - pass: ``clk`` and ``s_axil_aclk`` 1.6 ps apart at SS, 2.1 ps at FF
+       (top-r14: 7.8 and 0.9)
    * - trial timing, func
      - pass, windows below
    * - trial timing, shift
-     - pass; the west window opens at 477 ps at SS (``scan_in[0]`` hold)
-       and closes at 582 ps at FF (``scan_out[7]`` hold)
+     - pass; the west window (``clk``) runs from 408.9 to 814.6 ps at SS and
+       350.5 to 537.4 ps at FF (``rst_n`` hold, ``irq`` hold); the north one
+       widens to 478.2 to 1,024.7 ps at SS
 
 Windows of the neighbours' clock edge after the block's clock pin in func
-(ps), alike for the four blocks (top-r14):
+(ps), alike for the four blocks (top-r18; top-r14's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -418,29 +424,29 @@ Windows of the neighbours' clock edge after the block's clock pin in func
      - bound by (low, high)
    * - north, corner-turn buffer
      - ``clk``
-     - 565 to 922
-     - 417 to 623
-     - SS: ``s_vis_tdata`` hold, ``s_vis_tdata`` setup; FF: ``s_vis_tdata``
-       hold, ``s_vis_tready`` hold
+     - 530 to 840 (565 to 922)
+     - 369 to 645 (417 to 623)
+     - SS: ``s_vis_tready`` setup, ``s_vis_tdata`` setup; FF:
+       ``s_vis_tdata`` hold, ``s_vis_tready`` hold
    * - south, gain solver
      - ``clk``
-     - 562 to 802
-     - 415 to 508
-     - SS: ``m_res_tready`` hold, ``m_res_tdata`` hold; FF: ``s_tab_tdata``
-       hold, ``m_res_tdata`` hold
+     - 514 to 778 (562 to 802)
+     - 379 to 490 (415 to 508)
+     - SS: ``s_tab_tvalid`` hold, ``m_res_tready`` setup; FF:
+       ``s_tab_tvalid`` hold, ``m_res_tdata`` hold
    * - west, control
      - ``clk``
-     - 447 to 855
-     - 404 to 583
+     - 409 to 815 (447 to 855)
+     - 351 to 537 (404 to 583)
      - ``rst_n`` hold, ``irq`` hold
    * - west, AXI4-Lite master
      - ``axil_clk``
-     - 508 to 820
-     - 423 to 551
+     - 560 to 874 (508 to 820)
+     - 459 to 588 (423 to 551)
      - ``s_axil_wdata`` hold, ``s_axil_rdata`` hold
 
-The gain solver's window is the narrowest, 94 ps at FF (40 ps in
-release-1), against 240 ps at SS.
+The gain solver's window is the narrowest, 111 ps at FF (top-r14: 94,
+release-1: 40), against 264 ps at SS.
 
 Release-1's own hand-off views, written from the top's database with the
 tiles' Liberty, fail the same acceptance: ``max_clock_tree_path`` of ``clk``

@@ -90,22 +90,30 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
-   * - `top-r18 <top_r17.rst>`_
+   * - `top-r18 <top_r18.rst>`_ (to global route in `top_r17.rst <top_r17.rst>`_)
      - leman_vps
      - 1f5cbe2 (the strip's registers off the tree's net) on top-r17's
-       placement, worktree, 4 threads
-     - global route
+       placement, worktree, 4 threads to global route, 8 after; the tile's
+       views of 6ad3352 (early FF clock-to-output, input max_transition)
+       from the ECO on
+     - final, sign-off (PASS, recorded), flat timing pass, hand-off views
+       and abstract acceptance pass
      - +20.08 after the tree; -18.08 before and +0.073 after the
-       global-route repair
-     - not recorded
-     - +2.31 after the tree; +10.01 after the global-route repair
+       global-route repair; -89.47 routed; +8.27 after ECO round 1; +7.9
+       after round 2 (sign-off and flat, SS)
+     - 0 (sign-off)
+     - +2.31 after the tree; +10.01 after the global-route repair; -159.20
+       routed; -24.29 after round 1; +1.5 after round 2 (sign-off and
+       flat, FF)
      - 0 (first pass and after the repairs)
-     - not routed
+     - 0 after the route (65 min) and after each ECO route; sign-off
+       routing and drc pass
      - 753.8 x 145.8 um
    * - `top-r17 <top_r17.rst>`_
      - leman_vps
      - b2dabe1, from synthesis, empty build folder
-     - final, sign-off (PASS, recorded); flat timing fails
+     - final, sign-off (PASS, recorded with the old tile views); flat
+       timing fails
      - +0.21 after the tree; +0.047 after the global-route repair; +0.54
        routed; -10.72 after ECO round 1; +5.1 after round 2 (sign-off, SS)
      - 0 (sign-off)

@@ -9,22 +9,24 @@ from the measured visibility. It is a hard macro in ASAP7 at 943 ps
 level (`leman_vps`) with two feeders, seven SRAMs, AXI4-Stream ports for
 visibilities, residuals and tables, and AXI4-Lite control.
 
-![The signed-off top (top-r17), 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r17_final.png)
+![The signed-off top (top-r18), 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r18_final.png)
 
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
-Both levels say **SIGNOFF PASS** from one rebuild of b2dabe1's flow on a
-new machine with an empty build folder, figures recorded in
-`runs/signoff.csv` (`runs/top_r17.rst`): the tile `vps_tile` as tile-r8
-(setup +30.5 ps at SS, hold +11.3 ps at FF, the figures of tile-r4 to
-tile-r7) and the top `leman_vps` as top-r17, for the first time (29
-checks passed: setup +5.1 ps at SS, hold +1.8 ps at FF, estimates since
-they cross the SRAMs' typical-only model; IR 2.06% VDD and 2.01% VSS;
-port skew 44.3 ps against 47.15). The macro is **not yet released**: the
-project's own flat timing of both netlists still fails (setup -7.6 ps at
-SS, hold -5.6 ps at FF, and slew up to 1,271 ps at tile 4's scan inputs
-that the tile's view does not limit), and the release of 1.0 (hand-off
-views, integration notes, acceptance) has not been made on this layout.
+Both levels say **SIGNOFF PASS**, figures recorded in `runs/signoff.csv`:
+the tile `vps_tile` as tile-r8 (b2dabe1 on a new machine with an empty
+build folder; setup +30.5 ps at SS, hold +11.3 ps at FF) and the top
+`leman_vps` as top-r18 (`runs/top_r18.rst`; 29 checks passed: setup +7.9
+ps at SS, hold +1.5 ps at FF, estimates since they cross the SRAMs'
+typical-only model; IR 2.06% VDD and 2.01% VSS; port skew 41.3 ps against
+47.15; drc, lvs, rtl, gatesim and equiv pass). On the same layouts the
+project's flat timing of both netlists passes in func and shift at SS and
+FF for the first time, and so do the hand-off views' abstract acceptance,
+scan shift, the four-state check and the floorplan and SLVT checks.
+top-r18 is not one rebuild: it is top-r17's placement (b2dabe1) with
+1f5cbe2's clock tree, and the tile's corrected views (6ad3352) from its
+ECO on. The macro is **not yet released**: release 1.0, `make signoff`
+from a clean checkout at HEAD with `--record`, has not been run.
 
 ## Status
 
@@ -45,7 +47,10 @@ tile-r7 and top-r15's route, ECO (81ce19d), final and sign-off
 (`runs/top_r15.rst`), top-r16 (`runs/top_r16.rst`, 7fba04d on top-r15's
 placement, stopped in its detailed route by the machine), and tile-r8,
 top-r17 and top-r18 (`runs/top_r17.rst`: both levels rebuilt at b2dabe1
-on a new machine; top-r18 at 1f5cbe2 to global route).
+on a new machine; top-r18 at 1f5cbe2 to global route), and top-r18's
+route, ECO, final stage, sign-off and own checks with the flat-timing
+causes (`runs/top_r18.rst`, 1f5cbe2's flow with the tile views of
+6ad3352; sign-off and checks from main at 59d4bcd).
 
 - **RTL freeze at a5b65f4.** One change since, with its reason: the residual
   bus is registered at the centre (7eeeb5f), since release-1's worst routed
@@ -116,52 +121,64 @@ on a new machine; top-r18 at 1f5cbe2 to global route).
   150 ps after the tree), and those buffers, legalized into the channels
   67 to 70 um apart, left setup -233.3 ps at SS (sign-off). In top-r17,
   with the chains on the register tree, round 1 took 65 cells and round 2
-  5, and sign-off passed on round 2's layout.
+  5, and sign-off passed on round 2's layout. In top-r18 (routed hold
+  -159.2 ps at FF, from channel 1's late registers) round 1 took 306 cells
+  and round 2 86, and sign-off passed on round 2's.
+- **Flat timing (RF-8).** Until top-r17 the top's runs and sign-off read
+  the tiles through Liberty views that were optimistic for hold and set no
+  slew limit on their inputs: the FF view carried the late clock-to-output
+  (write_timing_model's one table), so the top saw +13.0 ps where flat
+  timing saw -5.6, and tile 4's scan inputs reached 1,271 ps unseen. The
+  tile's views now take the early arrival at FF and the late at SS and TT
+  and give each input the cells' 320 ps (8abf75b, 6ad3352). Flat timing
+  takes the budgets' reference among the top's own registers as sign-off
+  does, fails on slew and load as well, and accepts only the 32
+  chain-first `SI` pins that the func-mode false path leaves unconstrained.
+  top-r18 passes it in func and shift at SS and FF (setup +7.9 ps, hold
+  +1.5 ps), the same figures as its sign-off (`runs/top_r18.rst`).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
-  (`make abstract-accept`) pass on top-r14's layout, with its final stage
-  run again with the pin metal of ef53a7f: the LEF against the GDS (397
-  pins, 0 faults), the Liberty against flat timing (1,192 figures a corner,
-  0.0 ps apart), and four blocks in a trial floorplan at SS and FF in both
-  modes; the two bad inputs fail as they should. The first final stage drew
-  the pin metal as special wires of the signal nets (f142e09), which the
-  DEF writer left out, and the acceptance then still found 366 pins drawn
-  in part, as on release-1. Integration notes in `doc/integration.rst` give
-  top-r14's pins, windows and acceptance; the rest of their figures are
-  release-1's and say so. top-r14 is not signed off, so the hand-off is not
-  a release.
+  (`make abstract-accept`) pass on top-r18's final layout: the LEF against
+  the GDS (397 pins, 0 faults), the Liberty against flat timing (1,192
+  figures a corner, 0.0 ps apart), and four blocks in a trial floorplan at
+  SS and FF in both modes (the narrowest window, the gain solver's, 111 ps
+  at FF); the two bad inputs fail as they should. The integration notes
+  (`doc/integration.rst`) give top-r18's pins, windows and acceptance;
+  their power and IR figures still name top-r14 and release-1.
 
-Open work: flat timing (RF-8; top-r17: setup -7.6 ps at SS on
-`s_tab_tdata[76]`, hold -5.6 ps at FF from tile 4's `res_data[20]`, and
-slew at tile 4's scan inputs), top-r18's route, ECO and sign-off with the
-strip off the tree's net (1f5cbe2, half the hold buffers at the tree
-stage and no global-route overflow), and the release of 1.0.
-`signoff/pending` is empty: sign-off has no open item at either level.
-Sign-off's DRC draws a part of the top's windows (`signoff help decks`;
-`--seed` draws others); the flow's own KLayout deck on the whole tile's
-GDS ran for over 55 minutes and 20 GB without ending, so no whole-die DRC
-of the top stands beside it yet.
+Open work: release 1.0 (issue of the hand-off): `make signoff` from a clean
+checkout at HEAD, which builds the tile and the top with the corrected
+views from the start, both sign-offs with `--record`, every own check, and
+`runs/release_1_0.rst`; the integration notes' power and IR figures from
+that run. `signoff/pending` is empty: sign-off has no open item at either
+level. Sign-off's DRC draws a part of the top's windows (`signoff help
+decks`; `--seed` draws others); the flow's own KLayout deck on the whole
+tile's GDS ran for over 55 minutes and 20 GB without ending, so no
+whole-die DRC of the top stands beside it yet. Channel 1's four registers
+come 200 ps after the register tree on the extraction (their chain's
+stages zigzag across the channel; `runs/top_r18.rst`), padded by hold
+buffers; not changed.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3; tile-r8, b2dabe1 |
-| core clock, top | 943 ps | sign-off PASS: setup +5.1 ps at SS, hold +1.8 ps at FF (estimates, SRAMs typical-only); flat timing of both netlists: setup -7.6 ps (SS), hold -5.6 ps (FF) | top-r17, b2dabe1 |
+| core clock, top | 943 ps | sign-off PASS: setup +7.9 ps at SS, hold +1.5 ps at FF (estimates, SRAMs typical-only); flat timing of both netlists passes, func and shift, SS and FF: +7.9 / +1.5 ps | top-r18 (1f5cbe2, views of 6ad3352) |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
-| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r17 |
+| die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r18 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
-| top utilization | 52% | 48.1% at the old outline | release-1 |
+| top utilization | 52% | 52.8% (`make top-check`, window 50 to 54%) | top-r18 |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r17 |
-| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r8: `make tile-vt-share`), top 1.01% after the Vt step (675 of 66,916; top-r18: 0.77%) | tile-r8; top-r17 (b2dabe1), top-r18 (1f5cbe2) |
+| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r18 (top-r17 alike) |
+| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r8: `make tile-vt-share`), top 0.82% (`make top-vt-share` on the final layout) | tile-r8; top-r18 |
 | global route overflow, top | none | 0 in the first pass and after the repairs (top-r18); top-r16 and top-r17: 2 gcells in the first pass, 3 after the repairs | top-r18, 1f5cbe2; top-r17, b2dabe1 |
-| detailed route, top | no violations | 0 after eight passes and 0 after each of the ECO's two routes of every net; sign-off routing, drc and lvs pass | top-r17 |
+| detailed route, top | no violations | 0 after the route and after each of the ECO's two routes of every net; sign-off routing, drc and lvs pass | top-r18 (top-r17 alike) |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 156.92 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r17 |
+| top power on the workload | | 155.72 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r18 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
