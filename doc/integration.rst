@@ -195,8 +195,8 @@ Clocks
   windows for each neighbour are in the acceptance below.
 
 Insertion delay from each clock pin to the registers and SRAMs that it
-clocks, from the hand-off's Liberty (``min_clock_tree_path`` and
-``max_clock_tree_path``, rising edge at the pin):
+clocks, from top-r18's hand-off Liberty (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge at the pin; top-r14's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +206,13 @@ clocks, from the hand-off's Liberty (``min_clock_tree_path`` and
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 622.9 to 880.1
-     - 481.3 to 709.1
-     - 399.2 to 617.0
+     - 502.4 to 826.8 (622.9 to 880.1)
+     - 396.1 to 685.7 (481.3 to 709.1)
+     - 335.6 to 602.6 (399.2 to 617.0)
    * - ``s_axil_aclk``
-     - 737.0 to 756.2
-     - 544.7 to 559.6
-     - 429.9 to 442.4
+     - 732.9 to 752.4 (737.0 to 756.2)
+     - 606.8 to 623.0 (544.7 to 559.6)
+     - 532.2 to 546.3 (429.9 to 442.4)
 
 The spread on ``clk`` runs from the top's earliest registers to the tiles'
 latest. The port registers are the top's, and the budgets count from their
@@ -265,12 +265,14 @@ Power
   straps, bumps and package included, comes on top and is for the chip to
   budget. We have not analysed it.
 - In release-1 the tile's drop was 0.29% on ``VDD`` and 0.36% on ``VSS``.
-  In top-r14 (sign-off, workload at TT) the top's drop was within 2.5% on
-  ``VDD`` and 2.535% on ``VSS``, over its 2.5% share (README).
+  In top-r18 (sign-off, workload at TT, each tile with its own current) the
+  top's drop is 2.057% on ``VDD`` (worst at ``u_tile_7``, (717.3, 72.9) um)
+  and 2.014% on ``VSS`` (``u_tile_3``, (252.3, 72.9) um), within its 2.5%
+  share; top-r14 read 2.535% on ``VSS``.
 
 Power on the sustained workload at TT (256 baselines, 32 sources), from
-sign-off's run on top-r14's first final layout (0989f29, ECO of 8f6b502);
-SRAM figures rest on the typical-only model and are estimates:
+sign-off's run on top-r18's final layout (``runs/top_r18.rst``); SRAM
+figures rest on the typical-only model and are estimates:
 
 .. list-table::
    :header-rows: 1
@@ -279,18 +281,18 @@ SRAM figures rest on the typical-only model and are estimates:
      - power (mW)
      - note
    * - whole block
-     - 157.46
-     - sign-off's clock power in it: 17.49
+     - 155.72
+     - sign-off's clock power in it: 15.98 (top-r14: 157.46 and 17.49)
    * - tiles and SRAMs
      - 119.13
-     - each tile copy counted with its own sign-off run (tile-r4: 10.52 mW
-       alone)
+     - each tile copy counted with its own sign-off run (tile-r8; tile-r4:
+       10.52 mW alone)
    * - SRAMs
      - 20.99
      - seven, from the instance table
    * - top's own cells
-     - 38.33
-     - the rest
+     - 36.59
+     - the rest (top-r14: 38.33)
 
 Scan
 ----
