@@ -568,6 +568,10 @@ SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check feeder_rate scan_in_
 SIGNOFF_LOG = build/signoff/steps
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 3
+# SIGNOFF_FLAGS goes to both sign-off runs: the release gives
+# '--record --release', which writes runs/signoff.csv and holds the
+# release bars (nothing open).
+SIGNOFF_FLAGS ?=
 signoff_step = @mkdir -p $(SIGNOFF_LOG); \
 	if { $(2) ; } > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
 	echo $$result > $(SIGNOFF_LOG)/$(1).status; echo "signoff: $(1) $$result"
@@ -586,9 +590,12 @@ signoff-step-handoff:
 signoff-step-feeder_rate:
 	$(call signoff_step,feeder_rate,$(MAKE) --no-print-directory feeder-rate)
 signoff-step-signoff_tile:
-	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(SIGNOFF_TILE_JOBS))
-signoff-step-signoff_top:
-	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(SIGNOFF_TOP_JOBS))
+	$(call signoff_step,signoff_tile,signoff run signoff/vps_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS))
+# The top's levels check and its power read the tile's own sign-off run
+# under build/signoff, which the tile's run empties first: the top's run
+# waits for it.
+signoff-step-signoff_top: signoff-step-signoff_tile
+	$(call signoff_step,signoff_top,signoff run signoff/leman_vps.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS))
 signoff-step-scan_check:
 	$(call signoff_step,scan_check,$(MAKE) --no-print-directory scan-check)
 signoff-step-scan_in_paths:

@@ -145,7 +145,7 @@ causes (`runs/top_r18.rst`, 1f5cbe2's flow with the tile views of
   (`doc/integration.rst`) give top-r18's pins, windows and acceptance;
   their power and IR figures still name top-r14 and release-1.
 
-Open work: release 1.0 (issue of the hand-off): `make signoff` from a clean
+Open work: release 1.0: `make signoff SIGNOFF_FLAGS='--record --release'` from a clean
 checkout at HEAD, which builds the tile and the top with the corrected
 views from the start, both sign-offs with `--record`, every own check, and
 `runs/release_1_0.rst`; the integration notes' power and IR figures from
@@ -195,7 +195,7 @@ only its SIGNOFF PASS signs a level off.
 |---|---|
 | `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the feeder rate check and its bad inputs, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, the func-mode scan-input proof with its bad input, and the congestion map's bad inputs; ends with `N passed, M failed` |
 | `make` (`make all`) | both levels from RTL to GDS in order (tile, its views, top on them) and the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff NUM_CORES=8` | `make all`, then `signoff run` on both levels and the project's own checks on the same layout; each step's log and status in `build/signoff/steps`, last line `N passed, M failed` |
+| `make signoff NUM_CORES=8` | `make all`, then `signoff run` on both levels (the top's after the tile's, whose run it reads) and the project's own checks on the same layout; each step's log and status in `build/signoff/steps`, last line `N passed, M failed`; `SIGNOFF_FLAGS='--record --release'` for a release |
 | `make tile`, `make top`, `make handoff` | the parts of `make all`; the final stage of each level runs the ECO stage on the routed database first (`flow/scripts/eco.tcl`, `make tile-eco`, `make top-eco`) |
 | `make handoff-views` | the hand-off views in `build/handoff` from the built levels: GDS, LEF, Liberty at SS, TT and FF (each in a session of its own, from both netlists read flat), netlists of both levels, SPEF, the SDC of each mode and the scan chains' description |
 | `make abstract-accept` | the chip owner's acceptance of the hand-off views: LEF against GDS, the Liberty's boundary arcs against flat timing of the routed block, and four blocks in a trial floorplan at SS and FF; `make abstract-accept-cases` is its bad inputs |
