@@ -324,3 +324,12 @@ Not a rebuild: top-r18 is top-r17's synthesis and placement (b2dabe1),
 tile's views of 6ad3352 from the ECO on. ``make`` from a clean checkout at
 HEAD builds the same flow with those views from the start; that run, the
 release run of 1.0, has not been made.
+
+Release bars
+------------
+
+``signoff run signoff/vps_tile.toml -j 3 --release`` on tile-r8's layout
+(main at 4f81da1): ``SIGNOFF PASS vps_tile: 28 passed; not applicable:
+frozen, macros, antenna, rebuilt, levels, faults``. The top's run with
+``--release`` on top-r18 was started after it; its verdict is in the
+closing note of this session if it ended in time.
