@@ -331,5 +331,9 @@ Release bars
 ``signoff run signoff/vps_tile.toml -j 3 --release`` on tile-r8's layout
 (main at 4f81da1): ``SIGNOFF PASS vps_tile: 28 passed; not applicable:
 frozen, macros, antenna, rebuilt, levels, faults``. The top's run with
-``--release`` on top-r18 was started after it; its verdict is in the
-closing note of this session if it ended in time.
+``--release -j 6`` on top-r18, started after it at 13:05 UTC, had passed
+25 checks (lock, placement, size, design, grid, structure, equiv,
+crossings, parasitics, electrical, corners, slack, lvs, bench, coverage,
+exceptions, clocks, constrained, sdc, macros, routing, power, rtl, ir,
+gatesim) and failed none when the session stopped it at 13:32, with drc,
+mutants and the rest still running: its verdict is not known.
