@@ -29,8 +29,9 @@ if {$mode eq "func"} {
   # Scan shift is off in functional operation.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # Every flop shifts, so only the chains and the clock gates' test enables are timed.
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en is left free, so that its tree to every flop's SE pin and every
+  # clock gate's test enable is timed against its 2,000 ps budget at 5 ns, as
+  # are the chains and the functional paths.
 } else {
   # scan_en is static in functional operation and shifts at 5 ns, so in the
   # flow its tree to every flop gets five cycles, not what is left of one.

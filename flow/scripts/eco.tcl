@@ -502,6 +502,12 @@ proc eco_round {round route_all drt_end} {
   log_cmd filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   source [file join $::eco_scripts supply_connect.tcl]
+  # SLICES
+  # Where slices are set (the tile), the slice report runs on every round's
+  # result and stops the round if a sliced register has left its slice.
+  if {[info exists ::env(SLICES)] && $::env(SLICES)} {
+    source [file join $::eco_scripts slice_report.tcl]
+  }
   log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_r${round}.odb
   if {![dict size $changed] && !$unrouted} {
     return -1
