@@ -280,8 +280,9 @@ module leman_vps
   end
 
   // The control strip makes its own copy of the core reset with the same two
-  // stages, so that the slave and the registers see the core enter and leave
-  // reset on the same edges without a wire from the centre.
+  // stages, so that the registers enter and leave reset on the core's edges
+  // without a wire from the centre. The slave reads both stages, so that no
+  // ready is high at an s_axil_aclk edge inside the core reset.
   (* keep *)
   always_ff @(posedge clk) begin
     strip_stage_rst_n <= rst_n;
@@ -293,6 +294,7 @@ module leman_vps
     .s_axil_aclk    (s_axil_aclk),
     .s_axil_aresetn (s_axil_aresetn),
     .core_rst_n     (strip_rst_n),
+    .core_stage_rst_n (strip_stage_rst_n),
     .axil_rst_n     (axil_rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),

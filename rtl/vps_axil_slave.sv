@@ -3,6 +3,7 @@ module vps_axil_slave (
   input  logic        s_axil_aclk,
   input  logic        s_axil_aresetn,
   input  logic        core_rst_n,        // strip copy of the core reset, on clk
+  input  logic        core_stage_rst_n,  // its first stage, a clk cycle earlier
   output logic        axil_rst_n,        // s_axil_aresetn registered, for the clk side
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axil_awaddr,
@@ -68,8 +69,12 @@ module vps_axil_slave (
   // ACCEPT
   // Ready is raised one cycle after the valids are seen, so that it comes from a
   // register and a write that arrives together with a read is taken first.
+  // Both reset stages gate it: a ready raised at the s_axil_aclk edge before
+  // the core enters reset would otherwise still be high at the next one, inside
+  // the reset, when that comes an odd number of clk edges after rst_n is sampled.
   assign write_pair_valid = s_axil_awvalid & s_axil_wvalid;
-  assign channel_idle = ~write_ready & ~read_ready & ~req & ~s_axil_bvalid & ~s_axil_rvalid & ~ack & core_rst_n;
+  assign channel_idle = ~write_ready & ~read_ready & ~req & ~s_axil_bvalid & ~s_axil_rvalid & ~ack
+                        & core_rst_n & core_stage_rst_n;
   assign write_accept = write_ready & write_pair_valid;
   assign read_accept = read_ready & s_axil_arvalid;
   assign access_accept = write_accept | read_accept;

@@ -44,6 +44,8 @@ module vps_table_load (
   logic         port_from_input;
   logic         skid_load;
   logic         port_valid_next;
+  logic [1:0]   port_dest_next;
+  logic         source_held_next;
   logic         skid_valid_next;
 
   // write stage
@@ -93,6 +95,8 @@ module vps_table_load (
   assign skid_load = s_tab_tready & ~port_free;
   assign port_valid_next = port_free ? (skid_valid | accept) : 1'b1;
   assign skid_valid_next = skid_valid ? ~port_free : (accept & ~port_free);
+  assign port_dest_next = port_from_skid ? skid_dest : (port_from_input ? beat_dest : port_dest);
+  assign source_held_next = run_hold & port_valid_next & (port_dest_next == DEST_SOURCE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,13 +130,16 @@ module vps_table_load (
 
   // READY
   // Ready is decided a cycle ahead. It falls when the skid entry fills, when
-  // the next beat would open a packet while a start is held, and when a
-  // source-list packet has been entered during a run.
+  // the next beat would open a packet while a start is held, and during a run
+  // while a source-list packet is open or a source-list beat waits in the port
+  // register. The last term covers a one-beat packet, which is closed as soon
+  // as its beat is taken.
   always_ff @(posedge clk) begin
     if (!rst_n)
       s_tab_tready <= 1'b0;
     else
-      s_tab_tready <= ~skid_valid_next & ~(start_hold & ~in_packet_next) & ~(run_hold & in_packet_next & (packet_dest_next == DEST_SOURCE));
+      s_tab_tready <= ~skid_valid_next & ~(start_hold & ~in_packet_next) & ~(run_hold & in_packet_next & (packet_dest_next == DEST_SOURCE))
+                      & ~source_held_next;
   end
 
   // OPEN PACKET

@@ -92,4 +92,9 @@ reason = "s_axil_aresetn registered on axil_clk and used in vps_regs as a synchr
 [[crossing]]
 scheme = "other"
 from = ["strip_rst_n"]
-reason = "the control strip's copy of the core reset, two clk stages after rst_n, clears the slave's request and holds its readies low while the core is in reset; timed as a synchronous path into the slave on axil_clk"
+reason = "the control strip's copy of the core reset, two clk stages after rst_n, clears the slave's request, answers SLVERR to an access taken or pending while the core is in reset and, with its first stage, holds the slave's readies low while the core is in reset; timed as a synchronous path into the slave on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["strip_stage_rst_n"]
+reason = "the first stage of the control strip's copy of the core reset, one clk stage after rst_n, holds the slave's readies low from the s_axil_aclk edge before the core enters reset, so that none is high at an s_axil_aclk edge inside the reset; timed as a synchronous path into the slave on axil_clk"
