@@ -25,10 +25,12 @@ create_clock -name axil_clk -period $axil_period [get_ports s_axil_aclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk axil_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
 
-# The two clock pins may be 20 ps apart, so hold between the clocks carries it
-# on top of the 8 ps, in both directions.
+# The two clock pins may be 20 ps apart either way, so setup and hold between
+# the clocks carry it on top of the 28 ps and the 8 ps, in both directions: a
+# skew that costs hold in one direction of the crossing costs setup in the
+# other.
 foreach {launch capture} {clk axil_clk axil_clk clk} {
-  set_clock_uncertainty -setup 28 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -setup 48 -from [get_clocks $launch] -to [get_clocks $capture]
   set_clock_uncertainty -hold 28 -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
@@ -57,8 +59,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_false_path -through $tile_scan_in
 } elseif {$mode eq "shift"} {
-  # Every flop shifts, so only the chains and the clock gates' test enables are timed.
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en is left free, so that its tree to every flop's SE pin, every
+  # clock gate's test enable and the tiles' scan_en pins is timed against its
+  # 2,000 ps budget at 5 ns, as are the chains and the functional paths.
 } else {
   # scan_en is static in functional operation and shifts at 5 ns, so in the
   # flow its tree to every flop gets five cycles, not what is left of one.
