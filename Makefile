@@ -241,6 +241,30 @@ floorplan-cases:
 	@LEVEL=vps_tile RESULTS=build/floorplan_cases/results STAGE=unplaced $(FLOORPLAN_CHECK) > build/floorplan_cases/check.log 2>&1; \
 	if grep -q '^FAIL cell .* is not placed' build/floorplan_cases/check.log && grep -q 'check_floorplan: vps_tile FAILED' build/floorplan_cases/check.log; \
 	then echo "check_floorplan: failed as it should"; else cat build/floorplan_cases/check.log; echo "check_floorplan: did not fail on an unplaced cell"; exit 1; fi
+# SLICE REPORT
+# The tile's slice report (flow/scripts/slice_report.tcl, which the flow runs
+# after each placement and repair and the ECO after each round) on one stage,
+# and its bad input: the same database with a sliced register moved out of
+# its slice, on which the report must stop.
+SLICE_REPORT = openroad -no_init -exit -threads $(NUM_CORES)
+.PHONY: slice-report slice-report-cases
+slice-report:
+	@mkdir -p build/slice_report
+	@echo "read_db $(TILE_RESULTS)/$(STAGE).odb; source flow/scripts/slice_report.tcl" > build/slice_report/$(STAGE).tcl
+	@$(SLICE_REPORT) build/slice_report/$(STAGE).tcl > build/slice_report/$(STAGE).log 2>&1; \
+	status=$$?; grep '^slice_report' build/slice_report/$(STAGE).log; \
+	if [ $$status -eq 0 ] && grep -q 'registers inside their slices' build/slice_report/$(STAGE).log && ! grep -q 'outside their slices' build/slice_report/$(STAGE).log; \
+	then echo "slice-report: $(STAGE) passed"; else tail -5 build/slice_report/$(STAGE).log; echo "slice-report: $(STAGE) FAILED"; exit 1; fi
+slice-report-cases:
+	@mkdir -p build/slice_report/cases
+	@SLICE_SCRIPTS=flow/scripts CASE_SOURCE=$(TILE_RESULTS)/$(STAGE).odb CASE_OUT=build/slice_report/cases/moved.odb \
+		openroad -no_init -exit tests/cases/slice_register_moved.tcl > build/slice_report/cases/case.log 2>&1 || \
+		{ cat build/slice_report/cases/case.log; exit 1; }
+	@echo "read_db build/slice_report/cases/moved.odb; source flow/scripts/slice_report.tcl" > build/slice_report/cases/report.tcl
+	@$(SLICE_REPORT) build/slice_report/cases/report.tcl > build/slice_report/cases/report.log 2>&1; \
+	status=$$?; if [ $$status -ne 0 ] && grep -q '^slice_report: 1 registers outside their slices' build/slice_report/cases/report.log; \
+	then echo "slice_report: failed as it should"; else cat build/slice_report/cases/report.log; echo "slice_report: did not fail on a moved register"; exit 1; fi
+
 # The top's bad input: its placed database with a mirrored SRAM turned.
 # It needs a placed top, so it runs by hand and not in CI.
 .PHONY: top-floorplan-cases
@@ -300,7 +324,7 @@ grt-map-cases:
 # views of the placed tile, against which the top is synthesized and checked
 # early. A step whose input failed counts as failed. The last line gives the
 # count, and make fails if any step did.
-CI_STEPS = signoff_top signoff_tile xcheck feeder_rate tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases grt_map_cases
+CI_STEPS = signoff_top signoff_tile xcheck feeder_rate tile_place tile_check tile_early tile_views top_synth top_early scan_in_paths vt_cases floorplan_cases slice_cases grt_map_cases
 CI_LOG = build/ci/steps
 CI_TILE = $(CURDIR)/build/ci/vps_tile
 CI_RESULTS = $(CI_TILE)/results/asap7/vps_tile/base
@@ -312,7 +336,7 @@ ci_step = @mkdir -p $(CI_LOG); \
 	echo $$result > $(CI_LOG)/$(1).status; echo "ci: $(1) $$result"
 ci_after = { grep -qx passed $(CI_LOG)/$(1).status || { echo "$(1) did not pass"; false; }; }
 
-.PHONY: ci ci-flow ci-grt-map-cases ci-feeder-rate ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
+.PHONY: ci ci-flow ci-slice-cases ci-grt-map-cases ci-feeder-rate ci-floorplan-cases ci-vt-cases ci-scan-in-paths ci-xcheck ci-signoff-top ci-signoff-tile ci-tile-place ci-tile-check ci-tile-early ci-tile-views ci-top-synth ci-top-early
 ci:
 	rm -rf build/ci
 	-$(MAKE) --no-print-directory -j 4 ci-signoff-top ci-signoff-tile ci-xcheck ci-feeder-rate ci-vt-cases ci-top-early ci-scan-in-paths ci-flow
@@ -331,13 +355,15 @@ ci-vt-cases:
 ci-signoff-tile:
 	$(call ci_step,signoff_tile,signoff run signoff/vps_tile.toml --only lock$(comma)design$(comma)bench$(comma)coverage --out build/ci/signoff_tile -j 8)
 
-ci-flow: ci-tile-check ci-tile-early ci-floorplan-cases ci-grt-map-cases
+ci-flow: ci-tile-check ci-tile-early ci-floorplan-cases ci-slice-cases ci-grt-map-cases
 ci-tile-place:
 	$(call ci_step,tile_place,rm -rf $(CI_TILE) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vps_tile/config.mk WORK_HOME=$(CI_TILE) place)
 ci-tile-check: ci-tile-place
 	$(call ci_step,tile_check,$(call ci_after,tile_place) && LEVEL=vps_tile RESULTS=$(CI_RESULTS) $(FLOORPLAN_CHECK))
 ci-floorplan-cases: ci-tile-place
 	$(call ci_step,floorplan_cases,$(call ci_after,tile_place) && $(MAKE) --no-print-directory floorplan-cases TILE_RESULTS=$(CI_RESULTS) STAGE=3_place)
+ci-slice-cases: ci-tile-place
+	$(call ci_step,slice_cases,$(call ci_after,tile_place) && $(MAKE) --no-print-directory slice-report slice-report-cases TILE_RESULTS=$(CI_RESULTS) STAGE=3_place)
 ci-grt-map-cases: ci-tile-place
 	$(call ci_step,grt_map_cases,$(call ci_after,tile_place) && $(MAKE) --no-print-directory grt-map-cases GRT_CASE_ODB=$(CI_RESULTS)/3_place.odb)
 ci-tile-early: ci-tile-place
