@@ -285,7 +285,9 @@ set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
 set boundaries [list \
   top_to_tile [list -from $top_starts -through $tile_inputs] \
   tile_to_top [list -through $tile_outputs -to $top_ends] \
-  tile_to_tile [list -through $tile_outputs -to $tile_ends]]
+  tile_to_tile [list -through $tile_outputs -to $tile_ends] \
+  clk_to_axil [list -from [get_clocks clk] -to [get_clocks axil_clk]] \
+  axil_to_clk [list -from [get_clocks axil_clk] -to [get_clocks clk]]]
 
 # worst boundary paths
 set boundary_figures {}
