@@ -590,7 +590,7 @@ feeder-rate-cases:
 # the top is built (make signoff-steps runs them alone), the top's sign-off
 # on SIGNOFF_TOP_JOBS threads and the tile's on SIGNOFF_TILE_JOBS. Every
 # step runs, and make fails at the end if any did.
-SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check feeder_rate scan_in_paths xcheck flat_timing tile_floorplan top_floorplan tile_vt top_vt
+SIGNOFF_STEPS = handoff signoff_tile signoff_top scan_check feeder_rate scan_in_paths xcheck flat_timing tile_floorplan top_floorplan tile_slices tile_vt top_vt
 SIGNOFF_LOG = build/signoff/steps
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 3
@@ -634,6 +634,8 @@ signoff-step-tile_floorplan:
 	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory tile-check STAGE=6_final NUM_CORES=1)
 signoff-step-top_floorplan:
 	$(call signoff_step,top_floorplan,$(MAKE) --no-print-directory top-check STAGE=6_final NUM_CORES=1)
+signoff-step-tile_slices:
+	$(call signoff_step,tile_slices,$(MAKE) --no-print-directory slice-report STAGE=6_final NUM_CORES=1)
 signoff-step-tile_vt:
 	$(call signoff_step,tile_vt,$(MAKE) --no-print-directory tile-vt-share STAGE=6_final)
 signoff-step-top_vt:
