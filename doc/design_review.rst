@@ -49,13 +49,19 @@ First review
        word.
      - high
      - A second pipelined multiplier for ``D * rho``, G off the word path.
-     - workload fill figure (297 cycles); ``make feeder-rate``, a checker
-       bound into the top (``tb/vps_feeder_rate_check.sv``) that watches the
-       tiles' operand pins in all twelve bench runs for at most one word per
-       feeder in three cycles, none without credit, and in the workload a run
-       of 8 words three cycles apart. ``make feeder-rate-cases`` fails it
-       with a padding word sent a cycle early and with a six-cycle feeder.
-       Not yet run on a netlist
+     - workload fill figure (297 cycles); ``make feeder-rate``, which runs
+       every bench run with two checkers bound in. One, bound into the top
+       (``tb/vps_feeder_rate_check.sv``), watches the tiles' operand pins for
+       at most one word per feeder in three cycles, none without credit, and
+       in the workload a run of 8 words three cycles apart. The other, bound
+       into each feeder, checks from the first reset on that every slot with
+       an eligible tile issues a word, that a source response meets its own
+       word at the head of the queue, that no word is issued into a full
+       queue, that the request state is waiting at each baseline response and
+       idle at the run start, and that no credit count exceeds the operand
+       FIFO's depth. ``make feeder-rate-cases`` fails the first with a
+       padding word sent a cycle early and with a six-cycle feeder. Not yet
+       run on a netlist
    * - DR-6
      - Accesses lost or replayed across one-sided resets; pulses lost across
        the clock crossing.
@@ -113,7 +119,10 @@ First review
      - lesser
      - A report after every repair step.
      - slice report after placement, the post-CTS repair (run tile-p1), and
-       after the repair at global route and after routing (tile, release-1)
+       after the repair at global route and after routing (tile, release-1).
+       It also ends every ECO round where slices are set (the tile), failing
+       on a register outside its slice, and ``make signoff`` runs it on the
+       tile's final layout; not yet run on a layout
    * - DR-14
      - Stage budgets read at the platform's fast default corner.
      - lesser
@@ -237,15 +246,17 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
      - medium
      - The structural tree must give ``axil_clk`` a branch matched to the
        clock's latency at the strip, with a stated limit; not built yet.
-       The 20 ps pin skew is also added to the setup uncertainty between
-       the clocks.
+       The 20 ps pin skew is added to the setup and the hold uncertainty
+       between the clocks.
      - release-1's chains shared nothing with the tree. Since 7fba04d
        ``axil_clk``'s clock replicates the strip's path from a stage of the
        register tree, and the strip's chain starts on that tree; on
        top-r17's extraction ``axil_clk`` stands 22 ps before the strip, and
        its sign-off passes hold at FF (+1.8 ps) with the 20 ps pin skew in
-       the uncertainty (``runs/top_r17.rst``). A trunk matched by its
-       structure is not built (RF-5).
+       the hold uncertainty (``runs/top_r17.rst``). Setup between the clocks
+       now carries the 20 ps too, and the worst slack of the crossing paths
+       in each direction is given in the run record of the next layout. A
+       trunk matched by its structure is not built (RF-5).
    * - CR-4
      - Utilization has no margin: the tile is 57.87% and the top 51.8% on
        release-1's area, and 299 um2 of stations take the top to 52.7%.
@@ -433,9 +444,8 @@ run has not reached the stage that judges it says so.
        place (worst 3.230% and 2.535%), and on top-r13's without it in its
        worktree (2.523%); not yet passing (RF-17).
    * - RF-12
-     - The feeder's issue-rate assertion had been removed.
-     - ``make feeder-rate`` (``tb/vps_feeder_rate_check.sv``) with its bad
-       inputs.
+     - The feeder's assertions, its issue rate among them, had been removed.
+     - ``make feeder-rate`` with its bad inputs (DR-5).
      - In CI.
    * - RF-13
      - The README named an issue and gave no figure sources.

@@ -77,9 +77,10 @@ the same as the flow's but for its date line. To time the block flat, read
 The mode SDCs are written with ``write_sdc`` after the parasitics, so each
 port budget names the register nearest the mean clock arrival at SS, as
 sign-off chooses it. Their clock and port lines describe the block alone. The
-chip keeps their exceptions (``scan_en`` held by case analysis, the false
-path through the tiles' ``scan_in`` pins in func) and replaces clocks and
-port delays with its own.
+chip keeps their exceptions (the false path through the tiles' ``scan_in``
+pins in func) and the budget of ``scan_en`` in shift (2,000 ps, both clocks
+at 5 ns), and replaces the clocks and the other port delays with its own.
+Func mode holds ``scan_en`` at 0 by case analysis.
 
 Pins
 ----
@@ -186,8 +187,8 @@ Clocks
 - ``s_axil_aclk`` is ``clk`` divided by two, with rising edges aligned at the
   block's pins to within 20 ps in either direction. The crossing between the
   AXI4-Lite slave and the registers is timed as synchronous, with these 20 ps
-  added to the hold uncertainty between the two clocks, so a larger skew can
-  break hold there at any frequency.
+  added to the setup and the hold uncertainty between the two clocks, so a
+  larger skew can break hold there at any frequency.
 - The two pins are aligned with each other, not balanced by their insertion
   delays. The block balances its own trees.
 - The chip's registers that talk to the block are balanced against the
@@ -234,10 +235,12 @@ timed as inputs: ``rst_n`` within the 377 ps budget on ``clk``,
    * - ``rst_n`` alone, at least 16 ``clk`` cycles
      - Resets the core: run, pending START and swap, bank select, tiles,
        feeders, staging slots, stream ports and the configuration registers.
-       From the second edge after it is sampled low to the second edge after
-       it is sampled high, no stream port and no AXI4-Lite channel accepts a
-       transfer. An access accepted before and not yet answered completes
-       with SLVERR.
+       The core is in reset from the second edge after it is sampled low to
+       the second edge after it is sampled high. No stream port and no
+       AXI4-Lite channel accepts a transfer after the first of these edges
+       up to and including the second. A stream beat taken at that first
+       edge is dropped, and an AXI4-Lite access taken then completes with
+       SLVERR, as does an access accepted before it and not yet answered.
      - The corner-turn buffer and the gain solver reset their stream logic
        with it, abandon any packet cut by the reset and start again with a
        first beat, because the block takes the first beat after the reset as
@@ -249,7 +252,7 @@ timed as inputs: ``rst_n`` within the 377 ps budget on ``clk``,
        Configuration and any run carry on, and no access is replayed.
      - The AXI4-Lite master must reset with it, since an owed response is
        dropped. An access in the first cycle after the reset ends is taken
-       at once.
+       as by an idle slave.
 
 Power
 -----
@@ -299,7 +302,9 @@ Scan
 
 Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
 enable. Shift runs both clocks at 5 ns (200 MHz) with ``scan_en`` high, and
-the port budgets are 2,000 ps. In func, ``scan_en`` must be held low. The
+the port budgets are 2,000 ps, that of ``scan_en`` included, because the
+block times its tree to every scan flop and clock gate in shift. In func,
+``scan_en`` must be held low. The
 chains, from ``leman_vps_scan.txt`` (written by
 ``scripts/scan_description.py`` from top-r18's netlists (as top-r14's), with the tracing of
 ``scripts/scan_flush.py``):

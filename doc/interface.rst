@@ -158,7 +158,8 @@ Table entries
 A table packet writes entries 0, 1, 2 and on, one a beat, from its first beat
 to its ``tlast`` beat. Entries past the packet's end keep their old contents.
 Beats after the 256th of one packet are accepted and dropped, and set
-TAB_ERR. A packet with ``tdest`` 3 is accepted and dropped, and sets TAB_ERR.
+TAB_ERR. A packet with ``tdest`` 3 is accepted and dropped, and each of its
+beats sets TAB_ERR.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +190,14 @@ Stream order
 
 Visibilities arrive in baseline order, channels 0 to ``CHANNELS-1`` of a
 baseline in order. Ingest takes them whenever a staging slot is free, also
-before START and across runs: the stream is one sequence of baselines, and a
-run takes the next ``NB`` of them. A ``tlast`` on any other beat than channel
-``CHANNELS-1``, or its absence there, sets VIS_ERR, and the beats are still
-taken by count. Residuals leave in the same order, ``tlast`` on each
-baseline's last channel.
+before START and across runs, and holds up to two more beats in its port
+registers (258 beats before the first START). The stream is one sequence of
+baselines, and a run takes the next ``NB`` of them. A ``tlast`` on any other
+beat than channel ``CHANNELS-1``, or its absence there, sets VIS_ERR, and the
+beats are still taken by count. VIS_ERR is set when the faulty beat is
+written into its staging slot, so a beat that waits for a free slot sets it
+only once a run has freed that slot. Residuals leave in the same order,
+``tlast`` on each baseline's last channel.
 
 Registers
 ---------
@@ -217,7 +221,7 @@ them to the reset values below.
    * - 0x004
      - CONFIG
      - RO
-     - CHANNELS
+     - 0x0000_1010
      - 7:0 CHANNELS, 15:8 SLOTS
    * - 0x008
      - CTRL
@@ -230,8 +234,9 @@ them to the reset values below.
      - STATUS
      - RO, W1C
      - 0
-     - 0 BUSY, 1 START_PENDING, 2 DONE (W1C), 3 ACTIVE_BANK, 4 SWAP_PENDING,
-       5 TAB_OPEN, 8 VIS_ERR (W1C), 9 TAB_ERR (W1C)
+     - 0 BUSY (a run is active, from its start to its last residual
+       handshake), 1 START_PENDING, 2 DONE (W1C), 3 ACTIVE_BANK,
+       4 SWAP_PENDING, 5 TAB_OPEN, 8 VIS_ERR (W1C), 9 TAB_ERR (W1C)
    * - 0x010
      - NB
      - RW
@@ -251,7 +256,9 @@ them to the reset values below.
      - RUN_CYCLES
      - RO
      - 0
-     - cycles of the last run, from its start to its last residual
+     - cycles of the last finished run (0 until a run has finished), from
+       the cycle in which it starts, before START's B handshake, to its last
+       residual handshake
 
 Writing 1 to START while a run is active or a START is pending has no
 effect. Writing 0 to START or SWAP has no effect, and a pending SWAP stays
@@ -268,12 +275,19 @@ Access rules
   A write there, or to ID, CONFIG or RUN_CYCLES, returns SLVERR and changes
   nothing.
 - Byte lanes with WSTRB low are not written.
+- An idle slave raises AWREADY and WREADY, or ARREADY, in the
+  ``s_axil_aclk`` cycle after it sees the valids, so an access is taken at the
+  second ``s_axil_aclk`` edge after it is offered.
 - When a read and a write are both valid in the same cycle and no access is in
-  flight, the write is taken first.
-- While the core is in reset (from the second edge after ``rst_n`` is
-  sampled low to at least the second edge after it is sampled high) AWREADY,
-  WREADY and ARREADY are low, and an access accepted before and not yet
-  answered completes with SLVERR.
+  flight, the write is taken first. A write is valid when AWVALID and WVALID
+  are both high, so with AWVALID alone a valid read is taken.
+- The core is in reset from the second edge after ``rst_n`` is sampled low to
+  the second edge after it is sampled high (specification, Clocks and
+  resets). AWREADY, WREADY and ARREADY are low at every ``s_axil_aclk`` edge
+  after the first of these up to at least the second, in both phases of the
+  divider. An access can still be taken at the first of them when it is an
+  ``s_axil_aclk`` edge, and it completes with SLVERR, as does an access
+  accepted before it and not yet answered.
 
 Outcomes where requests meet
 ----------------------------
@@ -291,6 +305,11 @@ Outcomes where requests meet
        and any swap is in force
    * - START while a run is active
      - no effect
+   * - START as a run ends
+     - no effect, or a new run (the order is free)
+   * - START as the first beat of a table packet is taken
+     - the run starts on the tables as they were, or waits for the packet's
+       ``tlast`` beat (the order is free)
    * - SWAP written twice before a start
      - one swap
    * - source-list packet during a run
@@ -300,6 +319,10 @@ Outcomes where requests meet
      - written into the inactive bank; the run is not affected
    * - NB, NS or RHO written during a run
      - take effect at the next run start
+   * - NB, NS, RHO or SWAP written as a run starts
+     - the write applies to this run or to the next (the order is free)
+   * - a W1C as the event that sets its bit occurs
+     - the bit ends clear or set (the order is free)
    * - write and read of a staging SRAM in one cycle
      - round-robin: the side that lost the last conflict wins
    * - both feeders reading the source list
@@ -313,7 +336,7 @@ Outcomes where requests meet
        or not started
    * - an access in the first cycle after either reset ends
      - ``rst_n``: held off for at least two cycles, then accepted. ``s_axil_aresetn``:
-       accepted at once
+       taken as by an idle slave
    * - ``rst_n`` in the middle of a packet or a stream
      - the cut packet is abandoned, and the neighbour starts again at a first
        beat (integration notes)

@@ -280,11 +280,12 @@ list has one bank, and a source-list packet waits for the end of a run.
 A run starts when START has been written, no run is active and no table
 packet is open. A packet is open from the handshake of its first beat to the
 write of its last or, for ``tdest`` 3, until its last beat is dropped. A beat
-held in the loader's port register counts as an open packet. While a START is pending, the loader takes no new first beat, so
-a packet that follows another one back to back waits until the run has started
-and the swap is in force. At the start, the pending swap, ``NB``, ``NS`` and
-``rho`` are copied into run registers, and every unit reads those copies. The
-configuration registers can then be rewritten for the next run at any time.
+held in the loader's port register counts as an open packet. While a START is
+pending, the loader takes no new first beat, so a packet that follows another
+one back to back waits until the run has started and the swap is in force.
+At the start, the pending swap, ``NB``, ``NS`` and ``rho`` are copied into run
+registers, and every unit reads those copies. The configuration registers can
+then be rewritten for the next run at any time.
 
 The run ends at the handshake of the last residual on ``m_res``. DONE is then
 set, and the interrupt is raised if it is enabled.
@@ -311,9 +312,9 @@ Clocks and resets
 ``s_axil_aclk`` is ``clk`` divided by two outside the block, with rising edges
 aligned at the pins to within 20 ps (integration notes). The crossing between
 the slave and the registers is timed as an ordinary synchronous path, with the
-20 ps added to the setup and the hold uncertainty in both directions. It carries one access
-at a time as a four-phase handshake on levels (request, then acknowledge, then
-both low), so no pulse crosses.
+20 ps added to the setup and the hold uncertainty in both directions. It
+carries one access at a time as a four-phase handshake on levels (request,
+then acknowledge, then both low), so no pulse crosses.
 
 Both resets are active low and synchronous. ``rst_n`` reaches the top's logic
 and each tile's logic through two register stages (the top's first stage feeds
@@ -332,11 +333,11 @@ the same edge. ``rst_n`` must be held for at least 16 ``clk`` cycles.
        edge after ``rst_n`` is sampled low to the second edge after it is
        sampled high. No stream port and no AXI4-Lite channel accepts a
        transfer after the first of these edges up to and including the
-       second. A transfer can still be taken at the first. A stream beat
-       taken then is dropped, and an AXI4-Lite access taken then completes
-       with SLVERR, as does an access accepted before it and not yet
-       answered, so no transfer is left half done. A packet or stream cut by
-       the reset is abandoned, and the first beat offered after the reset
+       second. A transfer can still be taken at that first edge. A stream
+       beat taken then is dropped, and an AXI4-Lite access taken then
+       completes with SLVERR, as does an access accepted before it and not
+       yet answered, so no transfer is left half done. A packet or stream cut
+       by the reset is abandoned, and the first beat offered after the reset
        starts a new packet or a new run's data.
    * - ``s_axil_aresetn`` alone
      - The slave's channel state resets, and any response it owed is dropped.
