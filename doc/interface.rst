@@ -4,8 +4,7 @@ Leman-VPS interface specification
 Leman-VPS takes tables from the gain solver, visibilities from the corner-turn
 buffer and control over AXI4-Lite, and returns residuals to the gain solver.
 All stream ports are AXI4-Stream on ``clk``. Every output is driven from a
-register. Arithmetic, run order and reset behaviour are in the specification
-(``doc/spec.rst``).
+register. Arithmetic, run order and reset behaviour are in the specification.
 
 Ports of ``leman_vps``
 ----------------------

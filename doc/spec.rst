@@ -12,7 +12,7 @@ baseline order.
 The block is a hard macro in ASAP7 with eight identical hardened tiles
 (``vps_tile``) and a top level (``leman_vps``) that holds two feeders, seven
 SRAMs, the stream interfaces and control. The port and register details are in
-the interface specification (``doc/interface.rst``). This document gives the
+the interface specification. This document gives the
 arithmetic, the order of work, the run-time bounds, the resets and the physical
 plan.
 
