@@ -138,19 +138,6 @@ if {$loaded_unannotated > 0 || $partial > 0} {
 # CONSTRAINTS
 set ::clock_tree_built 1
 
-# Scan shift holds every ICG's SE at 1. OpenSTA then drops the cell's rising
-# CLK to GCLK arc, because the only arc whose condition holds is a falling
-# one, and every gated flop goes untimed. Holding SE at 0 on the ICG pins
-# alone, with the enable checks disabled, times the clock as the cell passes
-# it in shift. It is set before the SDC, so that the mean clock arrival
-# counts the gated flops too.
-if {$mode eq "shift"} {
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-  suppress_msg 1521
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  set_disable_timing -from CLK -to ENA $gates
-  puts "flat_timing: [llength $gates] clock gates held transparent for shift"
-}
 # PORT REFERENCE
 # Sign-off takes the budgets' reference register at the top among the top's
 # own registers, the tiles being hardened blocks there. The tiles' instances
