@@ -215,12 +215,13 @@ module leman_vps_tb;
   int axil_low_edges = 0;
 
   // The core is in reset from the second edge after rst_n is sampled low to the second edge after
-  // it is sampled high. An AXI4-Lite ready is a register on axil_clk, so it is given one more edge.
+  // it is sampled high. A transfer can still be taken on the first of these edges, so the checks
+  // start on the edge after it.
   always @(posedge clk) begin : core_reset_monitor
     if (!rst_n) begin
       if (core_low_edges >= 3 && (s_vis_tready || s_tab_tready || m_res_tvalid || irq))
         fail("a stream port or irq is active while the core is in reset");
-      if (core_low_edges >= 4 && (s_axil_awready || s_axil_wready || s_axil_arready))
+      if (core_low_edges >= 3 && (s_axil_awready || s_axil_wready || s_axil_arready))
         fail("an AXI4-Lite ready is high while the core is in reset");
       core_low_edges <= core_low_edges + 1;
       core_high_edges <= 0;
@@ -232,6 +233,18 @@ module leman_vps_tb;
       core_low_edges <= 0;
       if (core_high_edges < 1000)
         core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  // AXI4-Lite transfers over the core reset
+  always @(posedge s_axil_aclk) begin : axil_handshake_monitor
+    if ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges < 3)) begin
+      if (s_axil_awvalid && s_axil_awready)
+        fail("an AXI4-Lite write address was taken while the core is in reset");
+      if (s_axil_wvalid && s_axil_wready)
+        fail("AXI4-Lite write data was taken while the core is in reset");
+      if (s_axil_arvalid && s_axil_arready)
+        fail("an AXI4-Lite read address was taken while the core is in reset");
     end
   end
 
@@ -524,6 +537,9 @@ module leman_vps_tb;
   logic [1:0] packet_dest = '0;
   int packet_bank = 0;
   int packet_index = 0;
+  bit source_held = 1'b0;   // a source-list beat taken during a run waits for its end
+  int source_held_run = 0;
+  longint source_held_at = 0;
 
   logic [47:0] vis_words [$];
   int vis_next_run = 0;
@@ -555,6 +571,7 @@ module leman_vps_tb;
     vis_error = 1'b0;
     table_error = 1'b0;
     packet_open = 1'b0;
+    source_held = 1'b0;
     vis_words.delete();
     vis_next_run = 0;
     expect_queue.delete();
@@ -601,12 +618,27 @@ module leman_vps_tb;
     run_queue.push_back('{residuals: nb * CHANNELS, left: nb * CHANNELS, started: cycle});
   endfunction
 
+  // The residual monitor may already have counted a run that ends on this edge. That run still held
+  // the port when the beat was taken.
   function automatic void record_table_beat(logic [1:0] dest, logic [127:0] data, logic last);
+    if (source_held) begin
+      if (runs_done > source_held_run + ((last_run_end == cycle) ? 1 : 0))
+        source_held = 1'b0;
+      else
+        fail($sformatf("s_tab took a beat while the source-list beat taken at cycle %0d waited for the end of the run",
+                       source_held_at));
+    end
+
     if (!packet_open) begin
       packet_open = 1'b1;
       packet_dest = dest;
       packet_bank = 1 - active_bank;
       packet_index = 0;
+      if (dest == 2 && run_queue.size() > 0) begin
+        source_held = 1'b1;
+        source_held_run = runs_done;
+        source_held_at = cycle;
+      end
     end
     if (packet_dest == 2 && packet_index > 0 && run_queue.size() > 0)
       fail("a source-list beat past the first was taken during a run");
@@ -1938,6 +1970,130 @@ module leman_vps_tb;
     random_run(8, 5, 16, 4000);
   endtask
 
+  // ACCESS AT A CORE RESET
+  // The access is shown on the axil_clk edge before a clk edge that samples rst_n low. It may be
+  // taken up to the second edge after that one and then completes with SLVERR, or it is held off
+  // until the core has left reset and then done as usual.
+  task automatic reset_under_access(input access_t access, output bit refused);
+    outcome_t outcome;
+    longint sampled_low;
+    longint sampled_high;
+    longint taken;
+    logic [1:0] response;
+    bit read;
+
+    axil_sync();
+    @(posedge s_axil_aclk);
+    after_edge();
+    access_queue.push_back(kept(access));
+    @(posedge s_axil_aclk);
+    after_edge();
+    rst_n = 1'b0;
+    sampled_low = cycle;
+    repeat (16) @(posedge clk);
+    after_edge();
+    rst_n = 1'b1;
+    sampled_high = cycle;
+    forget_core_state();
+
+    axil_collect(outcome);
+    read = access.kind == ACCESS_READ;
+    taken = read ? outcome.read_taken : outcome.write_taken;
+    response = read ? outcome.read_response : outcome.write_response;
+    refused = response === SLVERR;
+    $display("%s at rst_n: taken %0d cycles after rst_n was sampled low, answered %0d", read ? "read" : "write",
+             taken - sampled_low, response);
+    if (outcome.presented != sampled_low - 1)
+      fail("bench: the access was not shown on the axil_clk edge before rst_n was sampled low");
+
+    if (outcome.dropped || taken < 0)
+      fail("an access shown before rst_n was dropped");
+    else if (taken <= sampled_low + 2 && response !== SLVERR)
+      fail($sformatf("an access taken %0d cycles after rst_n was sampled low was answered %0d, not SLVERR",
+                     taken - sampled_low, response));
+    else if (taken > sampled_low + 2 && taken < sampled_high)
+      fail($sformatf("an access was taken inside the core reset, %0d cycles after rst_n was sampled low",
+                     taken - sampled_low));
+    else if (taken > sampled_low + 2 && taken <= sampled_high + 2)
+      fail($sformatf("an access was taken inside the core reset, %0d cycles after rst_n was sampled high",
+                     taken - sampled_high));
+    else if (taken > sampled_high + 2 && response !== OKAY)
+      fail($sformatf("an access held off by the core reset was answered %0d", response));
+    else if (read && outcome.read_data !== '0)
+      fail($sformatf("a read of NB across rst_n returned %08h, not zero", outcome.read_data));
+  endtask
+
+  task automatic test_access_at_core_reset();
+    bit refused;
+    cycle_limit = 8000;
+
+    // Read of NB
+    reg_write(REG_NB, 32'h0000_00C3);
+    reset_under_access(read_access(REG_NB), refused);
+    check_reset_values(32'd0);
+
+    // Write of NB, AW and W together
+    reg_write(REG_NB, 32'h0000_003C);
+    reset_under_access(write_access(REG_NB, 32'h0000_005A), refused);
+    config_nb = refused ? 0 : 'h5A;
+    check_reset_values(32'(config_nb));
+
+    random_run(8, 4, 8, 3000);
+  endtask
+
+  // ONE-BEAT SOURCE LIST DURING A RUN
+  task automatic test_one_beat_source();
+    int nb;
+    int ns;
+    int waited;
+    logic [23:0] rho;
+    cycle_limit = 9000;
+    nb = 24;
+    ns = 24;
+    rho = 24'(random_word());
+
+    load_gains(32);
+    load_baselines(nb, 32);
+    load_sources(ns);
+    wait_tables();
+    set_config(nb, ns, rho);
+    queue_visibilities(nb);
+    start_run(1'b1);
+    waited = 0;
+    while (residuals_taken < 2 * CHANNELS) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000)
+        fatal("no residuals before the source-list packet");
+    end
+
+    // Source list of one beat, then a gain packet in the cycle after its tlast
+    load_sources(1);
+    load_gains(3);
+    waited = 0;
+    while (!source_held) begin
+      @(posedge clk);
+      waited++;
+      if (run_queue.size() == 0 || waited > 2000)
+        fatal("the source-list beat was not taken during the run");
+    end
+    reg_expect(REG_STATUS, idle_status(1'b0) | (32'(1) << STATUS_BUSY) | (32'(1) << STATUS_TAB_OPEN),
+               "STATUS with a source-list beat held");
+    axil_sync();
+    wait_runs(6000);
+    wait_tables();
+    close_run();
+
+    // A run on the new source 0 and the new gains
+    load_baselines(nb, 3);
+    wait_tables();
+    set_config(nb, ns, rho);
+    queue_visibilities(nb);
+    start_run(1'b1);
+    wait_runs(6000);
+    close_run();
+  endtask
+
   // One process for each test keeps every coroutine that Verilator builds to a moderate size.
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -2038,6 +2194,22 @@ module leman_vps_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "access_at_core_reset") begin
+      test_access_at_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "one_beat_source") begin
+      test_one_beat_source();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2061,7 +2233,8 @@ module leman_vps_tb;
     if (test_name != "workload" && test_name != "core_reset" && test_name != "axil_reset"
         && test_name != "start_in_packet" && test_name != "backpressure" && test_name != "one_source"
         && test_name != "gains" && test_name != "staging" && test_name != "full_flux"
-        && test_name != "extremes" && test_name != "registers" && test_name != "packet_reset")
+        && test_name != "extremes" && test_name != "registers" && test_name != "packet_reset"
+        && test_name != "access_at_core_reset" && test_name != "one_beat_source")
       fatal($sformatf("unknown test %s", test_name));
     test_started = 1'b1;
     wait (test_finished);
