@@ -87,9 +87,7 @@
       "+test=full_flux +seed=9",
       "+test=extremes +seed=10",
       "+test=registers +seed=11",
-      "+test=packet_reset +seed=12",
-      "+test=access_at_core_reset +seed=13",
-      "+test=one_beat_source +seed=14"
+      "+test=packet_reset +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

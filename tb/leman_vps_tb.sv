@@ -2110,6 +2110,7 @@ module leman_vps_tb;
     wait (test_started);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_access_at_core_reset();
       test_finished = 1'b1;
     end
   end
@@ -2126,6 +2127,7 @@ module leman_vps_tb;
     wait (test_started);
     if (test_name == "start_in_packet") begin
       test_start_in_packet();
+      test_one_beat_source();
       test_finished = 1'b1;
     end
   end
