@@ -512,20 +512,28 @@ vt-cases:
 
 # FEEDER RATE
 # The bench's runs in Verilator with tb/vps_feeder_rate_check.sv bound into
-# the top. The check watches the tiles' operand pins, which sign-off's bench
-# may not reach, so it runs here and not in the bench. A run passes with exit
-# status 0, no %Error and both feeders' counts printed. Each case applies its
-# sed script in tests/cases to every RTL file, builds with the changed copies
-# and runs the bench test named after it, where the check must fail.
+# the top and tb/vps_feeder_check.sv into each feeder. The first watches the
+# tiles' operand pins and the second the feeder's internal signals, which
+# sign-off's bench may not reach, so both run here and not in the bench.
+# Each run starts from random register values, as gate-level runs do, so a
+# check that judged before the first reset would fire here. A run passes with
+# exit status 0, no %Error and both feeders' lines printed by each check.
+# Each case applies its sed script in tests/cases to every RTL file, builds
+# with the changed copies and runs the bench test named after it, where the
+# check named last (rate or check) must fail. The case's run goes on past
+# the first error, because the check that fires first would otherwise hide
+# the other.
 FEEDER_RATE_DIR ?= build/feeder_rate
 design_json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
 FEEDER_RATE_RTL = $(call design_json,*d["files"])
-FEEDER_RATE_BENCH = $(call design_json,*d["bench"]["files"]) tb/vps_feeder_rate_check.sv
+FEEDER_RATE_BENCH = $(call design_json,*d["bench"]["files"]) tb/vps_feeder_rate_check.sv tb/vps_feeder_check.sv
 FEEDER_RATE_PERIOD = $(call design_json,d["clocks"][0]["period_ns"])
-FEEDER_RATE_BUILD = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+FEEDER_RATE_BUILD = verilator --binary --timing --x-initial unique -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module $(call design_json,d["bench"]["top"]) -v $(XCHECK_CELLS) tb/xcheck_fakeram.sv
-feeder_rate_passed = [ $$status -eq 0 ] && ! grep -q '%Error' $$log && [ $$(grep -c '^feeder rate: feeder [0-9] sent' $$log) -eq 2 ]
-FEEDER_RATE_CASES = feeder_rate_early_padding:one_source feeder_rate_one_in_flight:workload
+feeder_rate_passed = [ $$status -eq 0 ] && ! grep -q '%Error' $$log && [ $$(grep -c '^feeder rate: feeder [0-9] sent' $$log) -eq 2 ] && \
+	[ $$(grep -c '^feeder check: .*: judged' $$log) -eq 2 ]
+FEEDER_RATE_CASES = feeder_rate_early_padding:one_source:rate feeder_rate_one_in_flight:workload:rate \
+	feeder_check_credit_over:one_source:check
 
 .PHONY: feeder-rate feeder-rate-cases
 feeder-rate:
@@ -535,15 +543,17 @@ feeder-rate:
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(FEEDER_RATE_DIR)/runs.txt
 	@failed=0; number=0; while read -r run; do \
 		number=$$((number + 1)); log=$(FEEDER_RATE_DIR)/run_$$number.log; \
-		$(FEEDER_RATE_DIR)/obj/bench $$run +period_ns=$(FEEDER_RATE_PERIOD) > $$log 2>&1; status=$$?; \
-		grep '^feeder rate: ' $$log | sed "s/^/$$run: /"; \
+		$(FEEDER_RATE_DIR)/obj/bench $$run +verilator+rand+reset+2 +verilator+seed+$$number +period_ns=$(FEEDER_RATE_PERIOD) \
+			> $$log 2>&1; status=$$?; \
+		grep '^feeder \(rate\|check\): ' $$log | sed "s/^/$$run: /"; \
 		if $(feeder_rate_passed); then :; else grep '%Error' $$log; echo "$$run: failed, see $$log"; failed=1; fi; \
 	done < $(FEEDER_RATE_DIR)/runs.txt; \
 	if [ $$number -gt 0 ] && [ $$failed -eq 0 ]; then echo "feeder-rate: passed $$number runs"; else echo "feeder-rate: FAILED"; exit 1; fi
 
 feeder-rate-cases:
 	@for case in $(FEEDER_RATE_CASES); do \
-		name=$${case%%:*}; test=$${case#*:}; out=$(FEEDER_RATE_DIR)/cases/$$name; mkdir -p $$out/rtl; \
+		name=$${case%%:*}; test=$${case#*:}; check=$${test#*:}; test=$${test%%:*}; \
+		out=$(FEEDER_RATE_DIR)/cases/$$name; mkdir -p $$out/rtl; \
 		sources=""; changed=0; \
 		for file in $(FEEDER_RATE_RTL); do \
 			sed -f tests/cases/$$name.sed $$file > $$out/$$file; \
@@ -552,9 +562,9 @@ feeder-rate-cases:
 		if [ $$changed -eq 0 ]; then echo "$$name: the recipe changed nothing"; exit 1; fi; \
 		$(FEEDER_RATE_BUILD) $$sources $(FEEDER_RATE_BENCH) --Mdir $$out/obj -o bench > $$out/build.log 2>&1 || \
 			{ tail -20 $$out/build.log; echo "$$name: the bench did not build"; exit 1; }; \
-		$$out/obj/bench +test=$$test +seed=1 +period_ns=$(FEEDER_RATE_PERIOD) > $$out/run.log 2>&1; \
-		grep '%Error.*feeder rate: ' $$out/run.log; \
-		if grep -q '%Error.*feeder rate: ' $$out/run.log; then echo "$$name: failed as it should"; \
+		$$out/obj/bench +test=$$test +seed=1 +verilator+error+limit+1000000 +period_ns=$(FEEDER_RATE_PERIOD) > $$out/run.log 2>&1; \
+		grep -m 2 "%Error.*feeder $$check: " $$out/run.log; \
+		if grep -q "%Error.*feeder $$check: " $$out/run.log; then echo "$$name: failed as it should"; \
 		else echo "$$name: the check did not fail, see $$out/run.log"; exit 1; fi; \
 	done
 

@@ -199,7 +199,7 @@ only its SIGNOFF PASS signs a level off.
 | `make tile`, `make top`, `make handoff` | the parts of `make all`; the final stage of each level runs the ECO stage on the routed database first (`flow/scripts/eco.tcl`, `make tile-eco`, `make top-eco`) |
 | `make handoff-views` | the hand-off views in `build/handoff` from the built levels: GDS, LEF, Liberty at SS, TT and FF (each in a session of its own, from both netlists read flat), netlists of both levels, SPEF, the SDC of each mode and the scan chains' description |
 | `make abstract-accept` | the chip owner's acceptance of the hand-off views: LEF against GDS, the Liberty's boundary arcs against flat timing of the routed block, and four blocks in a trial floorplan at SS and FF; `make abstract-accept-cases` is its bad inputs |
-| `make feeder-rate` | each feeder's issue rate at the tiles' operand pins in every bench run (`tb/vps_feeder_rate_check.sv`); `make feeder-rate-cases` is its bad inputs |
+| `make feeder-rate` | every bench run from a random start, with each feeder's issue rate at the tiles' operand pins (`tb/vps_feeder_rate_check.sv`) and its internal invariants after the first reset (`tb/vps_feeder_check.sv`: issue in every slot with an eligible tile, a source response at its own word, no issue into a full queue, the request state at baseline responses and run starts, credit within the operand FIFO); `make feeder-rate-cases` is their bad inputs |
 | `make tile-final`, `make top-final` (and `-synth`, `-place`, `-cts`, `-grt`, `-route`) | one level up to a stage; `FROM=stage` redoes that stage and the later ones |
 | `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile; clock-to-output at the session's latest arrival (SS, TT) or earliest (FF), and each input pin limited to the cells' 320 ps (`flow/scripts/views.tcl`) |
 | `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database; `make top-floorplan-cases` turns one SRAM of the placed top to R180 and the check must fail |
