@@ -543,7 +543,8 @@ vt-cases:
 # sign-off's bench may not reach, so both run here and not in the bench.
 # Each run starts from random register values, as gate-level runs do, so a
 # check that judged before the first reset would fire here. A run passes with
-# exit status 0, no %Error and both feeders' lines printed by each check.
+# exit status 0, the bench's BENCH PASS, no %Error and both feeders' lines
+# printed by each check.
 # Each case applies its sed script in tests/cases to every RTL file, builds
 # with the changed copies and runs the bench test named after it, where the
 # check named last (rate or check) must fail. The case's run goes on past
@@ -556,7 +557,8 @@ FEEDER_RATE_BENCH = $(call design_json,*d["bench"]["files"]) tb/vps_feeder_rate_
 FEEDER_RATE_PERIOD = $(call design_json,d["clocks"][0]["period_ns"])
 FEEDER_RATE_BUILD = verilator --binary --timing --x-initial unique -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--top-module $(call design_json,d["bench"]["top"]) -v $(XCHECK_CELLS) tb/xcheck_fakeram.sv
-feeder_rate_passed = [ $$status -eq 0 ] && ! grep -q '%Error' $$log && [ $$(grep -c '^feeder rate: feeder [0-9] sent' $$log) -eq 2 ] && \
+feeder_rate_passed = [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log && \
+	[ $$(grep -c '^feeder rate: feeder [0-9] sent' $$log) -eq 2 ] && \
 	[ $$(grep -c '^feeder check: .*: judged' $$log) -eq 2 ]
 FEEDER_RATE_CASES = feeder_rate_early_padding:one_source:rate feeder_rate_one_in_flight:workload:rate \
 	feeder_check_credit_over:one_source:check
