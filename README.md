@@ -193,21 +193,22 @@ only its SIGNOFF PASS signs a level off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the feeder rate check and its bad inputs, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the top's synthesis, sign-off's early constraint checks at both levels, the func-mode scan-input proof with its bad input, and the congestion map's bad inputs; ends with `N passed, M failed` |
+| `bash .ci/run` | the test command (calls `make ci`): sign-off's lock, design, bench, mutants and coverage at the top, lock, design, bench and coverage at the tile, the four-state check and its bad input, the feeder rate check and its bad inputs, the SLVT cap cases, the tile through global placement with the floorplan and scan check and its bad input, the slice report and its bad input on the placed tile, the top's synthesis, sign-off's early constraint checks at both levels, the func-mode scan-input proof with its bad input, and the congestion map's bad inputs; ends with `N passed, M failed` |
 | `make` (`make all`) | both levels from RTL to GDS in order (tile, its views, top on them) and the hand-off views in `build/handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff NUM_CORES=8` | `make all`, then `signoff run` on both levels (the top's after the tile's, whose run it reads) and the project's own checks on the same layout; each step's log and status in `build/signoff/steps`, last line `N passed, M failed`; `SIGNOFF_FLAGS='--record --release'` for a release |
 | `make tile`, `make top`, `make handoff` | the parts of `make all`; the final stage of each level runs the ECO stage on the routed database first (`flow/scripts/eco.tcl`, `make tile-eco`, `make top-eco`) |
 | `make handoff-views` | the hand-off views in `build/handoff` from the built levels: GDS, LEF, Liberty at SS, TT and FF (each in a session of its own, from both netlists read flat), netlists of both levels, SPEF, the SDC of each mode and the scan chains' description |
 | `make abstract-accept` | the chip owner's acceptance of the hand-off views: LEF against GDS, the Liberty's boundary arcs against flat timing of the routed block, and four blocks in a trial floorplan at SS and FF; `make abstract-accept-cases` is its bad inputs |
-| `make feeder-rate` | every bench run from a random start, with each feeder's issue rate at the tiles' operand pins (`tb/vps_feeder_rate_check.sv`) and its internal invariants after the first reset (`tb/vps_feeder_check.sv`: issue in every slot with an eligible tile, a source response at its own word, no issue into a full queue, the request state at baseline responses and run starts, credit within the operand FIFO); `make feeder-rate-cases` is their bad inputs |
+| `make feeder-rate` | every bench run from a random start, each ending in BENCH PASS, with each feeder's issue rate at the tiles' operand pins (`tb/vps_feeder_rate_check.sv`) and its internal invariants after the first reset (`tb/vps_feeder_check.sv`: issue in every slot with an eligible tile, a source response at its own word, no issue into a full queue, the request state at baseline responses and run starts, credit within the operand FIFO); `make feeder-rate-cases` is their bad inputs |
 | `make tile-final`, `make top-final` (and `-synth`, `-place`, `-cts`, `-grt`, `-route`) | one level up to a stage; `FROM=stage` redoes that stage and the later ones |
 | `make tile-views` | the tile's LEF and one Liberty view a corner (SS, TT, FF), each corner in a session of its own, from the routed tile; clock-to-output at the session's latest arrival (SS, TT) or earliest (FF), and each input pin limited to the cells' 320 ps (`flow/scripts/views.tcl`) |
 | `make tile-check`, `make top-check` (`STAGE=`) | floorplan, utilization, the centre's density, channel widths and scan order on a database; `make top-floorplan-cases` turns one SRAM of the placed top to R180 and the check must fail |
 | `make hop-table` | delay and slew of every repeater-station hop at SS on the routed top's netlist and SPEF (`scripts/hop_table.tcl`), a table by bus in `build/hop_table` |
+| `make slice-report` (`STAGE=`) | the tile's slice report on one stage: every sliced register inside its slice (`flow/scripts/slice_report.tcl`, which the flow also runs after each placement and repair and the ECO after each round); `make slice-report-cases` moves one sliced register out of its slice and the report must stop |
 | `make scan-check` | scan shift simulation through every chain of the tile and of the top (`scripts/scan_flush.py`); `make scan-check-cases` runs it on the broken netlists of `tests/cases` |
 | `make scan-in-paths` | the proof for the func-mode false path through the tiles' `scan_in` pins (`scripts/scan_in_paths.tcl`); `make scan-in-paths-cases` is its bad input (scan_en at 1) |
 | `make xcheck` | four-state Icarus simulation of the RTL: no control output unknown after reset (`scripts/xcheck.py`); `make xcheck-cases` is its bad input |
-| `make flat-timing` | both final netlists read flat in sta, each tile's SPEF by instance, func and shift at SS and FF (`scripts/flat_timing.tcl`); fails on setup, hold, slew or load over a limit, and any check_setup line but the 32 chain-first `SI` pins that the func-mode false path through the tiles' `scan_in` leaves unconstrained; port budgets count from the register that sign-off takes at the top (the tiles' registers out of the mean) |
+| `make flat-timing` | both final netlists read flat in sta, each tile's SPEF by instance, func and shift at SS and FF (`scripts/flat_timing.tcl`); fails on setup, hold, slew or load over a limit, and any check_setup line but the 32 chain-first `SI` pins that the func-mode false path through the tiles' `scan_in` leaves unconstrained; port budgets count from the register that sign-off takes at the top (the tiles' registers out of the mean); gives the worst setup and hold paths between `clk` and `axil_clk` in each direction |
 | `make tile-vt-share`, `make top-vt-share` (`STAGE=`) | cells by threshold flavour; fails at or above the 25% cap |
 | `make tile-image`, `make top-image` (`STAGE=`) | a layout picture in `build/images` |
 | `make top-grt-map` | the congestion map of the top's global route from its guides (`flow/scripts/grt_map.tcl`, `scripts/grt_map.py`): demand over tracks in 5 um bins, a PNG in `build/images` and the worst bins; `make grt-map-cases` is its bad inputs |
@@ -222,7 +223,7 @@ share and the Vt step on a netlist two fifths SLVT), and
 ed68a80) and `FLAT_SDC_EXTRA=tests/cases/flat_timing_false_endpoint.sdc`
 (an unconstrained endpoint that the tiles' scan inputs do not reach; on
 top-r17's final netlists it fails on check_setup), and `make floorplan-cases` (the placed tile with one cell
-unplaced), `make feeder-rate-cases`, `make abstract-accept-cases` and
+unplaced), `make slice-report-cases` (a sliced register moved out of its slice), `make feeder-rate-cases`, `make abstract-accept-cases` and
 `make grt-map-cases` (a map with an unreadable line, one with no bins, and a
 database without route guides). All
 but the flat-timing and abstract acceptance cases run in CI; those two need
