@@ -248,6 +248,11 @@ module leman_vps_tb;
     end
   end
 
+  longint axil_edge_cycle = 0;   // cycle at the last s_axil_aclk edge, as the master counts it
+
+  always @(posedge s_axil_aclk)
+    axil_edge_cycle <= cycle;
+
   always @(posedge s_axil_aclk) begin : axil_reset_monitor
     if (!s_axil_aresetn) begin
       if (axil_low_edges >= 2 && (s_axil_bvalid || s_axil_rvalid))
@@ -1971,26 +1976,43 @@ module leman_vps_tb;
   endtask
 
   // ACCESS AT A CORE RESET
-  // The access is shown on the axil_clk edge before a clk edge that samples rst_n low. It may be
-  // taken up to the second edge after that one and then completes with SLVERR, or it is held off
-  // until the core has left reset and then done as usual.
-  task automatic reset_under_access(input access_t access, output bit refused);
+  // The access is shown on an axil_clk edge, and rst_n is sampled low at the next clk edge or at the
+  // next axil_clk edge. It may be taken up to the second edge after that one and then completes
+  // with SLVERR, or it is held off until the core has left reset and then done as usual. Sampled on
+  // an axil_clk edge, the slave sees the valids on that edge, so an idle slave raises its ready
+  // there and the handshake falls on the edge at which the core enters reset.
+  task automatic reset_under_access(input access_t access, input bit on_axil_edge, output bit refused);
     outcome_t outcome;
+    int lead;
     longint sampled_low;
     longint sampled_high;
     longint taken;
     logic [1:0] response;
     bit read;
+    string kind;
+    string phase;
+    string verdict;
+    string answer;
+
+    lead = on_axil_edge ? 2 : 1;
+    phase = on_axil_edge ? "on an axil_clk edge" : "between axil_clk edges";
 
     axil_sync();
     @(posedge s_axil_aclk);
     after_edge();
     access_queue.push_back(kept(access));
     @(posedge s_axil_aclk);
+    if (on_axil_edge)
+      @(posedge clk);
     after_edge();
     rst_n = 1'b0;
     sampled_low = cycle;
-    repeat (16) @(posedge clk);
+
+    @(posedge clk);
+    after_edge();
+    if ((axil_edge_cycle == sampled_low) != on_axil_edge)
+      fail($sformatf("bench: rst_n was not sampled low %s", phase));
+    repeat (15) @(posedge clk);
     after_edge();
     rst_n = 1'b1;
     sampled_high = cycle;
@@ -1998,16 +2020,32 @@ module leman_vps_tb;
 
     axil_collect(outcome);
     read = access.kind == ACCESS_READ;
+    kind = read ? "read" : "write";
     taken = read ? outcome.read_taken : outcome.write_taken;
     response = read ? outcome.read_response : outcome.write_response;
     refused = response === SLVERR;
-    $display("%s at rst_n: taken %0d cycles after rst_n was sampled low, answered %0d", read ? "read" : "write",
-             taken - sampled_low, response);
-    if (outcome.presented != sampled_low - 1)
-      fail("bench: the access was not shown on the axil_clk edge before rst_n was sampled low");
+    if (taken < 0)
+      verdict = "not taken";
+    else if (taken < sampled_low + 2)
+      verdict = "taken before the core entered reset";
+    else if (taken == sampled_low + 2)
+      verdict = "taken on the edge the core entered reset";
+    else if (taken <= sampled_high + 2)
+      verdict = "taken inside the core reset";
+    else
+      verdict = "held off until the core left reset";
+    answer = (response === SLVERR) ? "SLVERR" : (response === OKAY) ? "OKAY" : $sformatf("%0d", response);
+    $display("%s at rst_n sampled %s: %s, %0d cycles after rst_n was sampled low, answered %s",
+             kind, phase, verdict, taken - sampled_low, answer);
+    if (outcome.presented != sampled_low - lead)
+      fail($sformatf("bench: the access was shown %0d clk edges before rst_n was sampled low, not %0d",
+                     sampled_low - outcome.presented, lead));
 
     if (outcome.dropped || taken < 0)
       fail("an access shown before rst_n was dropped");
+    else if (taken < outcome.presented + 4)
+      fail($sformatf("an access was taken %0d cycles after it was shown, before the slave had seen it",
+                     taken - outcome.presented));
     else if (taken <= sampled_low + 2 && response !== SLVERR)
       fail($sformatf("an access taken %0d cycles after rst_n was sampled low was answered %0d, not SLVERR",
                      taken - sampled_low, response));
@@ -2029,13 +2067,24 @@ module leman_vps_tb;
 
     // Read of NB
     reg_write(REG_NB, 32'h0000_00C3);
-    reset_under_access(read_access(REG_NB), refused);
+    reset_under_access(read_access(REG_NB), 1'b0, refused);
     check_reset_values(32'd0);
 
     // Write of NB, AW and W together
     reg_write(REG_NB, 32'h0000_003C);
-    reset_under_access(write_access(REG_NB, 32'h0000_005A), refused);
+    reset_under_access(write_access(REG_NB, 32'h0000_005A), 1'b0, refused);
     config_nb = refused ? 0 : 'h5A;
+    check_reset_values(32'(config_nb));
+
+    // Read of NB, reset on an axil_clk edge
+    reg_write(REG_NB, 32'h0000_0096);
+    reset_under_access(read_access(REG_NB), 1'b1, refused);
+    check_reset_values(32'd0);
+
+    // Write of NB, reset on an axil_clk edge
+    reg_write(REG_NB, 32'h0000_0069);
+    reset_under_access(write_access(REG_NB, 32'h0000_00A5), 1'b1, refused);
+    config_nb = refused ? 0 : 'hA5;
     check_reset_values(32'(config_nb));
 
     random_run(8, 4, 8, 3000);
