@@ -20,11 +20,11 @@ vps_tile,cell_area_um2,5070.75
 vps_tile,core_area_um2,8847.38
 vps_tile,die_area_um2,9290.14
 vps_tile,excepted_endpoints,0
-vps_tile,exceptions,2
+vps_tile,exceptions,1
 vps_tile,hold_slack_ns,0.011297
 vps_tile,period_ns,0.943
 vps_tile,power_mw,10.5177
 vps_tile,setup_slack_ns,0.030481
 vps_tile,synth_cells,27945
-vps_tile,timed_endpoints,23956
+vps_tile,timed_endpoints,29954
 vps_tile,wire_length_um,140360
