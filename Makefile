@@ -676,6 +676,16 @@ ECO_HOLD_MARGIN ?= 6
 TOP_ECO_THREADS ?= 8
 TOP_ECO_ROUTE_ALL ?= 2
 TOP_ECO_ALLOWED_VIOLATIONS ?= 10
+# Delay-chain stages that the top's ECO takes out in a round (eco.tcl, CHAIN
+# STAGES), read on that layout's extraction: axil_clk's chain is one stage
+# late on top-r19's round-1 extraction, which a rebuild repeats.
+TOP_ECO_BYPASS ?= axil_clock_1
+TOP_ECO_BYPASS_ROUND ?= 2
+# After its first round the top's ECO repairs setup by sizing and pin swaps
+# only: in top-r19's round 2 a buffering move stopped
+# repair_timing on GRT-0703 (no route segment at a pin) and the round was
+# dropped.
+TOP_ECO_SETUP_MOVES ?= unbuffer,sizeup,swap
 ECO_ROUNDS ?= 2
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,
 # and 5_4_eco_next when the next round is to run. A later round that fails
@@ -719,5 +729,6 @@ $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.t
 	$(call eco_rounds,$(TILE_FLOW),$(TILE_RESULTS),NUM_CORES=$(ECO_THREADS))
 	cp $@ $(TILE_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS))
+	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS) \
+		ECO_BYPASS='$(TOP_ECO_BYPASS)' ECO_BYPASS_ROUND=$(TOP_ECO_BYPASS_ROUND) ECO_LATER_SETUP_MOVES=$(TOP_ECO_SETUP_MOVES))
 	cp $@ $(TOP_RESULTS)/5_route.odb

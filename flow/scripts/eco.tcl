@@ -271,6 +271,36 @@ proc eco_round {round route_all drt_end} {
     ::clock_retap "eco r$round"
     log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
   }
+  # CHAIN STAGES
+  # ECO_BYPASS names delay-chain stages (clock_balance.tcl's NAME_i) that
+  # round ECO_BYPASS_ROUND takes out: each stage's loads move to its input
+  # net and the stage goes (clock_prune.tcl). It serves a chain whose loads
+  # already hang on its last stage and still arrive a stage or more late on
+  # the extraction, which the re-tap can't mend: in top-r19 the axil_clk
+  # registers stood 116 ps after the register tree (59 ps a stage), and
+  # the crossing missed setup at SS and hold at FF by 31.9 and 13.2 ps.
+  if {[info exists ::env(ECO_BYPASS)] && [llength $::env(ECO_BYPASS)] && $round == $::env(ECO_BYPASS_ROUND)} {
+    source [file join $::eco_scripts clock_prune.tcl]
+    log_cmd global_route -start_incremental
+    foreach name $::env(ECO_BYPASS) {
+      set stage [$block findInst $name]
+      if {$stage eq "NULL"} {
+        error "eco: ECO_BYPASS names $name, which the design does not hold"
+      }
+      set input [[$stage findITerm A] getNet]
+      set output [[$stage findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $stage} {
+          $iterm disconnect
+          $iterm connect $input
+          puts "eco: round $round: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$output getName] to [$input getName]"
+        }
+      }
+      ::clock_prune [list $output] "eco: round $round"
+    }
+    log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+  }
+
   # NEW NETS
   # The repair estimates the wires of the nets it makes or changes, and the
   # extraction stands for every other net. With the SPEF alone the resizer
@@ -294,6 +324,9 @@ proc eco_round {round route_all drt_end} {
   log_cmd global_route -start_incremental
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     repair_design_helper
+  }
+  if {$round > 1 && [info exists ::env(ECO_LATER_SETUP_MOVES)] && $::env(ECO_LATER_SETUP_MOVES) ne ""} {
+    set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_LATER_SETUP_MOVES)
   }
   repair_timing_helper -setup
   repair_timing_helper -hold
