@@ -380,7 +380,11 @@ foreach line [split $sdc "\n"] {
   } elseif {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
     dict set uncertainty $clock $side $value
   } elseif {[regexp {^set_clock_uncertainty -from \[get_clocks \{(\S+)\}\] -to \[get_clocks \{(\S+)\}\] (-setup |-hold )?(\S+)$} $line -> from to side value]} {
-    dict set uncertainty $from,$to $value
+    foreach side [expr {$side eq "" ? {setup hold} : [string trim [string range $side 1 end]]}] {
+      dict set uncertainty $from,$to $side $value
+    }
+  } elseif {[regexp {^set_clock_uncertainty -(?:rise|fall)_from \[get_clocks \{(\S+)\}\] -(?:rise|fall)_to \[get_clocks \{(\S+)\}\]\s+-(setup|hold) (\S+)$} $line -> from to side value]} {
+    dict set uncertainty $from,$to $side $value
   } elseif {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $line -> direction value clock side ports]} {
     foreach port $ports {
       dict set budgets $port clock $clock
@@ -400,11 +404,12 @@ if {![dict size $budgets]} {
 }
 
 # The pin-to-pin allowance between clk and s_axil_aclk is what the block adds
-# to the hold uncertainty between the two clocks.
-if {![dict exists $uncertainty clk,axil_clk]} {
-  error "abstract_accept: $constraints has no uncertainty between clk and axil_clk"
+# to the hold uncertainty between the two clocks. write_sdc gives setup and
+# hold between the clocks in lines of their own once they differ.
+if {![dict exists $uncertainty clk,axil_clk hold]} {
+  error "abstract_accept: $constraints has no hold uncertainty between clk and axil_clk"
 }
-set skew_allowance [expr {[dict get $uncertainty clk,axil_clk] - [dict get $uncertainty clk hold]}]
+set skew_allowance [expr {[dict get $uncertainty clk,axil_clk hold] - [dict get $uncertainty clk hold]}]
 
 # CLOCKS
 # In shift both pins get the 5 ns clock; the trial keeps the divider's path
