@@ -676,16 +676,13 @@ ECO_HOLD_MARGIN ?= 6
 TOP_ECO_THREADS ?= 8
 TOP_ECO_ROUTE_ALL ?= 2
 TOP_ECO_ALLOWED_VIOLATIONS ?= 10
-# Delay-chain stages that the top's ECO takes out in a round (eco.tcl, CHAIN
-# STAGES), read on that layout's extraction: axil_clk's chain is one stage
-# late on top-r19's round-1 extraction, which a rebuild repeats.
-TOP_ECO_BYPASS ?= axil_clock_1
+# Delay-chain stages that the top's ECO takes out in round
+# TOP_ECO_BYPASS_ROUND (eco.tcl, CHAIN STAGES), read on that layout's
+# extraction. None by default: in top-r19 round 2 with axil_clk's stages 1
+# and 2 and the strip's stage 1 out stopped in its setup repair on GRT-0703,
+# as the round without them had (runs/top_r19.rst).
+TOP_ECO_BYPASS ?=
 TOP_ECO_BYPASS_ROUND ?= 2
-# After its first round the top's ECO repairs setup by sizing and pin swaps
-# only: in top-r19's round 2 a buffering move stopped
-# repair_timing on GRT-0703 (no route segment at a pin) and the round was
-# dropped.
-TOP_ECO_SETUP_MOVES ?= unbuffer,sizeup,swap
 ECO_ROUNDS ?= 2
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,
 # and 5_4_eco_next when the next round is to run. A later round that fails
@@ -730,5 +727,5 @@ $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.t
 	cp $@ $(TILE_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS) \
-		ECO_BYPASS='$(TOP_ECO_BYPASS)' ECO_BYPASS_ROUND=$(TOP_ECO_BYPASS_ROUND) ECO_LATER_SETUP_MOVES=$(TOP_ECO_SETUP_MOVES))
+		ECO_BYPASS='$(TOP_ECO_BYPASS)' ECO_BYPASS_ROUND=$(TOP_ECO_BYPASS_ROUND))
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -279,6 +279,8 @@ proc eco_round {round route_all drt_end} {
   # the extraction, which the re-tap can't mend: in top-r19 the axil_clk
   # registers stood 116 ps after the register tree (59 ps a stage), and
   # the crossing missed setup at SS and hold at FF by 31.9 and 13.2 ps.
+  # The changed nets keep the extraction's parasitics until the round's own
+  # extraction, so the repair sees their new wires as none.
   if {[info exists ::env(ECO_BYPASS)] && [llength $::env(ECO_BYPASS)] && $round == $::env(ECO_BYPASS_ROUND)} {
     source [file join $::eco_scripts clock_prune.tcl]
     log_cmd global_route -start_incremental
@@ -324,9 +326,6 @@ proc eco_round {round route_all drt_end} {
   log_cmd global_route -start_incremental
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     repair_design_helper
-  }
-  if {$round > 1 && [info exists ::env(ECO_LATER_SETUP_MOVES)] && $::env(ECO_LATER_SETUP_MOVES) ne ""} {
-    set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_LATER_SETUP_MOVES)
   }
   repair_timing_helper -setup
   repair_timing_helper -hold
