@@ -121,8 +121,10 @@ First review
      - slice report after placement, the post-CTS repair (run tile-p1), and
        after the repair at global route and after routing (tile, release-1).
        It also ends every ECO round where slices are set (the tile), failing
-       on a register outside its slice, and ``make signoff`` runs it on the
-       tile's final layout; not yet run on a layout
+       on a register outside its slice, and ``make slice-report`` runs it on
+       any stage (``make slice-report-cases``, a moved register, fails):
+       clean after tile-r9's ECO round and on its final layout
+       (``runs/top_r19.rst``)
    * - DR-14
      - Stage budgets read at the platform's fast default corner.
      - lesser
@@ -254,9 +256,13 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
        top-r17's extraction ``axil_clk`` stands 22 ps before the strip, and
        its sign-off passes hold at FF (+1.8 ps) with the 20 ps pin skew in
        the hold uncertainty (``runs/top_r17.rst``). Setup between the clocks
-       now carries the 20 ps too, and the worst slack of the crossing paths
-       in each direction is given in the run record of the next layout. A
-       trunk matched by its structure is not built (RF-5).
+       now carries the 20 ps too (48 ps). On top-r19's extraction
+       ``axil_clk`` stands 116 ps after the register tree and 20 ps after
+       the strip, and the crossing misses: ``axil_clk`` to ``clk`` setup
+       -31.9 ps at SS (hold +32.6 ps at FF), ``clk`` to ``axil_clk`` hold
+       -13.2 ps at FF (setup +152.7 ps at SS), sign-off and flat timing
+       alike (``runs/top_r19.rst``). Open. A trunk matched by its
+       structure is not built (RF-5).
    * - CR-4
      - Utilization has no margin: the tile is 57.87% and the top 51.8% on
        release-1's area, and 299 um2 of stations take the top to 52.7%.

@@ -9,24 +9,26 @@ from the measured visibility. It is a hard macro in ASAP7 at 943 ps
 level (`leman_vps`) with two feeders, seven SRAMs, AXI4-Stream ports for
 visibilities, residuals and tables, and AXI4-Lite control.
 
-![The signed-off top (top-r18), 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r18_final.png)
+![top-r18, the last signed-off top, 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r18_final.png)
 
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
-Both levels say **SIGNOFF PASS**, figures recorded in `runs/signoff.csv`:
-the tile `vps_tile` as tile-r8 (b2dabe1 on a new machine with an empty
-build folder; setup +30.5 ps at SS, hold +11.3 ps at FF) and the top
-`leman_vps` as top-r18 (`runs/top_r18.rst`; 29 checks passed: setup +7.9
-ps at SS, hold +1.5 ps at FF, estimates since they cross the SRAMs'
-typical-only model; IR 2.06% VDD and 2.01% VSS; port skew 41.3 ps against
-47.15; drc, lvs, rtl, gatesim and equiv pass). On the same layouts the
-project's flat timing of both netlists passes in func and shift at SS and
-FF for the first time, and so do the hand-off views' abstract acceptance,
-scan shift, the four-state check and the floorplan and SLVT checks.
-top-r18 is not one rebuild: it is top-r17's placement (b2dabe1) with
-1f5cbe2's clock tree, and the tile's corrected views (6ad3352) from its
-ECO on. The macro is **not yet released**: release 1.0, `make signoff`
-from a clean checkout at HEAD with `--record`, has not been run.
+The design at HEAD carries issue 25's changes (the AXI4-Lite readies in the
+core reset, the one-beat source-list packet, 48 ps of setup uncertainty
+between `clk` and `axil_clk`, `scan_en` timed in shift) and is **not signed
+off at the top**. Both levels were rebuilt from an empty build folder
+(`runs/top_r19.rst`): the tile `vps_tile` says **SIGNOFF PASS** as tile-r9
+(1fb8c93; setup +30.5 ps at SS, hold +11.3 ps at FF, figures recorded in
+`runs/signoff.csv`), and the top `leman_vps` as top-r19 says **SIGNOFF
+FAIL** on three checks: setup -31.9 ps at SS and hold -13.2 ps at FF on the
+crossing between the clocks, port skew 66.9 ps against 47.15 at the strip's
+`irq` register, and 12 pins over the slew limit (`signoff/pending`). The
+`axil_clk` and strip clock chains stand 116 and 96 ps after the register
+tree on the extracted wires, and the ECO's second round, which was to
+repair that, stopped on a router error. The previous RTL and constraints
+were signed off at both levels as tile-r8 and top-r18 (`runs/top_r18.rst`:
+setup +7.9 ps, hold +1.5 ps, estimates since they cross the SRAMs'
+typical-only model). The macro is **not released**.
 
 ## Status
 
@@ -50,12 +52,22 @@ top-r17 and top-r18 (`runs/top_r17.rst`: both levels rebuilt at b2dabe1
 on a new machine; top-r18 at 1f5cbe2 to global route), and top-r18's
 route, ECO, final stage, sign-off and own checks with the flat-timing
 causes (`runs/top_r18.rst`, 1f5cbe2's flow with the tile views of
-6ad3352; sign-off and checks from main at 59d4bcd).
+6ad3352; sign-off and checks from main at 59d4bcd), and tile-r9 and
+top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
+1fb8c93, sign-off and own checks from main at 1fb8c93 and fb00b1a).
 
-- **RTL freeze at a5b65f4.** One change since, with its reason: the residual
-  bus is registered at the centre (7eeeb5f), since release-1's worst routed
-  path had logic after 300 um of wire where the specification registers
-  every bus at both ends. The bench passes all its runs on it.
+- **RTL freeze at a5b65f4.** Three changes since, each with its reason: the
+  residual bus is registered at the centre (7eeeb5f), since release-1's
+  worst routed path had logic after 300 um of wire where the specification
+  registers every bus at both ends; the AXI4-Lite slave decides its readies
+  from both stages of the strip's core reset, since a ready raised at the
+  `s_axil_aclk` edge before the core entered reset was still high inside it
+  when `rst_n` was sampled low between two `s_axil_aclk` edges; and the
+  table loader holds `s_tab_tready` low during a run while a source-list
+  beat waits in its port register, since after a one-beat source-list
+  packet it took the next packet's first beat (both d77fc30, issue 25).
+  The bench's `core_reset` and `start_in_packet` runs fail on the RTL
+  before d77fc30 and pass on it, and all 12 runs pass.
 - **Outline.** The die-area goals (tile 9,300 um2, top 110,000 um2) set a
   tile of 65.664 x 141.48 um (9,290 um2, 58%) and a top of 753.84 x 145.8 um
   (109,910 um2, 5.2:1) with 3.456 um channels, derived in `doc/spec.rst`.
@@ -145,25 +157,38 @@ causes (`runs/top_r18.rst`, 1f5cbe2's flow with the tile views of
   (`doc/integration.rst`) give top-r18's pins, windows and acceptance;
   their power and IR figures still name top-r14 and release-1.
 
-Open work: release 1.0: `make signoff SIGNOFF_FLAGS='--record --release'` from a clean
-checkout at HEAD, which builds the tile and the top with the corrected
-views from the start, both sign-offs with `--record`, every own check, and
-`runs/release_1_0.rst`; the integration notes' power and IR figures from
-that run. `signoff/pending` is empty: sign-off has no open item at either
-level. Sign-off's DRC draws a part of the top's windows (`signoff help
-decks`; `--seed` draws others); the flow's own KLayout deck on the whole
-tile's GDS ran for over 55 minutes and 20 GB without ending, so no
-whole-die DRC of the top stands beside it yet. Channel 1's four registers
-come 200 ps after the register tree on the extraction (their chain's
-stages zigzag across the channel; `runs/top_r18.rst`), padded by hold
+- **Issue 25 round (tile-r9, top-r19).** The tile's slice report now also
+  ends every ECO round and runs on its final layout (`make slice-report`,
+  bad input `make slice-report-cases`); it is clean on tile-r9. `scan_en` is
+  timed in shift at both levels: the tile meets it by +1,754.5 ps (setup,
+  SS) and +16.8 ps (hold, FF), the top by +78.2 ps at SS to tile 7's scan
+  flops. The feeder's internal checks run again, bound into each feeder
+  from the first reset (`tb/vps_feeder_check.sv`, `make feeder-rate`).
+  The crossing between the clocks, now with 48 ps of setup uncertainty,
+  misses on top-r19 in both directions that the late `axil_clk` chain
+  costs (axil to clk setup -31.9 ps at SS, clk to axil hold -13.2 ps at
+  FF; the other two directions +152.7 and +32.6 ps, flat timing). The
+  ECO can now take delay-chain stages out (`ECO_BYPASS`, c157bd4), but
+  each run of round 2 on top-r19 stopped on GRT-0703 in repair_timing.
+
+Open work: issue 25 is not closed. The top must close the crossing and
+the port skew on its extracted clock chains (`runs/top_r19.rst` names the
+stages) and be signed off again with the project's checks; release 1.0,
+`make signoff SIGNOFF_FLAGS='--record --release'` from a clean checkout,
+follows. The integration notes' pins, windows, acceptance, IR, power and
+clock insertion are still top-r18's, and their SDC statements are HEAD's
+(48 ps setup between the clocks, `scan_en` budgeted in shift). Sign-off's
+DRC draws a part of the top's windows (`signoff help decks`); no
+whole-die DRC of the top stands beside it. Channel 1's registers come
+180 ps after the register tree on top-r19's extraction, padded by hold
 buffers; not changed.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS | tile-r4, 94f7aa3; tile-r8, b2dabe1 |
-| core clock, top | 943 ps | sign-off PASS: setup +7.9 ps at SS, hold +1.5 ps at FF (estimates, SRAMs typical-only); flat timing of both netlists passes, func and shift, SS and FF: +7.9 / +1.5 ps | top-r18 (1f5cbe2, views of 6ad3352) |
+| core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS; `scan_en` in shift +1,754.5 / +16.8 ps | tile-r4, 94f7aa3; tile-r8, b2dabe1; tile-r9, 1fb8c93 |
+| core clock, top | 943 ps | HEAD: sign-off FAIL, setup -31.9 ps at SS and hold -13.2 ps at FF on the clk-axil_clk crossing, the same in flat timing (estimates, SRAMs typical-only); the previous constraints: sign-off PASS, +7.9 / +1.5 ps | top-r19 (1fb8c93); top-r18 (1f5cbe2, views of 6ad3352) |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r18 |
