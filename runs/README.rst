@@ -80,6 +80,32 @@ the RTL and scripts the run was made from.
      - 0
      - 0
      - 65.7 x 141.5 um
+   * - `tile-r9 <top_r19.rst>`_
+     - vps_tile
+     - c2de18f (issue 25: scan_en timed in shift, slice report after each
+       ECO round), empty build folder
+     - final, views, sign-off (PASS, recorded)
+     - +30.5 (sign-off, SS)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 65.7 x 141.5 um
+   * - `top-r19 <top_r19.rst>`_
+     - leman_vps
+     - 1fb8c93 (issue 25: RTL d77fc30, 48 ps setup between the clocks,
+       scan_en timed in shift), empty build folder
+     - final on ECO round 1 (round 2 stopped on GRT-0703), sign-off FAIL
+       (slack, clocks, electrical); flat timing fails alike
+     - +20.02 after the tree; +0.014 after the global-route repair; -66.14
+       routed; -31.9 after round 1 (sign-off and flat, SS)
+     - -64.0 (sign-off)
+     - -0.11 after the tree; -117.59 routed; -13.2 after round 1
+       (sign-off and flat, FF)
+     - 1 gcell on M6 after the repairs
+     - 0 after the route (62 min) and after round 1's route; sign-off
+       routing and lvs pass
+     - 753.8 x 145.8 um, 52.8%
    * - `tile-r8 <top_r17.rst>`_
      - vps_tile
      - b2dabe1, new machine, empty build folder
