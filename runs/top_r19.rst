@@ -171,6 +171,8 @@ lines ``axil_clock_0/A moved from axil_clock_net_1 to axil_clock_net_2``,
 came both with and without buffering moves, so limiting the moves does not
 avoid it, and the Makefile takes no stage out by default (2c04564).
 
+Layout of round 1's final stage: ``runs/images/top_r19_final.png``.
+
 Sign-off of round 1's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
