@@ -189,8 +189,12 @@ from main at 1fb8c93: SIGNOFF FAIL, with three checks failing::
    FAIL  electrical   11 of 13 items passed
         fail slew/func/SS: 12 pins over; worst u_feeder_east.op_data[74] SI 0.3738 ns (at most 0.32)
 
-Crossings (with the new ``strip_stage_rst_n`` entry), lvs, rtl, gatesim,
-routing, IR, power, mutants and the rest pass. The port skew miss is the
+Crossings (with the new ``strip_stage_rst_n`` entry), drc, lvs, rtl,
+gatesim, equiv, routing, IR, power (155.38 mW on the workload, an
+estimate), mutants and the rest pass: 26 passed. ``--record`` wrote the
+run's figures to ``runs/signoff.csv`` in place of top-r18's (setup
+-0.031902 ns, hold -0.013202 ns, 52,381 timed endpoints, 54,932
+synthesized cells). The port skew miss is the
 strip's chain: ``u_regs.irq`` stands 96 ps after the register tree with the
 rest of the strip. Shift mode now times 30,909 endpoints against func's
 21,272, ``scan_en`` among them.
