@@ -233,3 +233,39 @@ scan-in-paths`` (and its case), ``make xcheck``, ``make feeder-rate``
 (12 runs with both checkers), ``make top-check STAGE=6_final``
 (utilization 52.8%), ``make top-vt-share`` (SLVT 0.65%) and the tile's
 floorplan, slice and SLVT checks pass.
+
+Tests of issue 25 and their known weaknesses
+--------------------------------------------
+
+``access_at_core_reset`` runs inside the bench's ``core_reset`` run and
+``one_beat_source`` inside ``start_in_packet``, since sign-off's design
+check allows 12 bench runs. On c2de18f's RTL both runs fail::
+
+   BENCH FAIL: an AXI4-Lite read address was taken while the core is in reset (cycle 1748)
+   BENCH FAIL: an access was taken inside the core reset, 3 cycles after rst_n was sampled low (cycle 1761)
+   BENCH FAIL: AXI4-Lite write data was taken while the core is in reset (cycle 1854)
+   BENCH FAIL: s_tab took a beat while the source-list beat taken at cycle 2547 waited for the end of the run (cycle 2548)
+
+and on d77fc30 all 12 runs pass (Verilator, ``make feeder-rate``, and
+sign-off's bench). The reset test also samples ``rst_n`` low on an
+``s_axil_aclk`` edge: the read and the write are then taken at the edge the
+core enters reset and answered SLVERR, and the write leaves NB unchanged.
+Weaknesses that stay:
+
+- The seed changes neither the access timing nor the slave's state in the
+  reset test, so other seeds repeat the same cases; the "held off"
+  outcome of the second phase never occurs on this RTL, so its check has
+  not run; only an idle slave is reset.
+- A write applied and cleared inside the reset window can't be seen at
+  the ports.
+- ``one_beat_source`` judges the order of the two packets only through
+  the next run's results (they go to different tables), and covers one
+  packet length.
+- The feeder's checks reuse the feeder's own signals, so the issue check
+  catches only a change to its defining line, and a broken
+  ``datapath_free`` or pad flag passes the source-response check; they
+  exist only in RTL simulation (the feeders are flattened in the
+  netlists), and the bench holds ``rst_n`` low from time 0, so the window
+  before the first reset is one or two edges.
+- Before d4b3fd7, ``make feeder-rate`` passed runs that printed BENCH FAIL
+  (the bench exits with status 0); it now requires BENCH PASS.
