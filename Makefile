@@ -678,10 +678,12 @@ TOP_ECO_ROUTE_ALL ?= 2
 TOP_ECO_ALLOWED_VIOLATIONS ?= 10
 # Delay-chain stages that the top's ECO takes out in round
 # TOP_ECO_BYPASS_ROUND (eco.tcl, CHAIN STAGES), read on that layout's
-# extraction. None by default: in top-r19 round 2 with axil_clk's stages 1
-# and 2 and the strip's stage 1 out stopped in its setup repair on GRT-0703,
-# as the round without them had (runs/top_r19.rst).
-TOP_ECO_BYPASS ?=
+# extraction, which a rebuild repeats: on top-r19's round-1 extraction
+# axil_clk stood 116 ps after the register tree (59 ps a stage) and the
+# crossing missed setup and hold. With axil_clock_1 out, round 2 ended at
+# +11.69 ps setup (SS) and +0.84 ps hold (FF); without it, and with the
+# strip's stage out as well, its repair stopped on GRT-0703.
+TOP_ECO_BYPASS ?= axil_clock_1
 TOP_ECO_BYPASS_ROUND ?= 2
 ECO_ROUNDS ?= 2
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,

@@ -161,15 +161,23 @@ Round 2 was then run again alone on round 1's database, three times:
        on ``GRT-0703``
      - no result
    * - ``axil_clock_1``, stock moves (2c04564 with ``ECO_BYPASS`` on the
-       command line)
-     - as the first line
-     - running when this record was written; see below
+       command line, the Makefile's default since)
+     - as the first line: no setup endpoint, 65 hold endpoints took 9
+       buffers
+     - route of every signal net 21,145 violations in the first pass, 0 at
+       the end; on its own extraction setup +11.69 ps at SS, hold +0.84 ps
+       at FF, no slew or capacitance miss
 
 The bypass itself moved the loads and took the stages out as meant (log
 lines ``axil_clock_0/A moved from axil_clock_net_1 to axil_clock_net_2``,
 ``removed axil_clock_1, left without loads``). ``GRT-0703`` in round 2
 came both with and without buffering moves, so limiting the moves does not
 avoid it, and the Makefile takes no stage out by default (2c04564).
+
+The final stage was run again on that round-2 layout at the end of the
+session; sign-off and the own checks have not been run on it, so its port
+skew (the strip's chain is unchanged) and sign-off's own figures are not
+known. The sign-off below is of round 1's layout.
 
 Layout of round 1's final stage: ``runs/images/top_r19_final.png``.
 

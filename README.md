@@ -25,7 +25,10 @@ crossing between the clocks, port skew 66.9 ps against 47.15 at the strip's
 `irq` register, and 12 pins over the slew limit (`signoff/pending`). The
 `axil_clk` and strip clock chains stand 116 and 96 ps after the register
 tree on the extracted wires, and the ECO's second round, which was to
-repair that, stopped on a router error. The previous RTL and constraints
+repair that, stopped on a router error. Round 2 run again with one stage
+of the `axil_clk` chain taken out reads setup +11.69 ps at SS and hold
++0.84 ps at FF on its own extraction (flow's figures, not signed off; the
+strip's port skew is not repaired by it). The previous RTL and constraints
 were signed off at both levels as tile-r8 and top-r18 (`runs/top_r18.rst`:
 setup +7.9 ps, hold +1.5 ps, estimates since they cross the SRAMs'
 typical-only model). The macro is **not released**.
@@ -168,12 +171,13 @@ top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
   misses on top-r19 in both directions that the late `axil_clk` chain
   costs (axil to clk setup -31.9 ps at SS, clk to axil hold -13.2 ps at
   FF; the other two directions +152.7 and +32.6 ps, flat timing). The
-  ECO can now take delay-chain stages out (`ECO_BYPASS`, c157bd4), but
-  each run of round 2 on top-r19 stopped on GRT-0703 in repair_timing.
+  ECO can now take delay-chain stages out (`ECO_BYPASS`, c157bd4): with
+  `axil_clock_1` out, round 2 ends at +11.69 / +0.84 ps (flow's
+  extraction); sign-off has not read that layout yet.
 
-Open work: issue 25 is not closed. The top must close the crossing and
-the port skew on its extracted clock chains (`runs/top_r19.rst` names the
-stages) and be signed off again with the project's checks; release 1.0,
+Open work: issue 25 is not closed. The top's round-2 layout must be
+signed off, the strip's port skew closed on its extracted chain
+(`runs/top_r19.rst`), and the project's checks run on the same layout; release 1.0,
 `make signoff SIGNOFF_FLAGS='--record --release'` from a clean checkout,
 follows. The integration notes' pins, windows, acceptance, IR, power and
 clock insertion are still top-r18's, and their SDC statements are HEAD's
