@@ -175,9 +175,18 @@ came both with and without buffering moves, so limiting the moves does not
 avoid it, and the Makefile takes no stage out by default (2c04564).
 
 The final stage was run again on that round-2 layout at the end of the
-session; sign-off and the own checks have not been run on it, so its port
-skew (the strip's chain is unchanged) and sign-off's own figures are not
-known. The sign-off below is of round 1's layout.
+session, and sign-off's timing checks alone read it (``signoff run
+signoff/leman_vps.toml --only slack,clocks,electrical``, main at
+520c80a): setup +11.69 ps at SS and hold +0.85 ps at FF (estimates), slack
+and electrical pass on every item, and port skew misses at 55.0 ps at SS
+(62.5 TT, 65.7 FF) against 47.15, ``u_regs.irq`` on the strip's chain,
+which round 2 leaves as it was::
+
+   fail port_skew/func/SS/clk: 0.055015 ns (at most 0.04715), u_regs.irq$_SDFF_PN0_/CLK at 0.6808, mean 0.6258; 2 of 440 port registers over
+   figures: period_ns=0.943 setup_slack_ns=0.01169 hold_slack_ns=0.000845
+
+The rest of sign-off and the project's own checks have not been run on
+this layout. The full sign-off below is of round 1's layout.
 
 Layout of round 1's final stage: ``runs/images/top_r19_final.png``.
 

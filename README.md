@@ -26,9 +26,10 @@ crossing between the clocks, port skew 66.9 ps against 47.15 at the strip's
 `axil_clk` and strip clock chains stand 116 and 96 ps after the register
 tree on the extracted wires, and the ECO's second round, which was to
 repair that, stopped on a router error. Round 2 run again with one stage
-of the `axil_clk` chain taken out reads setup +11.69 ps at SS and hold
-+0.84 ps at FF on its own extraction (flow's figures, not signed off; the
-strip's port skew is not repaired by it). The previous RTL and constraints
+of the `axil_clk` chain taken out passes sign-off's slack and electrical
+checks (setup +11.69 ps at SS, hold +0.85 ps at FF, estimates) and still
+misses port skew (55.0 ps at the strip's `irq`); the rest of sign-off and
+the own checks have not read that layout. The previous RTL and constraints
 were signed off at both levels as tile-r8 and top-r18 (`runs/top_r18.rst`:
 setup +7.9 ps, hold +1.5 ps, estimates since they cross the SRAMs'
 typical-only model). The macro is **not released**.
@@ -172,8 +173,8 @@ top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
   costs (axil to clk setup -31.9 ps at SS, clk to axil hold -13.2 ps at
   FF; the other two directions +152.7 and +32.6 ps, flat timing). The
   ECO can now take delay-chain stages out (`ECO_BYPASS`, c157bd4): with
-  `axil_clock_1` out, round 2 ends at +11.69 / +0.84 ps (flow's
-  extraction); sign-off has not read that layout yet.
+  `axil_clock_1` out, round 2 ends at +11.69 / +0.85 ps, and sign-off's
+  slack and electrical checks pass on it (port skew still misses).
 
 Open work: issue 25 is not closed. The top's round-2 layout must be
 signed off, the strip's port skew closed on its extracted chain
