@@ -193,7 +193,7 @@ buffers; not changed.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS; `scan_en` in shift +1,754.5 / +16.8 ps | tile-r4, 94f7aa3; tile-r8, b2dabe1; tile-r9, 1fb8c93 |
-| core clock, top | 943 ps | HEAD: sign-off FAIL, setup -31.9 ps at SS and hold -13.2 ps at FF on the clk-axil_clk crossing, the same in flat timing (estimates, SRAMs typical-only); the previous constraints: sign-off PASS, +7.9 / +1.5 ps | top-r19 (1fb8c93); top-r18 (1f5cbe2, views of 6ad3352) |
+| core clock, top | 943 ps | HEAD: sign-off's slack check passes on ECO round 2, setup +11.69 ps at SS and hold +0.85 ps at FF (estimates, SRAMs typical-only), port skew 55.0 ps against 47.15 (fails), the rest of sign-off not rerun; round 1: setup -31.9 / hold -13.2 ps, sign-off and flat timing alike; the previous constraints: sign-off PASS, +7.9 / +1.5 ps | top-r19 (1fb8c93, round 2 as 520c80a); top-r18 (1f5cbe2, views of 6ad3352) |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r18 |
