@@ -685,24 +685,41 @@ TOP_ECO_ALLOWED_VIOLATIONS ?= 10
 # strip's stage out as well, its repair stopped on GRT-0703.
 TOP_ECO_BYPASS ?= axil_clock_1
 TOP_ECO_BYPASS_ROUND ?= 2
+# Port registers whose clock pins the top's ECO moves two buffers up their
+# chain in round TOP_ECO_EARLIER_ROUND (eco.tcl, EARLIER REGISTERS): on
+# top-r19's round-2 extraction u_regs.irq and strip_stage_rst_n, on the
+# strip's chain, stood 55.0 ps (SS) and 65.7 ps (FF) after the port
+# registers' mean, against sign-off's 47.15 ps. Round 3 runs for it after a
+# clean round 2.
+TOP_ECO_EARLIER ?= u_regs.irq strip_stage_rst_n
+TOP_ECO_EARLIER_ROUND ?= 3
+# Chain stages that round TOP_ECO_SLVT_ROUND swaps to SLVT (eco.tcl, FASTER
+# STAGES): round 3's route of the strip's stage net ahead of the moved
+# registers made the strip 13 ps slower at FF, so that they stood about
+# 48.6 ps from the mean and the strip's later registers missed hold by
+# 1.4 ps; three of its upstream stages in SLVT read 38.9 ps and +0.7 ps on
+# round 3's extraction (scratch sessions).
+TOP_ECO_SLVT ?= strip_clock_1 strip_clock_3 strip_clock_4
+TOP_ECO_SLVT_ROUND ?= 4
 ECO_ROUNDS ?= 2
+TOP_ECO_ROUNDS ?= 4
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,
 # and 5_4_eco_next when the next round is to run. A later round that fails
 # (a crash, as in top-r12) is dropped like one that leaves too many routing
 # faults, and the round before it stays the result. $(1) is the level's
-# flow, $(2) its results folder, $(3) more variables.
+# flow, $(2) its results folder, $(3) more variables, $(4) the rounds.
 ECO_RUN = HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 define eco_rounds
 	rm -f $(2)/5_4_eco_next $(2)/5_4_eco.odb
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	for round in $$(seq 1 $(4)); do \
 		rm -f $(2)/5_4_eco_next; \
-		if ! $(1) $(3) ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_r$$round; then \
+		if ! $(1) $(3) ECO_ROUND=$$round ECO_ROUNDS=$(4) $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_r$$round; then \
 			[ $$round -gt 1 ] || exit 1; \
 			echo "eco: round $$round failed and is dropped; the result is round $$((round - 1))'s"; break; \
 		fi; \
 		[ -f $(2)/5_4_eco_next ] || break; \
 	done; \
-	[ -f $(2)/5_4_eco.odb ] && [ ! -f $(2)/5_4_eco_next ] || { echo "eco: no result, or more rounds wanted than ECO_ROUNDS=$(ECO_ROUNDS)"; exit 1; }
+	[ -f $(2)/5_4_eco.odb ] && [ ! -f $(2)/5_4_eco_next ] || { echo "eco: no result, or more rounds wanted than the $(4) allowed"; exit 1; }
 endef
 ECO_FORCE = $(if $(filter eco,$(FROM)),rm -f $(1)/5_4_eco.odb)
 
@@ -725,9 +742,11 @@ top-eco:
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
 
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
-	$(call eco_rounds,$(TILE_FLOW),$(TILE_RESULTS),NUM_CORES=$(ECO_THREADS))
+	$(call eco_rounds,$(TILE_FLOW),$(TILE_RESULTS),NUM_CORES=$(ECO_THREADS),$(ECO_ROUNDS))
 	cp $@ $(TILE_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS) \
-		ECO_BYPASS='$(TOP_ECO_BYPASS)' ECO_BYPASS_ROUND=$(TOP_ECO_BYPASS_ROUND))
+		ECO_BYPASS='$(TOP_ECO_BYPASS)' ECO_BYPASS_ROUND=$(TOP_ECO_BYPASS_ROUND) \
+		ECO_EARLIER='$(TOP_ECO_EARLIER)' ECO_EARLIER_ROUND=$(TOP_ECO_EARLIER_ROUND) \
+		ECO_SLVT='$(TOP_ECO_SLVT)' ECO_SLVT_ROUND=$(TOP_ECO_SLVT_ROUND),$(TOP_ECO_ROUNDS))
 	cp $@ $(TOP_RESULTS)/5_route.odb

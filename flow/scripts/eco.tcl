@@ -217,6 +217,118 @@ proc eco_clean {} {
   return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
+# The register that ECO_EARLIER names: the instance itself, or the one whose
+# name is the given name followed by '$' (synthesis adds the cell type).
+proc eco_register {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string first "$name\$" [$inst getName]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: ECO_EARLIER names $name, which matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc eco_sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin in {NULL {}}} {
+    error "eco: the timer does not know the pin $name"
+  }
+  return $pin
+}
+
+# Takes hold buffers out next to REGISTER's D pin while its setup slack
+# (worst corner) is below LEAST ps and its hold slack stays at LEAST ps or
+# more. Only buffers named hold* whose outputs drive one pin, in a row from
+# the D pin back, go; each one's input net takes its load. The choice is made
+# on one timing state, from each buffer's delay at the late and the early
+# corner, and the edits follow all at once through the timer's netlist
+# commands, which keep its graph whole and reach the database and the
+# incremental global route as edits by odb do. Edited by odb between timing
+# queries, and edited by those commands between queries, the next
+# repair_timing crashed in the timer's required search (signal 11, in
+# scratch runs of round 3); taken out by the resizer (remove_buffers), the
+# global route stopped on GRT-0703, as repair_timing's own removal on this
+# path did in top-r19's round 2. The timer then starts its delays and
+# arrivals afresh.
+proc eco_unbuffer {register least} {
+  set name [$register getName]
+  set d [$register findITerm D]
+  set d_pin [eco_sta_pin $d]
+  set setup [expr {[get_property $d_pin slack_max] * 1.0}]
+  set hold [expr {[get_property $d_pin slack_min] * 1.0}]
+  set chosen {}
+  set net [$d getNet]
+  while {$setup < $least} {
+    set driver [$net getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$buffer eq "NULL" || ![string match hold* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      puts [format "eco: %s/D: no hold buffer left to take out" $name]
+      break
+    }
+    set a_pin [eco_sta_pin [$buffer findITerm A]]
+    set y_pin [eco_sta_pin $driver]
+    set late 0.0
+    set early 0.0
+    foreach edge {rise fall} {
+      foreach {kind side} {late max early min} {
+        set a [get_property $a_pin arrival_${side}_$edge]
+        set y [get_property $y_pin arrival_${side}_$edge]
+        if {[string is double -strict $a] && [string is double -strict $y]} {
+          set $kind [expr {max([set $kind], $y - $a)}]
+        }
+      }
+    }
+    if {$hold - $early < $least} {
+      puts [format "eco: %s/D: %s (%.1f ps at the early corner) stays for hold" $name [$buffer getName] $early]
+      break
+    }
+    set setup [expr {$setup + $late}]
+    set hold [expr {$hold - $early}]
+    lappend chosen $buffer
+    puts [format "eco: %s/D: %s out (%.1f ps late, %.1f ps early): setup about %.1f ps, hold about %.1f ps" $name [$buffer getName] $late $early $setup $hold]
+    set net [[$buffer findITerm A] getNet]
+  }
+  if {![llength $chosen]} {
+    puts [format "eco: %s/D: setup %.1f ps, hold %.1f ps, no buffer taken out" $name $setup $hold]
+    return
+  }
+  # The D pin moves to the input net of the last buffer chosen; the chosen
+  # buffers and their output nets go.
+  set nets {}
+  set insts {}
+  foreach buffer $chosen {
+    lappend insts [sta::find_instance [$buffer getName]]
+    lappend nets [sta::find_net [[[$buffer findITerm Y] getNet] getName]]
+  }
+  set input_net [sta::find_net [$net getName]]
+  if {"NULL" in [concat $insts $nets [list $input_net]] || "" in [concat $insts $nets [list $input_net]]} {
+    error "eco: the timer does not know a buffer or net on $name's D path"
+  }
+  set d_port [$d_pin port]
+  set register_inst [$d_pin instance]
+  sta::disconnect_pin_cmd $d_pin
+  foreach inst $insts {
+    sta::delete_instance_cmd $inst
+  }
+  foreach output $nets {
+    sta::delete_net_cmd $output
+  }
+  sta::connect_pin_cmd $register_inst $d_port $input_net
+  sta::delays_invalid
+  sta::arrivals_invalid
+  puts [format "eco: %s/D: %d hold buffers taken out" $name [llength $chosen]]
+}
+
 # Returns the number of routing violations the round left, or -1 if it
 # changed nothing.
 proc eco_round {round route_all drt_end} {
@@ -301,6 +413,94 @@ proc eco_round {round route_all drt_end} {
       ::clock_prune [list $output] "eco: round $round"
     }
     log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+  }
+
+  # EARLIER REGISTERS
+  # ECO_EARLIER names registers (the instance name up to its '$', or the
+  # whole name) whose clock pins round ECO_EARLIER_ROUND moves two buffers
+  # up their clock path: off their leaf's net onto the net that feeds the
+  # chain stage driving that leaf. It serves port registers that stand on a
+  # late chain beyond the port skew limit, when the rest of the chain's
+  # registers are no port registers and the chain as a whole may stay: in
+  # top-r19's round 2, u_regs.irq and strip_stage_rst_n stood 55.0 ps (SS)
+  # and 65.7 ps (FF) after the port registers' mean against 47.15 ps, on the
+  # strip's chain. Read on round 2's extraction (scratch sessions, the moved
+  # pins without wire): the leaf's net alone took 16.5 ps off at FF, the net
+  # two buffers up 47.8 ps at FF and 69.7 ps at SS. Swapping the whole strip
+  # chain to SLVT took only 20.9 ps off at FF, and 59.5 ps at SS, where it
+  # broke setup into the strip's other registers.
+  # A moved register's data paths then have that much less setup. Where one
+  # is left below ECO_EARLIER_SETUP ps (default 30), the hold buffers (hold*,
+  # single load) next to its D pin come out, nearest first, while its hold
+  # stays at least ECO_EARLIER_SETUP ps too (eco_unbuffer): rst_n's path to
+  # strip_stage_rst_n carries 13 hold buffers of 30 ps each at SS, 201 ps
+  # of hold to spare at SS and 42 ps at FF before the move, and the move
+  # left its setup at -7.3 ps at SS. repair_timing's own buffer removal on
+  # that path stopped on GRT-0703 in top-r19's round 2. Both edits come
+  # before the round's estimate, like the re-tap's: made after it, the
+  # buffers' removal left the hold repair on EST-0104 (inconsistent
+  # parasitics state). Hold on the paths that the moved registers launch is
+  # repaired as usual.
+  if {[info exists ::env(ECO_EARLIER)] && [llength $::env(ECO_EARLIER)] && $round == $::env(ECO_EARLIER_ROUND)} {
+    log_cmd global_route -start_incremental
+    set moved {}
+    foreach name $::env(ECO_EARLIER) {
+      set register [eco_register $name]
+      set clock_pin [$register findITerm CLK]
+      set net [$clock_pin getNet]
+      set path {}
+      for {set up 0} {$up < 2} {incr up} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          error "eco: ECO_EARLIER: [$register getName]'s clock path has no buffer $up stages up"
+        }
+        lappend path [[$driver getInst] getName]
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      set from [[$clock_pin getNet] getName]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      puts "eco: round $round: [$register getName]/CLK moved from $from to [$net getName], ahead of [join $path { and }]"
+      lappend moved $register
+    }
+    set least [expr {[info exists ::env(ECO_EARLIER_SETUP)] ? $::env(ECO_EARLIER_SETUP) : 30}]
+    foreach register $moved {
+      eco_unbuffer $register $least
+    }
+    log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+  }
+
+  # FASTER STAGES
+  # ECO_SLVT names delay-chain stages that round ECO_SLVT_ROUND swaps to the
+  # SLVT flavour of their cell. The flavours share one layout, so no wire
+  # moves; each stage's delay shrinks by a few ps (about a third as much at
+  # FF as at SS). In top-r19's round 3 the strip's chain stage ahead of the
+  # moved registers (strip_clock_net_1, see EARLIER REGISTERS) was routed
+  # again, without its non-default rule, and came out 13 ps (FF) to 19 ps
+  # (SS) slower: the moved registers gained only 17 ps at FF in sign-off's
+  # terms where 18.6 were needed, and the strip's later registers missed
+  # hold by 1.4 ps at FF. Read on round 3's extraction (scratch sessions),
+  # strip_clock_1, _3 and _4 in SLVT take the moved registers 10.1 ps
+  # earlier at FF (28.5 at SS), bring that hold back to the worst path's
+  # +0.7 ps (an SRAM address, as before) and leave setup at SS +8.1 ps.
+  if {[info exists ::env(ECO_SLVT)] && [llength $::env(ECO_SLVT)] && $round == $::env(ECO_SLVT_ROUND)} {
+    foreach name $::env(ECO_SLVT) {
+      set stage [$block findInst $name]
+      if {$stage eq "NULL"} {
+        error "eco: ECO_SLVT names $name, which the design does not hold"
+      }
+      set from [[$stage getMaster] getName]
+      set to [regsub {_(L|R)$} $from {_SL}]
+      set master [[ord::get_db] findMaster $to]
+      if {$to eq $from || $master eq "NULL"} {
+        error "eco: ECO_SLVT: $name is a $from, which has no SLVT flavour here"
+      }
+      if {[eco_pins $master] ne [eco_pins [$stage getMaster]]} {
+        error "eco: ECO_SLVT: $to's layout differs from $from's"
+      }
+      $stage swapMaster $master
+      puts "eco: round $round: $name swapped from $from to $to"
+    }
   }
 
   # NEW NETS
@@ -541,7 +741,7 @@ proc eco_round {round route_all drt_end} {
     source [file join $::eco_scripts slice_report.tcl]
   }
   log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_r${round}.odb
-  if {![dict size $changed] && !$unrouted} {
+  if {![dict size $changed] && !$unrouted && !$swapped} {
     return -1
   }
   return $violations
@@ -561,7 +761,26 @@ set later_iterations [expr {[info exists ::env(ECO_LATER_ITERATIONS)] ? $::env(E
 set round $::eco_round
 set result ""
 set more 0
-if {$round > 1 && [eco_clean]} {
+# A round named by ECO_BYPASS_ROUND, ECO_EARLIER_ROUND or ECO_SLVT_ROUND runs
+# even when the round before it left no violation: its edits are for the
+# clock's structure (port skew), which that test does not read.
+proc eco_planned {round} {
+  foreach {names at} {ECO_BYPASS ECO_BYPASS_ROUND ECO_EARLIER ECO_EARLIER_ROUND ECO_SLVT ECO_SLVT_ROUND} {
+    if {[info exists ::env($names)] && [llength $::env($names)] && [info exists ::env($at)] && $::env($at) == $round} {
+      return 1
+    }
+  }
+  return 0
+}
+proc eco_planned_after {round rounds} {
+  for {set later [expr {$round + 1}]} {$later <= $rounds} {incr later} {
+    if {[eco_planned $later]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {$round > 1 && ![eco_planned $round] && [eco_clean]} {
   puts "eco: round [expr {$round - 1}] left no violation of timing, slew or capacitance"
   set result $::eco_input
 } else {
@@ -593,7 +812,7 @@ if {$round > 1 && [eco_clean]} {
     eco_extract $result 5_4_eco_r${round}
     set figures [eco_slack "r$round"]
     ::clock_arrivals "eco r$round"
-    set more [expr {$round < $rounds && ![eco_clean]}]
+    set more [expr {$round < $rounds && (![eco_clean] || [eco_planned_after $round $rounds])}]
   }
 }
 if {$result eq ""} {
