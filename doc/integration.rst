@@ -8,21 +8,29 @@ AXI4-Lite and scan enter on the west edge. These notes give what the chip
 must provide around it. Ports and registers are in the interface
 specification, and resets and clocking in the specification.
 
-Figures below come from top-r18 where they name it: the layout that
-signs off at both levels and passes flat timing (``runs/top_r18.rst``;
-top-r17's placement, the clock of 1f5cbe2, the tile's views of 6ad3352 from
-the ECO on). Its views were written by ``make handoff-views`` from its final
-databases with tile-r8. Figures that name top-r14 (0989f29, the ECO of
-8f6b502) or release-1 (fc7f67a) come from those runs. Release 1.0, which
-builds all of this from a clean checkout, is not yet made (see the README).
-Figures that cross an SRAM rest on its typical-only model and are
+Figures below come from top-r19 where they name it. This is the top's
+final layout after ECO round 4 (the flow at 6857eaf), built from synthesis
+with tile-r9 (run record "tile-r9 and top-r19", section "Rounds 3 and 4:
+the strip's port registers"). Its views were written by ``make
+handoff-views`` from its final databases with tile-r9. It passes flat
+timing and the abstract acceptance below. Sign-off passes 28 checks and
+leaves the clocks check open. Port skew passes at every corner, but at the
+two port registers that round 3 moved up the strip's clock chain
+(``u_regs.irq`` and ``strip_stage_rst_n``) the clock slew at TT reads up
+to 88.6 ps against sign-off's limit of 60 ps. The layout is therefore not
+signed off, where top-r18 was. Figures that name top-r18 (top-r17's
+placement, the clock of 1f5cbe2, the tile's views of 6ad3352 from the ECO
+on), top-r14 (0989f29, the ECO of 8f6b502) or release-1 (fc7f67a) come
+from those runs. Release 1.0, which builds all of this from a clean
+checkout, is not yet made (see the README). Figures that cross an SRAM,
+and the power and IR drop, rest on the SRAMs' typical-only model and are
 estimates.
 
 Hand-off views
 --------------
 
 ``make handoff-views`` writes them into ``build/handoff`` in five and a half
-minutes (top-r18, 320 s on 2 threads a session).
+minutes (top-r19, 332 s on 2 threads a session).
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +95,8 @@ Pins
 
 Every signal pin is on M4 at the west edge or on M5 at the north and south
 edges, 0.288 um deep. The table was written by
-``scripts/abstract_accept_layout.py`` from top-r18's ``leman_vps.lef``
-(the same table as top-r14's).
+``scripts/abstract_accept_layout.py`` from top-r19's ``leman_vps.lef``
+(the same table as top-r18's).
 Positions are y on the west edge and x on the others, from the block's lower
 left corner.
 
@@ -196,8 +204,9 @@ Clocks
   windows for each neighbour are in the acceptance below.
 
 Insertion delay from each clock pin to the registers and SRAMs that it
-clocks, from top-r18's hand-off Liberty (``min_clock_tree_path`` and
-``max_clock_tree_path``, rising edge at the pin; top-r14's in brackets):
+clocks, from top-r19's hand-off Liberty (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge at the pin, with top-r18's in
+brackets):
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +216,13 @@ clocks, from top-r18's hand-off Liberty (``min_clock_tree_path`` and
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 502.4 to 826.8 (622.9 to 880.1)
-     - 396.1 to 685.7 (481.3 to 709.1)
-     - 335.6 to 602.6 (399.2 to 617.0)
+     - 499.8 to 770.1 (502.4 to 826.8)
+     - 394.1 to 636.9 (396.1 to 685.7)
+     - 333.6 to 558.7 (335.6 to 602.6)
    * - ``s_axil_aclk``
-     - 732.9 to 752.4 (737.0 to 756.2)
-     - 606.8 to 623.0 (544.7 to 559.6)
-     - 532.2 to 546.3 (429.9 to 442.4)
+     - 644.2 to 662.8 (732.9 to 752.4)
+     - 530.3 to 545.8 (606.8 to 623.0)
+     - 463.2 to 477.0 (532.2 to 546.3)
 
 The spread on ``clk`` runs from the top's earliest registers to the tiles'
 latest. The port registers are the top's, and the budgets count from their
@@ -268,14 +277,17 @@ Power
   straps, bumps and package included, comes on top and is for the chip to
   budget. We have not analysed it.
 - In release-1 the tile's drop was 0.29% on ``VDD`` and 0.36% on ``VSS``.
-  In top-r18 (sign-off, workload at TT, each tile with its own current) the
+  In top-r19 (sign-off, workload at TT, each tile with its own current) the
   top's drop is 2.057% on ``VDD`` (worst at ``u_tile_7``, (717.3, 72.9) um)
   and 2.014% on ``VSS`` (``u_tile_3``, (252.3, 72.9) um), within its 2.5%
-  share; top-r14 read 2.535% on ``VSS``.
+  share. Both are estimates, and top-r18 read the same figures at the same
+  places.
 
 Power on the sustained workload at TT (256 baselines, 32 sources), from
-sign-off's run on top-r18's final layout (``runs/top_r18.rst``); SRAM
-figures rest on the typical-only model and are estimates:
+sign-off's run on top-r19's final layout (run record "tile-r9 and
+top-r19", section "Sign-off and own checks of round 4's layout"). The
+SRAMs' figures rest on their typical-only model, so every figure below is
+an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -284,18 +296,18 @@ figures rest on the typical-only model and are estimates:
      - power (mW)
      - note
    * - whole block
-     - 155.72
-     - sign-off's clock power in it: 15.98 (top-r14: 157.46 and 17.49)
+     - 155.38
+     - sign-off's clock power in it: 15.62 (top-r18: 155.72 and 15.98)
    * - tiles and SRAMs
      - 119.13
-     - each tile copy counted with its own sign-off run (tile-r8; tile-r4:
-       10.52 mW alone)
+     - each tile copy counted with its own sign-off run (tile-r9, 10.52 mW
+       alone)
    * - SRAMs
      - 20.99
      - seven, from the instance table
    * - top's own cells
-     - 36.59
-     - the rest (top-r14: 38.33)
+     - 36.25
+     - the rest (top-r18: 36.59)
 
 Scan
 ----
@@ -304,10 +316,9 @@ Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
 enable. Shift runs both clocks at 5 ns (200 MHz) with ``scan_en`` high, and
 the port budgets are 2,000 ps, that of ``scan_en`` included, because the
 block times its tree to every scan flop and clock gate in shift. In func,
-``scan_en`` must be held low. The
-chains, from ``leman_vps_scan.txt`` (written by
-``scripts/scan_description.py`` from top-r18's netlists (as top-r14's), with the tracing of
-``scripts/scan_flush.py``):
+``scan_en`` must be held low. The chains, from ``leman_vps_scan.txt``
+(written by ``scripts/scan_description.py`` from top-r19's netlists, with
+the tracing of ``scripts/scan_flush.py``), are the same as top-r18's:
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +397,13 @@ A bad input of each kind is in ``tests/cases``: a setup arc of
 ``s_vis_tdata[5]`` set to 500 ps in the SS view, and the LEF pin
 ``s_tab_tdata[7]`` moved along the south edge to x = 1.0 um. ``make
 abstract-accept-cases`` applies each to a copy of the hand-off and expects the
-acceptance to fail on it. It takes 23 s once the flat figures are kept;
-both failed as they should on top-r14's hand-off and again on top-r18's.
+acceptance to fail on it. It took 18 s on top-r19's hand-off with the
+flat figures kept, and both cases failed as they should, as they did on
+top-r18's.
 
-Results on top-r18's final databases (``make handoff-views``, then ``make
-abstract-accept``, 14 s with the flat figures written); top-r14's were the
-same but where the table says:
+Results on top-r19's final databases after ECO round 4 (``make
+handoff-views``, then ``make abstract-accept``, 8 s once the flat figures
+were written). top-r18's were the same except where the table gives them:
 
 .. list-table::
    :header-rows: 1
@@ -409,17 +421,19 @@ same but where the table says:
      - pass: 395 signal pins on their edges, clear of the obstructions, and
        the router reaches all of them
    * - trial clocks
-     - pass: ``clk`` and ``s_axil_aclk`` 1.6 ps apart at SS, 2.1 ps at FF
-       (top-r14: 7.8 and 0.9)
+     - pass: ``clk`` and ``s_axil_aclk`` 1.7 ps apart at SS, 2.1 ps at FF
+       (top-r18: 1.6 and 2.1)
    * - trial timing, func
      - pass, windows below
    * - trial timing, shift
-     - pass; the west window (``clk``) runs from 408.9 to 814.6 ps at SS and
-       350.5 to 537.4 ps at FF (``rst_n`` hold, ``irq`` hold); the north one
-       widens to 478.2 to 1,024.7 ps at SS
+     - pass. The west window (``clk``) runs from 330.9 to 762.1 ps at SS
+       and from 329.0 to 518.0 ps at FF (top-r18: 408.9 to 814.6 and 350.5
+       to 537.4). ``irq`` hold bounds it from above, and ``rst_n`` hold from
+       below, except at FF, where ``scan_en`` hold does. The north one
+       widens to 456.4 to 903.8 ps at SS (top-r18: 478.2 to 1,024.7).
 
 Windows of the neighbours' clock edge after the block's clock pin in func
-(ps), alike for the four blocks (top-r18; top-r14's in brackets):
+(ps), alike for the four blocks (top-r19, with top-r18's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -431,29 +445,29 @@ Windows of the neighbours' clock edge after the block's clock pin in func
      - bound by (low, high)
    * - north, corner-turn buffer
      - ``clk``
-     - 530 to 840 (565 to 922)
-     - 369 to 645 (417 to 623)
-     - SS: ``s_vis_tready`` setup, ``s_vis_tdata`` setup; FF:
-       ``s_vis_tdata`` hold, ``s_vis_tready`` hold
+     - 456 to 831 (530 to 840)
+     - 347 to 561 (369 to 645)
+     - SS: ``s_vis_tlast`` hold, ``s_vis_tdata`` setup; FF:
+       ``s_vis_tlast`` hold, ``s_vis_tready`` hold
    * - south, gain solver
      - ``clk``
-     - 514 to 778 (562 to 802)
-     - 379 to 490 (415 to 508)
-     - SS: ``s_tab_tvalid`` hold, ``m_res_tready`` setup; FF:
-       ``s_tab_tvalid`` hold, ``m_res_tdata`` hold
+     - 481 to 742 (514 to 778)
+     - 349 to 462 (379 to 490)
+     - SS: ``s_tab_tdest`` hold, ``m_res_tdata`` hold; FF:
+       ``s_tab_tdata`` hold, ``m_res_tdata`` hold
    * - west, control
      - ``clk``
-     - 409 to 815 (447 to 855)
-     - 351 to 537 (404 to 583)
+     - 331 to 762 (409 to 815)
+     - 313 to 518 (351 to 537)
      - ``rst_n`` hold, ``irq`` hold
    * - west, AXI4-Lite master
      - ``axil_clk``
-     - 560 to 874 (508 to 820)
-     - 459 to 588 (423 to 551)
+     - 474 to 786 (560 to 874)
+     - 392 to 520 (459 to 588)
      - ``s_axil_wdata`` hold, ``s_axil_rdata`` hold
 
-The gain solver's window is the narrowest, 111 ps at FF (top-r14: 94,
-release-1: 40), against 264 ps at SS.
+The gain solver's window is the narrowest, 113 ps at FF (top-r18: 111,
+release-1: 40), against 262 ps at SS.
 
 Release-1's own hand-off views, written from the top's database with the
 tiles' Liberty, fail the same acceptance: ``max_clock_tree_path`` of ``clk``

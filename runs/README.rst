@@ -96,15 +96,19 @@ the RTL and scripts the run was made from.
      - 1fb8c93 (issue 25: RTL d77fc30, 48 ps setup between the clocks,
        scan_en timed in shift), empty build folder
      - final on ECO round 1 (round 2 stopped on GRT-0703), sign-off FAIL
-       (slack, clocks, electrical); flat timing fails alike
+       (slack, clocks, electrical); flat timing fails alike. Rounds 2 to 4
+       again by hand (520c80a, 6857eaf): final on round 4, sign-off OPEN
+       (28 passed; clock slew 88.6 ps at two strip registers), own checks
+       pass
      - +20.02 after the tree; +0.014 after the global-route repair; -66.14
-       routed; -31.9 after round 1 (sign-off and flat, SS)
-     - -64.0 (sign-off)
-     - -0.11 after the tree; -117.59 routed; -13.2 after round 1
-       (sign-off and flat, FF)
+       routed; -31.9 after round 1; +8.1 after round 4 (sign-off and flat,
+       SS)
+     - -64.0 after round 1; 0 after round 4 (sign-off)
+     - -0.11 after the tree; -117.59 routed; -13.2 after round 1; +0.7
+       after round 4 (sign-off and flat, FF)
      - 1 gcell on M6 after the repairs
-     - 0 after the route (62 min) and after round 1's route; sign-off
-       routing and lvs pass
+     - 0 after the route (62 min) and after each ECO round's route;
+       sign-off routing, drc and lvs pass on round 4
      - 753.8 x 145.8 um, 52.8%
    * - `tile-r8 <top_r17.rst>`_
      - vps_tile

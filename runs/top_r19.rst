@@ -185,8 +185,9 @@ which round 2 leaves as it was::
    fail port_skew/func/SS/clk: 0.055015 ns (at most 0.04715), u_regs.irq$_SDFF_PN0_/CLK at 0.6808, mean 0.6258; 2 of 440 port registers over
    figures: period_ns=0.943 setup_slack_ns=0.01169 hold_slack_ns=0.000845
 
-The rest of sign-off and the project's own checks have not been run on
-this layout. The full sign-off below is of round 1's layout.
+The rest of sign-off and the project's own checks were not run on this
+layout. Rounds 3 and 4 (below) start from it. The full sign-off in the next
+section is of round 1's layout.
 
 Layout of round 1's final stage: ``runs/images/top_r19_final.png``.
 
@@ -250,6 +251,169 @@ scan-in-paths`` (and its case), ``make xcheck``, ``make feeder-rate``
 (12 runs with both checkers), ``make top-check STAGE=6_final``
 (utilization 52.8%), ``make top-vt-share`` (SLVT 0.65%) and the tile's
 floorplan, slice and SLVT checks pass.
+
+Rounds 3 and 4: the strip's port registers
+------------------------------------------
+
+``u_regs.irq`` and ``strip_stage_rst_n`` are the only port registers on
+the strip's clock chain. Their clock pins hang on the leaves of
+``strip_clock_0``, whose input net ``strip_clock_net_1`` is a 139 um wire
+from ``strip_clock_1`` (x 81.9, y 126.6 um) back to the west edge (x 7.5,
+y 62.4 um), like every stage of the chain. Wires dominate the chain, so at
+FF it stands later against the register tree than at SS, and the port
+skew misses most at FF. Read in scratch sta sessions on round 2's
+extraction (moved pins without wire):
+
+.. list-table:: Clock arrival at ``u_regs.irq`` (late, ps), round 2's extraction
+   :header-rows: 1
+
+   * - change
+     - SS
+     - FF
+   * - none
+     - 725.2
+     - 518.2
+   * - on ``strip_clock_net_0`` (the leaf skipped)
+     - 699.0
+     - 501.7
+   * - on ``strip_clock_net_1`` (two buffers up)
+     - 655.5
+     - 470.4
+   * - every strip stage in SLVT
+     - 665.7
+     - 497.3
+
+The whole chain in SLVT also broke setup into the strip's other registers
+(-35.0 ps at SS). Two buffers up costs ``rst_n``'s path to
+``strip_stage_rst_n`` 69 ps of setup at SS (-7.3 ps), but that path carries
+13 hold buffers (30 ps each at SS) and had 201 ps of hold to spare at SS
+and 42 ps at FF. The ECO therefore moves the two clock pins up and takes
+hold buffers out next to a moved register's D pin while its setup is below
+30 ps (6857eaf, ``ECO_EARLIER``).
+
+Round 3, on round 2's database, took six sessions to run through. The
+first stopped on a missing timer command. Taken out by odb between timing
+queries, the buffers left the timer's graph stale, and the next
+``repair_timing`` crashed (signal 11 in ``Sdc::isLeafPinClock``). Taken out
+by the resizer's ``remove_buffers``, the global route stopped on
+``GRT-0703`` as round 2's own removal had. Through the timer's netlist
+commands between queries it crashed again (signal 11 in
+``SearchThru::searchThru``). Chosen on one timing state and made at once,
+but after the round's estimate, the edits left the hold repair on
+``EST-0104``. Made before the estimate, like the re-tap's, the round ran::
+
+   eco: round 3: u_regs.irq$_SDFF_PN0_/CLK moved from strip_leaf_net_0 to strip_clock_net_1, ahead of strip_leaf_0 and strip_clock_0
+   eco: strip_stage_rst_n$_DFF_P_/D: hold19465 out (34.1 ps late, 13.9 ps early): setup about 26.5 ps, hold about 75.5 ps
+   eco: strip_stage_rst_n$_DFF_P_/D: hold17910 out (33.1 ps late, 13.3 ps early): setup about 59.5 ps, hold about 62.1 ps
+   eco: round 3: 6 new or resized cells, 0 cells swapped to another Vt
+   eco: round 3: 80 nets to route again
+   eco: round 3: 0 routing violations
+
+Its route (130, 13, 1 and 0 violations after each pass, 37 minutes) also
+routed ``strip_clock_net_1`` again, without its non-default rule, and the
+whole strip came out 13 ps (FF) to 19 ps (SS) slower. The moved registers
+gained 40.3 ps at SS but only 18.6 ps at FF, about 17 ps in sign-off's
+terms where 18.6 were needed, and two paths into the strip's later
+registers (``u_link_back`` to ``u_regs.ack_rdata``) missed hold by up to
+1.4 ps at FF. Round 4 swaps ``strip_clock_1``, ``_3`` and ``_4`` to SLVT
+(``ECO_SLVT``), chosen on round 3's extraction from the stages' gains (2
+to 3.4 ps each at FF, 6 to 10 at SS). Its hold repair added one buffer,
+and its route of 32 nets ended with no violation.
+
+.. list-table:: The ECO's last rounds (flow's extraction; setup SS, hold FF)
+   :header-rows: 1
+
+   * - round
+     - setup (ps)
+     - hold (ps)
+     - strip registers, late SS (moved / others)
+     - strip registers, early FF (moved / others)
+   * - 2
+     - +11.69
+     - +0.84
+     - 724.5 (all)
+     - 456.5 (all)
+   * - 3
+     - +11.69
+     - -1.44
+     - 682.8 / 741.2
+     - 439.2 / 469.7
+   * - 4
+     - +8.13
+     - +0.72
+     - 654.4 / 712.5
+     - 430.2 / 460.7
+
+``signoff run --only slack,clocks,electrical`` on round 4's final stage
+(``build/so_top_r4``) passes slack (setup +8.1 ps at SS, hold +0.7 ps at
+FF, estimates) and electrical. Port skew now passes at every corner, but
+the two moved registers break the clock slew limit at TT::
+
+   pass port_skew/func/SS/clk 0.010805 ns (at most 0.04715), strip_stage_rst_n$_DFF_P_/CLK at 0.6149, mean 0.6257
+   pass port_skew/func/TT/clk 0.020711 ns (at most 0.04715), u_regs.irq$_SDFF_PN0_/CLK at 0.5166, mean 0.4959
+   pass port_skew/func/FF/clk 0.03887 ns (at most 0.04715), u_regs.irq$_SDFF_PN0_/CLK at 0.4608, mean 0.4219
+   fail slew/func/TT 88.647 ps (at most 60), u_regs.irq$_SDFF_PN0_/CLK; 2 of 9559 pins over
+
+They sit at the far end of the 139 um stage wire, which before round 3
+drove only the input of ``strip_clock_0``. A leaf buffer of their own
+there would clear the slew (9.9 ps) but not the skew: in a scratch session
+on round 4's extraction, with the SPEF's node of ``u_regs.irq`` given to a
+``BUFx12f`` SLVT leaf, the leaf's input slew read 105 ps and the
+registers came 20.3 ps later at FF (late), which puts the skew near 58 ps.
+The wire itself must get faster (a wider or higher route of the strip's
+stage nets, or a repeater halfway along), which is not done.
+
+Sign-off and own checks of round 4's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/leman_vps.toml -j 8 --record`` on round 4's final
+stage (main at 6857eaf, tile-r9's sign-off folder), 04:56 to 05:30 UTC:
+every check passes but clocks, which fails on the clock slew above and
+stands open under its row in ``signoff/pending``::
+
+   OPEN  clocks       14 of 16 items passed, 577 s
+   PASS  drc          3 of 3 items passed, 2055 s
+   figures: ... power_mw=155.38 period_ns=0.943 setup_slack_ns=0.00812 hold_slack_ns=0.000724 timed_endpoints=52381
+   SIGNOFF OPEN leman_vps (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack, crossings, electrical, IR (VDD 2.06%, VSS 2.01%), power (155.38 mW
+on the workload at TT), drc, lvs, rtl, gatesim, equiv, mutants (the three
+known survivors of ``runs/bench_m1.rst``) and the rest pass. Setup +8.1 ps
+at SS (``u_axil_slave.req_word[1]`` to ``u_regs.ack_rdata[1]``, the
+crossing into the strip, which the SLVT stages made 3.6 ps tighter) and
+hold +0.7 ps at FF (``u_sequencer`` to ``u_src_list``'s address pin, as in
+round 2) are estimates, since the timing rests on the SRAMs' typical-only
+model. ``--record`` wrote these
+figures to ``runs/signoff.csv``.
+
+The project's own checks ran on the same layout and all pass:
+
+.. list-table:: Own checks on round 4's layout
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - func SS setup +8.1 ps, func FF hold +0.7 ps, shift SS setup
+       +84.6 ps (``scan_en`` to tile 7), no slew or load over a limit;
+       between the clocks ``axil_clk`` to ``clk`` setup +8.1 ps (SS) and
+       hold +16.4 ps (FF), ``clk`` to ``axil_clk`` setup +56.2 ps and hold
+       +44.9 ps
+   * - ``make handoff-views``, ``make abstract-accept`` and its cases
+     - views in 332 s; 397 pins, 0 faults; trials at SS and FF in both
+       modes with no window closed; both bad inputs fail as they should
+   * - ``make scan-check``
+     - 56,983 of 56,983 scan flops flushed
+   * - ``make scan-in-paths`` and its case, ``make xcheck``, ``make
+       feeder-rate``
+     - pass (the case fails as it should; 793 cycles with no unknown
+       output; 12 runs)
+   * - ``make top-check``, ``make top-vt-share``
+     - utilization 52.9%; SLVT 0.66%
+   * - the tile's floorplan, slice and SLVT checks on tile-r9
+     - pass
+
+Layout of round 4's final stage: ``runs/images/top_r19_r4_final.png``.
 
 Tests of issue 25 and their known weaknesses
 --------------------------------------------

@@ -17,22 +17,19 @@ The design at HEAD carries issue 25's changes (the AXI4-Lite readies in the
 core reset, the one-beat source-list packet, 48 ps of setup uncertainty
 between `clk` and `axil_clk`, `scan_en` timed in shift) and is **not signed
 off at the top**. Both levels were rebuilt from an empty build folder
-(`runs/top_r19.rst`): the tile `vps_tile` says **SIGNOFF PASS** as tile-r9
-(1fb8c93; setup +30.5 ps at SS, hold +11.3 ps at FF, figures recorded in
-`runs/signoff.csv`), and the top `leman_vps` as top-r19 says **SIGNOFF
-FAIL** on three checks: setup -31.9 ps at SS and hold -13.2 ps at FF on the
-crossing between the clocks, port skew 66.9 ps against 47.15 at the strip's
-`irq` register, and 12 pins over the slew limit (`signoff/pending`). The
-`axil_clk` and strip clock chains stand 116 and 96 ps after the register
-tree on the extracted wires, and the ECO's second round, which was to
-repair that, stopped on a router error. Round 2 run again with one stage
-of the `axil_clk` chain taken out passes sign-off's slack and electrical
-checks (setup +11.69 ps at SS, hold +0.85 ps at FF, estimates) and still
-misses port skew (55.0 ps at the strip's `irq`); the rest of sign-off and
-the own checks have not read that layout. The previous RTL and constraints
-were signed off at both levels as tile-r8 and top-r18 (`runs/top_r18.rst`:
-setup +7.9 ps, hold +1.5 ps, estimates since they cross the SRAMs'
-typical-only model). The macro is **not released**.
+(`runs/top_r19.rst`). The tile `vps_tile` says **SIGNOFF PASS** as tile-r9
+(1fb8c93; setup +30.5 ps at SS, hold +11.3 ps at FF, recorded in
+`runs/signoff.csv`). The top `leman_vps`, top-r19 after its ECO's fourth
+round (flow of 6857eaf), says **SIGNOFF OPEN**: 28 checks pass (setup
++8.1 ps at SS, hold +0.7 ps at FF, IR 2.06%, 155.38 mW, estimates since
+they rest on the SRAMs' typical-only model), and the clocks check fails on
+the clock slew at two port registers of the control strip (88.6 ps at TT
+against sign-off's 60 ps), which stands open in `signoff/pending`. Port
+skew, which failed on the earlier rounds, passes at every corner, and the
+project's own checks, flat timing and the hand-off acceptance among them,
+pass on the same layout. The previous RTL and constraints were signed off
+at both levels as tile-r8 and top-r18 (`runs/top_r18.rst`). The macro is
+**not released**.
 
 ## Status
 
@@ -58,7 +55,9 @@ route, ECO, final stage, sign-off and own checks with the flat-timing
 causes (`runs/top_r18.rst`, 1f5cbe2's flow with the tile views of
 6ad3352; sign-off and checks from main at 59d4bcd), and tile-r9 and
 top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
-1fb8c93, sign-off and own checks from main at 1fb8c93 and fb00b1a).
+1fb8c93; the ECO's rounds 2 to 4 on its route with the flow of 520c80a and
+6857eaf; sign-off and own checks of round 1's layout from main at 1fb8c93
+and fb00b1a, of round 4's from main at 6857eaf).
 
 - **RTL freeze at a5b65f4.** Three changes since, each with its reason: the
   residual bus is registered at the centre (7eeeb5f), since release-1's
@@ -139,7 +138,14 @@ top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
   with the chains on the register tree, round 1 took 65 cells and round 2
   5, and sign-off passed on round 2's layout. In top-r18 (routed hold
   -159.2 ps at FF, from channel 1's late registers) round 1 took 306 cells
-  and round 2 86, and sign-off passed on round 2's.
+  and round 2 86, and sign-off passed on round 2's. Rounds can also edit
+  the clock's structure, each in a round named for it and run after a
+  clean round: take delay-chain stages out (`ECO_BYPASS`, round 2),
+  move named port registers two buffers up their chain and take hold
+  buffers out of their data paths (`ECO_EARLIER`, round 3), swap chain
+  stages to SLVT (`ECO_SLVT`, round 4). In top-r19 these brought the
+  crossing between the clocks and the strip's port skew within their
+  limits.
 - **Flat timing (RF-8).** Until top-r17 the top's runs and sign-off read
   the tiles through Liberty views that were optimistic for hold and set no
   slew limit on their inputs: the FF view carried the late clock-to-output
@@ -151,15 +157,16 @@ top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
   does, fails on slew and load as well, and accepts only the 32
   chain-first `SI` pins that the func-mode false path leaves unconstrained.
   top-r18 passes it in func and shift at SS and FF (setup +7.9 ps, hold
-  +1.5 ps), the same figures as its sign-off (`runs/top_r18.rst`).
+  +1.5 ps), the same figures as its sign-off (`runs/top_r18.rst`), and so
+  does top-r19's round 4 (+8.1 / +0.7 ps, `runs/top_r19.rst`).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
-  (`make abstract-accept`) pass on top-r18's final layout: the LEF against
+  (`make abstract-accept`) pass on top-r19's round-4 layout: the LEF against
   the GDS (397 pins, 0 faults), the Liberty against flat timing (1,192
   figures a corner, 0.0 ps apart), and four blocks in a trial floorplan at
-  SS and FF in both modes (the narrowest window, the gain solver's, 111 ps
-  at FF); the two bad inputs fail as they should. The integration notes
-  (`doc/integration.rst`) give top-r18's pins, windows and acceptance;
-  their power and IR figures still name top-r14 and release-1.
+  SS and FF in both modes (the narrowest window, the gain solver's, 113 ps
+  at FF). The two bad inputs fail as they should. The integration notes
+  (`doc/integration.rst`) give that layout's pins, windows, acceptance,
+  clock insertion, power and IR.
 
 - **Issue 25 round (tile-r9, top-r19).** The tile's slice report now also
   ends every ECO round and runs on its final layout (`make slice-report`,
@@ -171,44 +178,46 @@ top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
   The crossing between the clocks, now with 48 ps of setup uncertainty,
   misses on top-r19 in both directions that the late `axil_clk` chain
   costs (axil to clk setup -31.9 ps at SS, clk to axil hold -13.2 ps at
-  FF; the other two directions +152.7 and +32.6 ps, flat timing). The
-  ECO can now take delay-chain stages out (`ECO_BYPASS`, c157bd4): with
-  `axil_clock_1` out, round 2 ends at +11.69 / +0.85 ps, and sign-off's
-  slack and electrical checks pass on it (port skew still misses).
+  FF; the other two directions +152.7 and +32.6 ps, flat timing). With
+  `axil_clock_1` out (ECO round 2) sign-off's slack check passes. The
+  strip's two port registers then still stood 55.0 to 65.7 ps after the
+  port registers' mean against 47.15; rounds 3 and 4 move them up their
+  chain and put three strip stages in SLVT, and port skew passes (10.8 ps
+  at SS, 38.9 at FF). They now hang at the far end of a 139 um stage
+  wire, whose clock slew at TT (88.6 ps) breaks sign-off's 60 ps.
 
-Open work: issue 25 is not closed. The top's round-2 layout must be
-signed off, the strip's port skew closed on its extracted chain
-(`runs/top_r19.rst`), and the project's checks run on the same layout; release 1.0,
+Open work: issue 25 is not closed. The clock slew at the strip's two
+moved port registers must come within 60 ps without losing their port
+skew: a leaf buffer of their own at the wire's end would add about 20 ps
+at FF (scratch session, `runs/top_r19.rst`), so the stage wire itself must
+get faster, by a repeater halfway or a wider or higher route. Release 1.0,
 `make signoff SIGNOFF_FLAGS='--record --release'` from a clean checkout,
-follows. The integration notes' pins, windows, acceptance, IR, power and
-clock insertion are still top-r18's, and their SDC statements are HEAD's
-(48 ps setup between the clocks, `scan_en` budgeted in shift). Sign-off's
-DRC draws a part of the top's windows (`signoff help decks`); no
-whole-die DRC of the top stands beside it. Channel 1's registers come
-180 ps after the register tree on top-r19's extraction, padded by hold
-buffers; not changed.
+follows. Sign-off's DRC draws a part of the top's windows (`signoff help
+decks`); no whole-die DRC of the top stands beside it. Channel 1's
+registers come 150 ps after the register tree on top-r19's extraction,
+padded by hold buffers; not changed.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS; `scan_en` in shift +1,754.5 / +16.8 ps | tile-r4, 94f7aa3; tile-r8, b2dabe1; tile-r9, 1fb8c93 |
-| core clock, top | 943 ps | HEAD: sign-off's slack check passes on ECO round 2, setup +11.69 ps at SS and hold +0.85 ps at FF (estimates, SRAMs typical-only), port skew 55.0 ps against 47.15 (fails), the rest of sign-off not rerun; round 1: setup -31.9 / hold -13.2 ps, sign-off and flat timing alike; the previous constraints: sign-off PASS, +7.9 / +1.5 ps | top-r19 (1fb8c93, round 2 as 520c80a); top-r18 (1f5cbe2, views of 6ad3352) |
+| core clock, top | 943 ps | HEAD: setup +8.1 ps at SS, hold +0.7 ps at FF (sign-off and flat timing alike; estimates, SRAMs typical-only), port skew 38.9 ps of 47.15 at FF, but clock slew 88.6 ps at TT against 60 at two strip registers, so sign-off OPEN; the previous constraints: sign-off PASS, +7.9 / +1.5 ps | top-r19 (1fb8c93, ECO rounds to 4 as 6857eaf); top-r18 (1f5cbe2, views of 6ad3352) |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r18 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
-| top utilization | 52% | 52.8% (`make top-check`, window 50 to 54%) | top-r18 |
+| top utilization | 52% | 52.9% (`make top-check`, window 50 to 54%) | top-r19 round 4 (top-r18: 52.8%) |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r18 (top-r17 alike) |
-| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r8: `make tile-vt-share`), top 0.82% (`make top-vt-share` on the final layout) | tile-r8; top-r18 |
-| global route overflow, top | none | 0 in the first pass and after the repairs (top-r18); top-r16 and top-r17: 2 gcells in the first pass, 3 after the repairs | top-r18, 1f5cbe2; top-r17, b2dabe1 |
-| detailed route, top | no violations | 0 after the route and after each of the ECO's two routes of every net; sign-off routing, drc and lvs pass | top-r18 (top-r17 alike) |
+| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r19 round 4 (top-r18 and top-r17 alike) |
+| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r9: `make tile-vt-share`), top 0.66% (`make top-vt-share` on the final layout) | tile-r9; top-r19 round 4 |
+| global route overflow, top | none | top-r19: 1 gcell on M6 after the repairs (the detailed route cleared it); top-r18: 0 in the first pass and after the repairs | top-r19, 1fb8c93; top-r18, 1f5cbe2 |
+| detailed route, top | no violations | 0 after the route, after each of the ECO's two routes of every net and after its two routes of changed nets (rounds 3 and 4); sign-off routing, drc and lvs pass | top-r19 round 4 (top-r18 alike) |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 155.72 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r18 |
+| top power on the workload | | 155.38 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r19 round 4 (top-r18: 155.72) |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
