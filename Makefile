@@ -701,8 +701,14 @@ TOP_ECO_EARLIER_ROUND ?= 3
 # round 3's extraction (scratch sessions).
 TOP_ECO_SLVT ?= strip_clock_1 strip_clock_3 strip_clock_4
 TOP_ECO_SLVT_ROUND ?= 4
+# Clock nets that round TOP_ECO_REPEAT_ROUND splits with a repeater halfway
+# (eco.tcl, REPEATERS): after round 4 the two moved registers at the far end
+# of strip_clock_net_1 (139 um) read 88.6 ps of clock slew at TT against
+# sign-off's 60; after round 5 the worst clock slew is 33.6 ps elsewhere.
+TOP_ECO_REPEAT ?= strip_clock_net_1
+TOP_ECO_REPEAT_ROUND ?= 5
 ECO_ROUNDS ?= 2
-TOP_ECO_ROUNDS ?= 4
+TOP_ECO_ROUNDS ?= 5
 # One session a round (flow/scripts/eco.tcl): each round writes 5_4_eco.odb,
 # and 5_4_eco_next when the next round is to run. A later round that fails
 # (a crash, as in top-r12) is dropped like one that leaves too many routing
@@ -748,5 +754,6 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),NUM_CORES=$(TOP_ECO_THREADS) ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) ECO_ALLOWED_VIOLATIONS=$(TOP_ECO_ALLOWED_VIOLATIONS) \
 		ECO_BYPASS='$(TOP_ECO_BYPASS)' ECO_BYPASS_ROUND=$(TOP_ECO_BYPASS_ROUND) \
 		ECO_EARLIER='$(TOP_ECO_EARLIER)' ECO_EARLIER_ROUND=$(TOP_ECO_EARLIER_ROUND) \
-		ECO_SLVT='$(TOP_ECO_SLVT)' ECO_SLVT_ROUND=$(TOP_ECO_SLVT_ROUND),$(TOP_ECO_ROUNDS))
+		ECO_SLVT='$(TOP_ECO_SLVT)' ECO_SLVT_ROUND=$(TOP_ECO_SLVT_ROUND) \
+		ECO_REPEAT='$(TOP_ECO_REPEAT)' ECO_REPEAT_ROUND=$(TOP_ECO_REPEAT_ROUND),$(TOP_ECO_ROUNDS))
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -503,6 +503,62 @@ proc eco_round {round route_all drt_end} {
     }
   }
 
+  # REPEATERS
+  # ECO_REPEAT names clock nets that round ECO_REPEAT_ROUND splits with a
+  # buffer of the driver's own cell, placed halfway between the driver and
+  # the farthest load, which then drives every load. A chain stage's net is
+  # a wire of 110 to 140 um, whose delay does not scale with the corner: in
+  # top-r19's round 4 the strip's two moved port registers at the far end of
+  # strip_clock_net_1 (139 um) read 88.6 ps of clock slew at TT against 60,
+  # and the wire keeps the strip later against the tree at FF than at SS.
+  # Halving the wire quarters each half's RC: in round 5 the two registers'
+  # slew fell below the worst elsewhere (33.6 ps), and their skew at FF rose
+  # from 38.9 to 42.4 ps. The new net and the changed one keep no
+  # parasitics until the round's own extraction.
+  if {[info exists ::env(ECO_REPEAT)] && [llength $::env(ECO_REPEAT)] && $round == $::env(ECO_REPEAT_ROUND)} {
+    log_cmd global_route -start_incremental
+    foreach name $::env(ECO_REPEAT) {
+      set net [$block findNet $name]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL"} {
+        error "eco: ECO_REPEAT names $name, which is no driven net of the design"
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set loads {}
+      set far_x $driver_x
+      set far_y $driver_y
+      set far 0
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+          continue
+        }
+        lappend loads $iterm
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far} {
+          set far $distance
+          set far_x $x
+          set far_y $y
+        }
+      }
+      set master [[$driver getInst] getMaster]
+      set repeater [odb::dbInst_create $block $master ${name}_repeater]
+      $repeater setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+      $repeater setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_repeated]
+      $output setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $output
+      puts [format "eco: round %d: %s (%s) placed at %.2f %.2f um on %s, %.1f um from its farthest load, drives its %d loads" $round \
+        [$repeater getName] [$master getName] [expr {($driver_x + $far_x) / 2000.0}] [expr {($driver_y + $far_y) / 2000.0}] $name [expr {$far / 1000.0}] [llength $loads]]
+    }
+    log_cmd global_route -end_incremental {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+  }
+
   # NEW NETS
   # The repair estimates the wires of the nets it makes or changes, and the
   # extraction stands for every other net. With the SPEF alone the resizer
@@ -761,11 +817,12 @@ set later_iterations [expr {[info exists ::env(ECO_LATER_ITERATIONS)] ? $::env(E
 set round $::eco_round
 set result ""
 set more 0
-# A round named by ECO_BYPASS_ROUND, ECO_EARLIER_ROUND or ECO_SLVT_ROUND runs
-# even when the round before it left no violation: its edits are for the
-# clock's structure (port skew), which that test does not read.
+# A round named by ECO_BYPASS_ROUND, ECO_EARLIER_ROUND, ECO_SLVT_ROUND or
+# ECO_REPEAT_ROUND runs even when the round before it left no violation: its
+# edits are for the clock's structure (port skew, clock slew), which that
+# test does not read.
 proc eco_planned {round} {
-  foreach {names at} {ECO_BYPASS ECO_BYPASS_ROUND ECO_EARLIER ECO_EARLIER_ROUND ECO_SLVT ECO_SLVT_ROUND} {
+  foreach {names at} {ECO_BYPASS ECO_BYPASS_ROUND ECO_EARLIER ECO_EARLIER_ROUND ECO_SLVT ECO_SLVT_ROUND ECO_REPEAT ECO_REPEAT_ROUND} {
     if {[info exists ::env($names)] && [llength $::env($names)] && [info exists ::env($at)] && $::env($at) == $round} {
       return 1
     }
