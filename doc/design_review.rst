@@ -262,9 +262,9 @@ cells (LVT, SS and FF, M6 at 11.86 ohm/um and 0.176 fF/um, ideal clocks).
        -31.9 ps at SS (hold +32.6 ps at FF), ``clk`` to ``axil_clk`` hold
        -13.2 ps at FF (setup +152.7 ps at SS), sign-off and flat timing
        alike. With one ``axil_clk`` chain stage taken out by the ECO (round
-       2) and the strip's rounds 3 and 4, flat timing on the final layout
-       reads ``axil_clk`` to ``clk`` setup +8.1 ps at SS and hold +16.4 ps
-       at FF, ``clk`` to ``axil_clk`` setup +56.2 ps and hold +44.9 ps, and
+       2) and the strip's rounds 3 to 5, flat timing on the final layout
+       reads ``axil_clk`` to ``clk`` setup +19.3 ps at SS and hold +16.7 ps
+       at FF, ``clk`` to ``axil_clk`` setup +29.4 ps and hold +43.9 ps, and
        sign-off's slack check passes (``runs/top_r19.rst``). A trunk matched
        by its structure is not built (RF-5).
    * - CR-4
@@ -397,11 +397,12 @@ run has not reached the stage that judges it says so.
        wire, so the chains run later against the tree at FF than at SS.
        The ECO took one ``axil_clk`` stage out (round 2), moved the strip's
        two port registers two buffers up their chain and put three strip
-       stages in SLVT (rounds 3 and 4). Port skew then passes at every
-       corner (38.9 ps at FF against 47.15), but those two registers sit at
-       the far end of a 139 um stage wire and break the clock slew limit
-       (88.6 ps at TT against 60, ``runs/top_r19.rst``). Shared upper
-       stages, but still chains below the taps, not a trunk.
+       stages in SLVT (rounds 3 and 4). Port skew then passed at every
+       corner, but those two registers sat at the far end of a 139 um
+       stage wire and broke the clock slew limit (88.6 ps at TT against
+       60). Round 5 splits that wire with a repeater: port skew 42.4 ps at
+       FF against 47.15, worst clock slew 33.6 ps (``runs/top_r19.rst``).
+       Shared upper stages, but still chains below the taps, not a trunk.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).

@@ -8,29 +8,24 @@ AXI4-Lite and scan enter on the west edge. These notes give what the chip
 must provide around it. Ports and registers are in the interface
 specification, and resets and clocking in the specification.
 
-Figures below come from top-r19 where they name it. This is the top's
-final layout after ECO round 4 (the flow at 6857eaf), built from synthesis
-with tile-r9 (run record "tile-r9 and top-r19", section "Rounds 3 and 4:
-the strip's port registers"). Its views were written by ``make
-handoff-views`` from its final databases with tile-r9. It passes flat
-timing and the abstract acceptance below. Sign-off passes 28 checks and
-leaves the clocks check open. Port skew passes at every corner, but at the
-two port registers that round 3 moved up the strip's clock chain
-(``u_regs.irq`` and ``strip_stage_rst_n``) the clock slew at TT reads up
-to 88.6 ps against sign-off's limit of 60 ps. The layout is therefore not
-signed off, where top-r18 was. Figures that name top-r18 (top-r17's
-placement, the clock of 1f5cbe2, the tile's views of 6ad3352 from the ECO
-on), top-r14 (0989f29, the ECO of 8f6b502) or release-1 (fc7f67a) come
-from those runs. Release 1.0, which builds all of this from a clean
-checkout, is not yet made (see the README). Figures that cross an SRAM,
-and the power and IR drop, rest on the SRAMs' typical-only model and are
-estimates.
+Figures below come from top-r19 where they name it: the top's final layout
+after the ECO's fifth round (the flow at 230de15), built from synthesis with
+tile-r9 (run record "tile-r9 and top-r19", section "Round 5: a repeater on
+the strip's stage wire"). Its views were written by ``make handoff-views``
+from its final databases with tile-r9. It signs off (SIGNOFF PASS, 29
+checks) and passes flat timing and the abstract acceptance below. Figures
+that name top-r18 (top-r17's placement, the clock of 1f5cbe2, the tile's
+views of 6ad3352 from the ECO on), top-r14 (0989f29, the ECO of 8f6b502) or
+release-1 (fc7f67a) come from those runs. Release 1.0, which builds all of
+this from a clean checkout, is not yet made (see the README). Figures that
+cross an SRAM, and the power and IR drop, rest on the SRAMs' typical-only
+model and are estimates.
 
 Hand-off views
 --------------
 
-``make handoff-views`` writes them into ``build/handoff`` in five and a half
-minutes (top-r19, 332 s on 2 threads a session).
+``make handoff-views`` writes them into ``build/handoff`` in about five
+minutes (top-r19, 292 s on 2 threads a session).
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +211,13 @@ brackets):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 499.8 to 770.1 (502.4 to 826.8)
-     - 394.1 to 636.9 (396.1 to 685.7)
-     - 333.6 to 558.7 (335.6 to 602.6)
+     - 499.9 to 770.0 (502.4 to 826.8)
+     - 394.1 to 636.7 (396.1 to 685.7)
+     - 333.6 to 558.6 (335.6 to 602.6)
    * - ``s_axil_aclk``
-     - 644.2 to 662.8 (732.9 to 752.4)
-     - 530.3 to 545.8 (606.8 to 623.0)
-     - 463.2 to 477.0 (532.2 to 546.3)
+     - 644.2 to 662.9 (732.9 to 752.4)
+     - 530.3 to 545.9 (606.8 to 623.0)
+     - 463.3 to 477.0 (532.2 to 546.3)
 
 The spread on ``clk`` runs from the top's earliest registers to the tiles'
 latest. The port registers are the top's, and the budgets count from their
@@ -285,7 +280,7 @@ Power
 
 Power on the sustained workload at TT (256 baselines, 32 sources), from
 sign-off's run on top-r19's final layout (run record "tile-r9 and
-top-r19", section "Sign-off and own checks of round 4's layout"). The
+top-r19", section "Sign-off and own checks of round 5's layout"). The
 SRAMs' figures rest on their typical-only model, so every figure below is
 an estimate.
 
@@ -296,8 +291,8 @@ an estimate.
      - power (mW)
      - note
    * - whole block
-     - 155.38
-     - sign-off's clock power in it: 15.62 (top-r18: 155.72 and 15.98)
+     - 155.39
+     - sign-off's clock power in it: 15.63 (top-r18: 155.72 and 15.98)
    * - tiles and SRAMs
      - 119.13
      - each tile copy counted with its own sign-off run (tile-r9, 10.52 mW
@@ -306,7 +301,7 @@ an estimate.
      - 20.99
      - seven, from the instance table
    * - top's own cells
-     - 36.25
+     - 36.26
      - the rest (top-r18: 36.59)
 
 Scan
@@ -397,12 +392,12 @@ A bad input of each kind is in ``tests/cases``: a setup arc of
 ``s_vis_tdata[5]`` set to 500 ps in the SS view, and the LEF pin
 ``s_tab_tdata[7]`` moved along the south edge to x = 1.0 um. ``make
 abstract-accept-cases`` applies each to a copy of the hand-off and expects the
-acceptance to fail on it. It took 18 s on top-r19's hand-off with the
-flat figures kept, and both cases failed as they should, as they did on
-top-r18's.
+acceptance to fail on it. The two cases took 12 s and 13 s on top-r19's
+hand-off with the flat figures kept, and both failed as they should, as
+they did on top-r18's.
 
-Results on top-r19's final databases after ECO round 4 (``make
-handoff-views``, then ``make abstract-accept``, 8 s once the flat figures
+Results on top-r19's final databases after ECO round 5 (``make
+handoff-views``, then ``make abstract-accept``, 13 s once the flat figures
 were written). top-r18's were the same except where the table gives them:
 
 .. list-table::
@@ -426,8 +421,8 @@ were written). top-r18's were the same except where the table gives them:
    * - trial timing, func
      - pass, windows below
    * - trial timing, shift
-     - pass. The west window (``clk``) runs from 330.9 to 762.1 ps at SS
-       and from 329.0 to 518.0 ps at FF (top-r18: 408.9 to 814.6 and 350.5
+     - pass. The west window (``clk``) runs from 330.9 to 763.4 ps at SS
+       and from 328.8 to 516.9 ps at FF (top-r18: 408.9 to 814.6 and 350.5
        to 537.4). ``irq`` hold bounds it from above, and ``rst_n`` hold from
        below, except at FF, where ``scan_en`` hold does. The north one
        widens to 456.4 to 903.8 ps at SS (top-r18: 478.2 to 1,024.7).
@@ -457,8 +452,8 @@ Windows of the neighbours' clock edge after the block's clock pin in func
        ``s_tab_tdata`` hold, ``m_res_tdata`` hold
    * - west, control
      - ``clk``
-     - 331 to 762 (409 to 815)
-     - 313 to 518 (351 to 537)
+     - 331 to 763 (409 to 815)
+     - 313 to 517 (351 to 537)
      - ``rst_n`` hold, ``irq`` hold
    * - west, AXI4-Lite master
      - ``axil_clk``

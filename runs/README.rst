@@ -98,17 +98,17 @@ the RTL and scripts the run was made from.
      - final on ECO round 1 (round 2 stopped on GRT-0703), sign-off FAIL
        (slack, clocks, electrical); flat timing fails alike. Rounds 2 to 4
        again by hand (520c80a, 6857eaf): final on round 4, sign-off OPEN
-       (28 passed; clock slew 88.6 ps at two strip registers), own checks
-       pass
+       (28 passed; clock slew 88.6 ps at two strip registers); round 5
+       (230de15): sign-off PASS (29 passed, recorded), own checks pass
      - +20.02 after the tree; +0.014 after the global-route repair; -66.14
-       routed; -31.9 after round 1; +8.1 after round 4 (sign-off and flat,
-       SS)
-     - -64.0 after round 1; 0 after round 4 (sign-off)
+       routed; -31.9 after round 1; +8.1 after round 4; +11.7 after round 5
+       (sign-off and flat, SS)
+     - -64.0 after round 1; 0 after rounds 4 and 5 (sign-off)
      - -0.11 after the tree; -117.59 routed; -13.2 after round 1; +0.7
-       after round 4 (sign-off and flat, FF)
+       after rounds 4 and 5 (sign-off and flat, FF)
      - 1 gcell on M6 after the repairs
      - 0 after the route (62 min) and after each ECO round's route;
-       sign-off routing, drc and lvs pass on round 4
+       sign-off routing, drc and lvs pass on rounds 4 and 5
      - 753.8 x 145.8 um, 52.8%
    * - `tile-r8 <top_r17.rst>`_
      - vps_tile

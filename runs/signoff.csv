@@ -1,7 +1,7 @@
 name,figure,value
 leman_vps,bench_cycles,16684
 leman_vps,bench_terms,131072
-leman_vps,cell_area_um2,9394.16
+leman_vps,cell_area_um2,9394.4
 leman_vps,core_area_um2,106042
 leman_vps,die_area_um2,109910
 leman_vps,excepted_endpoints,32
@@ -9,11 +9,11 @@ leman_vps,exceptions,2
 leman_vps,fill_cycles,300
 leman_vps,hold_slack_ns,0.000724
 leman_vps,period_ns,0.943
-leman_vps,power_mw,155.382
-leman_vps,setup_slack_ns,0.00812
+leman_vps,power_mw,155.39
+leman_vps,setup_slack_ns,0.01169
 leman_vps,synth_cells,54932
 leman_vps,timed_endpoints,52381
-leman_vps,wire_length_um,718830
+leman_vps,wire_length_um,718725
 vps_tile,bench_cycles,16684
 vps_tile,bench_terms,131072
 vps_tile,cell_area_um2,5070.75

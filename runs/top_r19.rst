@@ -189,7 +189,8 @@ The rest of sign-off and the project's own checks were not run on this
 layout. Rounds 3 and 4 (below) start from it. The full sign-off in the next
 section is of round 1's layout.
 
-Layout of round 1's final stage: ``runs/images/top_r19_final.png``.
+The layout picture of round 1's final stage was committed in 4498261;
+``runs/images/top_r19_final.png`` now shows round 5's.
 
 Sign-off of round 1's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +361,7 @@ there would clear the slew (9.9 ps) but not the skew: in a scratch session
 on round 4's extraction, with the SPEF's node of ``u_regs.irq`` given to a
 ``BUFx12f`` SLVT leaf, the leaf's input slew read 105 ps and the
 registers came 20.3 ps later at FF (late), which puts the skew near 58 ps.
-The wire itself must get faster (a wider or higher route of the strip's
-stage nets, or a repeater halfway along), which is not done.
+The wire itself must get faster, which round 5 does (below).
 
 Sign-off and own checks of round 4's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +413,95 @@ The project's own checks ran on the same layout and all pass:
    * - the tile's floorplan, slice and SLVT checks on tile-r9
      - pass
 
-Layout of round 4's final stage: ``runs/images/top_r19_r4_final.png``.
+Round 5: a repeater on the strip's stage wire
+---------------------------------------------
+
+Round 5 (230de15, ``ECO_REPEAT``) splits ``strip_clock_net_1`` with a
+buffer of its driver's cell halfway between ``strip_clock_1`` and the
+farthest load, and the buffer drives the net's three loads
+(``strip_clock_0`` and the two moved registers)::
+
+   eco: round 5: strip_clock_net_1_repeater (BUFx12f_ASAP7_75t_SL) placed at 43.81 87.75 um on strip_clock_net_1, 155.6 um from its farthest load, drives its 3 loads
+   eco: round 5: 2 new or resized cells, 1 cells swapped to another Vt
+   eco: round 5: 35 nets to route again
+   eco: round 5: 0 routing violations
+   eco: after (r5)     slow setup    11.69 ps (TNS      0.00), hold    28.18 ps (TNS      0.00)
+   eco: after (r5)     fast setup   230.57 ps (TNS      0.00), hold     0.72 ps (TNS      0.00)
+
+The repair saw setup at the strip's registers at -41.7 ps on the estimate
+of the new wires, removed one buffer and swapped one cell; on the
+extraction setup is back to round 2's +11.69 ps. Its route took 77, 25,
+24 and 0 violations after each pass (about 35 minutes). ``signoff run --only
+slack,clocks,electrical`` on its final stage passes all three checks:
+
+.. list-table:: Round 4 against round 5 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - round 4
+     - round 5
+   * - port skew, SS / TT / FF (ps, limit 47.15)
+     - 10.8 / 20.7 / 38.9
+     - 10.7 / 26.7 / 42.4
+   * - worst clock slew at TT (ps, limit 60)
+     - 88.6 (``u_regs.irq``)
+     - 33.6 (elsewhere)
+   * - setup SS / hold FF (ps)
+     - +8.1 / +0.7
+     - +11.7 / +0.7
+
+Only the check that ``signoff/pending`` has a failure under each row
+failed, so its clocks row went and the file is empty.
+
+Sign-off and own checks of round 5's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/leman_vps.toml -j 8 --record`` on round 5's final
+stage (main at 230de15, tile-r9's sign-off folder, ``signoff/pending``
+empty), 06:04 to 06:40 UTC::
+
+   PASS  clocks       16 of 16 items passed, 507 s
+   PASS  drc          3 of 3 items passed, 1996 s
+   figures: ... power_mw=155.39 period_ns=0.943 setup_slack_ns=0.01169 hold_slack_ns=0.000724 timed_endpoints=52381
+   SIGNOFF PASS leman_vps: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +11.7 ps at SS (``u_feeder_west.u_phase``, as in round 2), hold
++0.7 ps at FF (``u_sequencer`` to ``u_src_list``'s address pin), IR 2.06%
+on VDD and 2.01% on VSS, and 155.39 mW on the workload at TT are estimates,
+since they rest on the SRAMs' typical-only model. Mutants leave the three
+known survivors of ``runs/bench_m1.rst``. ``--record`` wrote the figures to
+``runs/signoff.csv``. With tile-r9's recorded SIGNOFF PASS on the tile's
+unchanged layout, both levels now pass.
+
+The project's own checks ran again on this layout, side by side with
+sign-off, and all pass:
+
+.. list-table:: Own checks on round 5's layout
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - func SS setup +11.7 ps, func FF hold +0.7 ps, shift SS setup
+       +84.5 ps (``scan_en`` to tile 7), no slew or load over a limit;
+       ``axil_clk`` to ``clk`` setup +19.3 ps (SS) and hold +16.7 ps (FF),
+       ``clk`` to ``axil_clk`` setup +29.4 ps and hold +43.9 ps
+   * - ``make handoff-views``, ``make abstract-accept`` and its cases
+     - views in 292 s; 397 pins, 0 faults; 1,192 arcs a corner 0.0 ps
+       apart; trials at SS and FF in both modes with no window closed
+       (the gain solver's window 113 ps at FF); both bad inputs fail as
+       they should
+   * - ``make scan-check``
+     - 56,983 of 56,983 scan flops flushed
+   * - ``make scan-in-paths`` and its case, ``make xcheck``, ``make
+       feeder-rate``
+     - pass (the case fails as it should; no unknown output; 12 runs)
+   * - ``make top-check``, ``make top-vt-share``
+     - utilization 52.9%; SLVT 0.66%
+   * - the tile's floorplan, slice and SLVT checks on tile-r9
+     - pass
+
+Layout of round 5's final stage: ``runs/images/top_r19_final.png``.
 
 Tests of issue 25 and their known weaknesses
 --------------------------------------------

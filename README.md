@@ -9,26 +9,23 @@ from the measured visibility. It is a hard macro in ASAP7 at 943 ps
 level (`leman_vps`) with two feeders, seven SRAMs, AXI4-Stream ports for
 visibilities, residuals and tables, and AXI4-Lite control.
 
-![top-r18, the last signed-off top, 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r18_final.png)
+![top-r19 after the ECO's fifth round, signed off, 753.8 x 145.8 um: eight tiles, the centre with its SRAM columns, buses over the tiles on M6](runs/images/top_r19_final.png)
 
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
 The design at HEAD carries issue 25's changes (the AXI4-Lite readies in the
 core reset, the one-beat source-list packet, 48 ps of setup uncertainty
-between `clk` and `axil_clk`, `scan_en` timed in shift) and is **not signed
-off at the top**. Both levels were rebuilt from an empty build folder
+between `clk` and `axil_clk`, `scan_en` timed in shift) and is **signed off
+at both levels**. Both levels were rebuilt from an empty build folder
 (`runs/top_r19.rst`). The tile `vps_tile` says **SIGNOFF PASS** as tile-r9
-(1fb8c93; setup +30.5 ps at SS, hold +11.3 ps at FF, recorded in
-`runs/signoff.csv`). The top `leman_vps`, top-r19 after its ECO's fourth
-round (flow of 6857eaf), says **SIGNOFF OPEN**: 28 checks pass (setup
-+8.1 ps at SS, hold +0.7 ps at FF, IR 2.06%, 155.38 mW, estimates since
-they rest on the SRAMs' typical-only model), and the clocks check fails on
-the clock slew at two port registers of the control strip (88.6 ps at TT
-against sign-off's 60 ps), which stands open in `signoff/pending`. Port
-skew, which failed on the earlier rounds, passes at every corner, and the
-project's own checks, flat timing and the hand-off acceptance among them,
-pass on the same layout. The previous RTL and constraints were signed off
-at both levels as tile-r8 and top-r18 (`runs/top_r18.rst`). The macro is
+(1fb8c93; setup +30.5 ps at SS, hold +11.3 ps at FF). The top `leman_vps`
+says **SIGNOFF PASS** as top-r19 after its ECO's fifth round (flow of
+230de15): 29 checks pass, with setup +11.7 ps at SS, hold +0.7 ps at FF
+and port skew 42.4 ps at FF against 47.15. The timing, the IR drop (2.06%
+on VDD, 2.01% on VSS) and the power on the workload (155.39 mW at TT) are
+estimates, since they rest on the SRAMs' typical-only model. Both runs are recorded in
+`runs/signoff.csv`, and the project's own checks, flat timing and the
+hand-off acceptance among them, pass on the same layouts. The macro is
 **not released**.
 
 ## Status
@@ -55,9 +52,10 @@ route, ECO, final stage, sign-off and own checks with the flat-timing
 causes (`runs/top_r18.rst`, 1f5cbe2's flow with the tile views of
 6ad3352; sign-off and checks from main at 59d4bcd), and tile-r9 and
 top-r19 (`runs/top_r19.rst`: both levels from an empty build folder at
-1fb8c93; the ECO's rounds 2 to 4 on its route with the flow of 520c80a and
-6857eaf; sign-off and own checks of round 1's layout from main at 1fb8c93
-and fb00b1a, of round 4's from main at 6857eaf).
+1fb8c93; the ECO's rounds 2 to 5 on its route with the flow of 520c80a,
+6857eaf and 230de15; sign-off and own checks of round 1's layout from main
+at 1fb8c93 and fb00b1a, of round 4's at 6857eaf and of round 5's at
+230de15).
 
 - **RTL freeze at a5b65f4.** Three changes since, each with its reason: the
   residual bus is registered at the centre (7eeeb5f), since release-1's
@@ -143,9 +141,10 @@ and fb00b1a, of round 4's from main at 6857eaf).
   clean round: take delay-chain stages out (`ECO_BYPASS`, round 2),
   move named port registers two buffers up their chain and take hold
   buffers out of their data paths (`ECO_EARLIER`, round 3), swap chain
-  stages to SLVT (`ECO_SLVT`, round 4). In top-r19 these brought the
-  crossing between the clocks and the strip's port skew within their
-  limits.
+  stages to SLVT (`ECO_SLVT`, round 4), and split a long clock stage wire
+  with a repeater (`ECO_REPEAT`, round 5). In top-r19 these brought the
+  crossing between the clocks, the strip's port skew and its clock slew
+  within their limits.
 - **Flat timing (RF-8).** Until top-r17 the top's runs and sign-off read
   the tiles through Liberty views that were optimistic for hold and set no
   slew limit on their inputs: the FF view carried the late clock-to-output
@@ -158,9 +157,9 @@ and fb00b1a, of round 4's from main at 6857eaf).
   chain-first `SI` pins that the func-mode false path leaves unconstrained.
   top-r18 passes it in func and shift at SS and FF (setup +7.9 ps, hold
   +1.5 ps), the same figures as its sign-off (`runs/top_r18.rst`), and so
-  does top-r19's round 4 (+8.1 / +0.7 ps, `runs/top_r19.rst`).
+  does top-r19's round 5 (+11.7 / +0.7 ps, `runs/top_r19.rst`).
 - **Hand-off views** (`make handoff-views`) and the **abstract acceptance**
-  (`make abstract-accept`) pass on top-r19's round-4 layout: the LEF against
+  (`make abstract-accept`) pass on top-r19's round-5 layout: the LEF against
   the GDS (397 pins, 0 faults), the Liberty against flat timing (1,192
   figures a corner, 0.0 ps apart), and four blocks in a trial floorplan at
   SS and FF in both modes (the narrowest window, the gain solver's, 113 ps
@@ -183,41 +182,40 @@ and fb00b1a, of round 4's from main at 6857eaf).
   strip's two port registers then still stood 55.0 to 65.7 ps after the
   port registers' mean against 47.15; rounds 3 and 4 move them up their
   chain and put three strip stages in SLVT, and port skew passes (10.8 ps
-  at SS, 38.9 at FF). They now hang at the far end of a 139 um stage
-  wire, whose clock slew at TT (88.6 ps) breaks sign-off's 60 ps.
+  at SS, 38.9 at FF), but at the far end of a 139 um stage wire their
+  clock slew read 88.6 ps at TT against sign-off's 60. Round 5 puts a
+  repeater halfway along that wire: port skew 42.4 ps at FF, worst clock
+  slew 33.6 ps, and sign-off passes.
 
-Open work: issue 25 is not closed. The clock slew at the strip's two
-moved port registers must come within 60 ps without losing their port
-skew: a leaf buffer of their own at the wire's end would add about 20 ps
-at FF (scratch session, `runs/top_r19.rst`), so the stage wire itself must
-get faster, by a repeater halfway or a wider or higher route. Release 1.0,
-`make signoff SIGNOFF_FLAGS='--record --release'` from a clean checkout,
-follows. Sign-off's DRC draws a part of the top's windows (`signoff help
-decks`); no whole-die DRC of the top stands beside it. Channel 1's
-registers come 150 ps after the register tree on top-r19's extraction,
-padded by hold buffers; not changed.
+Open work: release 1.0, `make signoff SIGNOFF_FLAGS='--record --release'`
+from a clean checkout, which repeats the ECO's five rounds. Sign-off's DRC
+draws a part of the top's windows (`signoff help decks`); no whole-die DRC
+of the top stands beside it. Channel 1's registers come 150 ps after the
+register tree on top-r19's extraction, padded by hold buffers; not
+changed. The strip's port skew at FF (42.4 of 47.15 ps) has the least
+margin of the clock figures.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 943 ps at SS with 5% OCV, hold at FF | setup +30.5 ps (SS), hold +11.3 ps (FF), sign-off PASS; `scan_en` in shift +1,754.5 / +16.8 ps | tile-r4, 94f7aa3; tile-r8, b2dabe1; tile-r9, 1fb8c93 |
-| core clock, top | 943 ps | HEAD: setup +8.1 ps at SS, hold +0.7 ps at FF (sign-off and flat timing alike; estimates, SRAMs typical-only), port skew 38.9 ps of 47.15 at FF, but clock slew 88.6 ps at TT against 60 at two strip registers, so sign-off OPEN; the previous constraints: sign-off PASS, +7.9 / +1.5 ps | top-r19 (1fb8c93, ECO rounds to 4 as 6857eaf); top-r18 (1f5cbe2, views of 6ad3352) |
+| core clock, top | 943 ps | setup +11.7 ps at SS, hold +0.7 ps at FF (sign-off and flat timing alike; estimates, SRAMs typical-only), port skew 42.4 ps of 47.15 at FF, clock slew 33.6 ps of 60 at TT; sign-off PASS | top-r19 (1fb8c93, ECO rounds to 5 as 230de15); top-r18 (1f5cbe2, previous constraints: +7.9 / +1.5 ps) |
 | tile cells (synthesis) | 27,000 planned, 28,000 limit | 27,945 | tile-r4 |
 | top cells of its own (synthesis) | 18,000 planned, 54,000 limit | 53,424; 54,900 with top_canonicalize.tcl (sign-off's size check passes) | release-1; top-r14 |
 | die area | tile at most 9,300 um2, top at most 110,000 um2 | tile 9,290.1 um2 (sign-off); top 109,910 um2 (sign-off) | tile-r8; top-r18 |
 | tile utilization | 58% | 57.8% (sign-off) | tile-r4 |
-| top utilization | 52% | 52.9% (`make top-check`, window 50 to 54%) | top-r19 round 4 (top-r18: 52.8%) |
+| top utilization | 52% | 52.9% (`make top-check`, window 50 to 54%) | top-r19 round 5 (top-r18: 52.8%) |
 | tile IR drop | 0.5% | 0.36% (2.5 mV, sign-off) | tile-r4 |
-| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r19 round 4 (top-r18 and top-r17 alike) |
-| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r9: `make tile-vt-share`), top 0.66% (`make top-vt-share` on the final layout) | tile-r9; top-r19 round 4 |
+| top IR drop | 2.5% | VDD 2.06%, VSS 2.01% (sign-off, workload at TT; estimate, SRAMs typical-only) | top-r19 round 5 (top-r18 alike) |
+| SLVT share | at most 25% | tile 0.02% (sign-off's view of tile-r9: `make tile-vt-share`), top 0.66% (`make top-vt-share` on the final layout) | tile-r9; top-r19 round 5 |
 | global route overflow, top | none | top-r19: 1 gcell on M6 after the repairs (the detailed route cleared it); top-r18: 0 in the first pass and after the repairs | top-r19, 1fb8c93; top-r18, 1f5cbe2 |
-| detailed route, top | no violations | 0 after the route, after each of the ECO's two routes of every net and after its two routes of changed nets (rounds 3 and 4); sign-off routing, drc and lvs pass | top-r19 round 4 (top-r18 alike) |
+| detailed route, top | no violations | 0 after the route, after each of the ECO's two routes of every net and after its three routes of changed nets (rounds 3 to 5); sign-off routing, drc and lvs pass | top-r19 round 5 (top-r18 alike) |
 | outline | about 5:1 | 753.84 x 145.8 um (5.2:1) planned | 7eeeb5f |
 | layers | tile M1-M5, top M1-M7 | tile routes on M2-M5, top on M2-M7 | tile-r4, release-1 |
 | throughput (workload, 256 baselines, 16 channels, 32 sources) | 16,384 cycles plus at most 512 fill | 16,684 cycles, fill 300 | tile-r4 (sign-off bench) |
 | tile power on the workload | | 10.52 mW (TT) | tile-r4 |
-| top power on the workload | | 155.38 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r19 round 4 (top-r18: 155.72) |
+| top power on the workload | | 155.39 mW (TT, sign-off; estimate, SRAMs typical-only) | top-r19 round 5 (top-r18: 155.72) |
 | mutants | 26 of 30, 14 of 20 | tile 96.7%, control 100% (sign-off) | tile-r4 |
 
 SRAM timing rests on the kit's typical-only fakeram model, so every top
