@@ -406,7 +406,9 @@ run has not reached the stage that judges it says so.
    * - RF-6
      - Logic after 300 um of wire on ``u_tile_7/res_valid``.
      - The residual bus is registered at the centre (7eeeb5f).
-     - In every run since top-r2; not yet signed off.
+     - In every run since top-r2; sign-off's slack check passes on it in
+       top-r17, top-r18 and top-r19's final layouts
+       (``runs/top_r19.rst``).
    * - RF-7
      - Hold misses at the SRAM pins, the strip's scan links and the tile's
        ``scan_in[0]``.
