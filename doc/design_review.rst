@@ -471,8 +471,10 @@ run has not reached the stage that judges it says so.
      - In CI.
    * - RF-13
      - The README named an issue and gave no figure sources.
-     - Status with commits and runs.
-     - README.
+     - Status with commits and runs; changes named by what they do or by
+       their commit.
+     - README and the run records; ``git grep`` finds no issue named in the
+       repository's files at the commit that states this.
    * - RF-14
      - top-r5's detailed route stalled at 93 violations, most on M6 over
        the gain SRAM column against the landings of the SRAM grid's

@@ -82,8 +82,8 @@ the RTL and scripts the run was made from.
      - 65.7 x 141.5 um
    * - `tile-r9 <top_r19.rst>`_
      - vps_tile
-     - c2de18f (issue 25: scan_en timed in shift, slice report after each
-       ECO round), empty build folder
+     - c2de18f (scan_en timed in shift, slice report after each ECO
+       round), empty build folder
      - final, views, sign-off (PASS, recorded)
      - +30.5 (sign-off, SS)
      - 0
@@ -93,8 +93,8 @@ the RTL and scripts the run was made from.
      - 65.7 x 141.5 um
    * - `top-r19 <top_r19.rst>`_
      - leman_vps
-     - 1fb8c93 (issue 25: RTL d77fc30, 48 ps setup between the clocks,
-       scan_en timed in shift), empty build folder
+     - 1fb8c93 (RTL d77fc30, 48 ps setup between the clocks, scan_en
+       timed in shift), empty build folder
      - final on ECO round 1 (round 2 stopped on GRT-0703), sign-off FAIL
        (slack, clocks, electrical); flat timing fails alike. Rounds 2 to 4
        again by hand (520c80a, 6857eaf): final on round 4, sign-off OPEN

@@ -1,9 +1,9 @@
-tile-r9 and top-r19: one layout round for issue 25
-=================================================
+tile-r9 and top-r19: both levels on RTL d77fc30 from an empty build folder
+==========================================================================
 
 8 threads unless said. The build folder of top-r18 was gone with the
 machine, so both levels were built from the committed files in an empty
-``build/``. The round carries every change of issue 25 at once: the
+``build/``. The round carries these changes at once: the
 AXI4-Lite readies gated by both stages of the strip's core reset and the
 table loader's hold on a waiting source-list beat (d77fc30), the 48 ps setup
 uncertainty between ``clk`` and ``axil_clk`` and ``scan_en`` timed in shift
@@ -503,8 +503,8 @@ sign-off, and all pass:
 
 Layout of round 5's final stage: ``runs/images/top_r19_final.png``.
 
-Tests of issue 25 and their known weaknesses
---------------------------------------------
+Tests of the reset gating and the one-beat packet, and their known weaknesses
+-----------------------------------------------------------------------------
 
 ``access_at_core_reset`` runs inside the bench's ``core_reset`` run and
 ``one_beat_source`` inside ``start_in_packet``, since sign-off's design

@@ -13,17 +13,15 @@ visibilities, residuals and tables, and AXI4-Lite control.
 
 ![The signed-off tile (tile-r4), 65.7 x 141.5 um](runs/images/tile_r4_final.png)
 
-The design at HEAD carries issue 25's changes (the AXI4-Lite readies in the
-core reset, the one-beat source-list packet, 48 ps of setup uncertainty
-between `clk` and `axil_clk`, `scan_en` timed in shift) and is **signed off
-at both levels**. Both levels were rebuilt from an empty build folder
-(`runs/top_r19.rst`). The tile `vps_tile` says **SIGNOFF PASS** as tile-r9
-(1fb8c93; setup +30.5 ps at SS, hold +11.3 ps at FF). The top `leman_vps`
-says **SIGNOFF PASS** as top-r19 after its ECO's fifth round (flow of
-230de15): 29 checks pass, with setup +11.7 ps at SS, hold +0.7 ps at FF
-and port skew 42.4 ps at FF against 47.15. The timing, the IR drop (2.06%
-on VDD, 2.01% on VSS) and the power on the workload (155.39 mW at TT) are
-estimates, since they rest on the SRAMs' typical-only model. Both runs are recorded in
+The design at HEAD is **signed off at both levels**, on layouts that both
+levels' flows built from an empty build folder (`runs/top_r19.rst`). The
+tile `vps_tile` says **SIGNOFF PASS** as tile-r9 (1fb8c93; setup +30.5 ps
+at SS, hold +11.3 ps at FF). The top `leman_vps` says **SIGNOFF PASS** as
+top-r19 after its ECO's fifth round (flow of 230de15): 29 checks pass,
+with setup +11.7 ps at SS, hold +0.7 ps at FF and port skew 42.4 ps at FF
+against 47.15. The timing, the IR drop (2.06% on VDD, 2.01% on VSS) and
+the power on the workload (155.39 mW at TT) are estimates, since they rest
+on the SRAMs' typical-only model. Both runs are recorded in
 `runs/signoff.csv`, and the project's own checks, flat timing and the
 hand-off acceptance among them, pass on the same layouts. The macro is
 **not released**.
@@ -66,7 +64,7 @@ at 1fb8c93 and fb00b1a, of round 4's at 6857eaf and of round 5's at
   when `rst_n` was sampled low between two `s_axil_aclk` edges; and the
   table loader holds `s_tab_tready` low during a run while a source-list
   beat waits in its port register, since after a one-beat source-list
-  packet it took the next packet's first beat (both d77fc30, issue 25).
+  packet it took the next packet's first beat (both d77fc30).
   The bench's `core_reset` and `start_in_packet` runs fail on the RTL
   before d77fc30 and pass on it, and all 12 runs pass.
 - **Outline.** The die-area goals (tile 9,300 um2, top 110,000 um2) set a
@@ -167,25 +165,14 @@ at 1fb8c93 and fb00b1a, of round 4's at 6857eaf and of round 5's at
   (`doc/integration.rst`) give that layout's pins, windows, acceptance,
   clock insertion, power and IR.
 
-- **Issue 25 round (tile-r9, top-r19).** The tile's slice report now also
-  ends every ECO round and runs on its final layout (`make slice-report`,
-  bad input `make slice-report-cases`); it is clean on tile-r9. `scan_en` is
-  timed in shift at both levels: the tile meets it by +1,754.5 ps (setup,
-  SS) and +16.8 ps (hold, FF), the top by +78.2 ps at SS to tile 7's scan
-  flops. The feeder's internal checks run again, bound into each feeder
-  from the first reset (`tb/vps_feeder_check.sv`, `make feeder-rate`).
-  The crossing between the clocks, now with 48 ps of setup uncertainty,
-  misses on top-r19 in both directions that the late `axil_clk` chain
-  costs (axil to clk setup -31.9 ps at SS, clk to axil hold -13.2 ps at
-  FF; the other two directions +152.7 and +32.6 ps, flat timing). With
-  `axil_clock_1` out (ECO round 2) sign-off's slack check passes. The
-  strip's two port registers then still stood 55.0 to 65.7 ps after the
-  port registers' mean against 47.15; rounds 3 and 4 move them up their
-  chain and put three strip stages in SLVT, and port skew passes (10.8 ps
-  at SS, 38.9 at FF), but at the far end of a 139 um stage wire their
-  clock slew read 88.6 ps at TT against sign-off's 60. Round 5 puts a
-  repeater halfway along that wire: port skew 42.4 ps at FF, worst clock
-  slew 33.6 ps, and sign-off passes.
+- **Clock crossing and scan shift.** The constraints put 48 ps of setup
+  uncertainty between `clk` and `axil_clk` in both directions and time
+  `scan_en` in shift against its 2,000 ps budget with no case analysis
+  (30447b0, c2de18f). On top-r19's round-5 layout flat timing reads
+  `axil_clk` to `clk` setup +19.3 ps at SS and hold +16.7 ps at FF, `clk`
+  to `axil_clk` +29.4 and +43.9 ps, and `scan_en` in shift +84.5 ps of
+  setup at SS to tile 7's scan flops (the tile's figures are in the
+  targets table). The slice report is clean on tile-r9's final layout.
 
 Open work: release 1.0, `make signoff SIGNOFF_FLAGS='--record --release'`
 from a clean checkout, which repeats the ECO's five rounds. Sign-off's DRC
