@@ -447,3 +447,8 @@ Function runs
      - 5e719d5
      - ``signoff --only lock,design,bench,mutants``
      - bench 12 of 12; mutants 28 of 30 and 18 of 20 caught
+   * - `bench-m2 <bench_m2.rst>`_
+     - f98df3b (RTL), bench as committed with the record
+     - ``signoff --only bench`` on the RTL and on seven copies with one line
+       of ``vps_regs`` changed
+     - 12 of 12 on the RTL; each copy fails the ``registers`` run

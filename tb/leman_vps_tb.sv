@@ -1932,6 +1932,30 @@ module leman_vps_tb;
     wait_runs(4000);
     repeat (4) @(posedge clk);
     reg_expect(REG_STATUS, idle_status(1'b1), "STATUS with DONE and IRQ_EN clear");
+
+    // A write-one-to-clear bit of STATUS (DONE, TAB_ERR) is cleared only by a STATUS write with a one
+    // in that bit and its byte lane enabled: not by a STATUS write without that one or with the lane
+    // masked, and not by a write with the bit set to another register, whether it is taken (CTRL's
+    // reserved bits 2 and 9, RHO) or refused (ID, an unmapped address).
+    for (int k = 0; k < 8; k++)
+      packet.push_back(random_bits());
+    send_packet(2'd3);
+    wait_tables();
+    reg_expect(REG_STATUS, idle_status(1'b1), "STATUS with DONE and TAB_ERR set");
+    reg_write(REG_STATUS, 32'h0000_0000);
+    reg_write(REG_STATUS, ~((32'(1) << STATUS_DONE) | (32'(1) << STATUS_VIS_ERR) | (32'(1) << STATUS_TAB_ERR)));
+    reg_write(REG_STATUS, 32'(1) << STATUS_DONE, 4'b1110);
+    reg_write(REG_STATUS, 32'(1) << STATUS_TAB_ERR, 4'b1101);
+    reg_expect(REG_STATUS, idle_status(1'b1), "STATUS with DONE and TAB_ERR after STATUS writes that clear neither");
+    reg_write(REG_CTRL, ctrl_value(1'b0, 1'b0) | 32'h0000_0204);
+    config_rho = config_rho | 24'h00_0204;
+    reg_write(REG_RHO, 32'(config_rho));
+    reg_write(REG_ID, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    reg_write(12'h020, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    reg_expect(REG_STATUS, idle_status(1'b1), "STATUS with DONE and TAB_ERR after writes of their bits to other registers");
+    reg_write(REG_STATUS, 32'(1) << STATUS_TAB_ERR);
+    table_error = 1'b0;
+    reg_expect(REG_STATUS, idle_status(1'b1), "STATUS with DONE after clearing TAB_ERR");
     axil_sync();
     if (irq !== 1'b0)
       fail("irq is high with IRQ_EN clear");

@@ -23,8 +23,11 @@ against 47.15. The timing, the IR drop (2.06% on VDD, 2.01% on VSS) and
 the power on the workload (155.39 mW at TT) are estimates, since they rest
 on the SRAMs' typical-only model. Both runs are recorded in
 `runs/signoff.csv`, and the project's own checks, flat timing and the
-hand-off acceptance among them, pass on the same layouts. The macro is
-**not released**.
+hand-off acceptance among them, pass on the same layouts. The bench's
+`registers` run now also holds STATUS's DONE and TAB_ERR set through
+writes that must not clear them (`runs/bench_m2.rst`); all twelve runs
+pass on the RTL, and sign-off's gate-level simulation of top-r19 ran the
+bench before that check. The macro is **not released**.
 
 ## Status
 
